@@ -1,0 +1,191 @@
+=============
+Design review
+=============
+
+The architecture of the block was reviewed before design work began, from the
+requirements and the architecture alone, by reviewers who had no part in it.
+They worked concrete cases through it, recomputed its budgets, and reported
+only the faults they could show with a failing case. Later changes to the
+schedule and to the configuration snapshot were reviewed in the same way
+(R14 and R15). The specification and the interface document already carry the
+fixes. The outcome column is filled in from the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+     - Outcome
+   * - R1
+     - A vectoring that feeds all N engines leaves no engine to vector for the
+       next cycle. At S = 4 and N = 7 this costs at least 72 idle slots, 54.9
+       cycles per subcarrier and 13.7 cycles per RE.
+     - high
+     - A vectoring feeds at most N - 1 rotations and is issued again for
+       every N - 1. The bounds at S = 4 are 54.7, 45.7 and 39.0 cycles for
+       N = 6, 7 and 8, so N = 7 is the starting count. The schedule generator fails the
+       build when the S = 4 period is above 48.
+     - Generator check at the chosen N. The workload run reports
+       ``cycles_per_re`` of at most 12.0.
+     - not run yet
+   * - R2
+     - With factor banks handed over per PRB, the array starts PRB n+2 only
+       after PRB n has been read, so a bank turns over every 1,287 cycles per
+       two PRBs, 13.4 cycles per RE.
+     - high
+     - Hand-over per subcarrier slot with a full flag. Back-substitution
+       prefetches the next subcarrier, and every stage copies the descriptor
+       when it starts a PRB.
+     - Workload run over at least 20 PRBs. A testbench assertion that no write
+       reaches an unread slot. Zero idle cycles of back-substitution in the
+       steady-state window.
+     - not run yet
+   * - R3
+     - Gating the macro enable with ``advance`` leaves the kit model driving X
+       on ``rd_out`` during a stall after a read, and the held stage captures
+       X. The kit model also ORs writes, so the third PRB in a bank reads back
+       as the OR of two PRBs.
+     - high
+     - Each macro is clocked from its stage clock gate, so a stalled macro
+       sees no edge and holds its output. The wrappers carry project models
+       with plain writes.
+     - Backpressure run dropping ``m_axis_tready`` in the cycle after input-
+       and factor-bank reads, on RTL and on the final netlist. The workload
+       puts at least three PRBs through each bank.
+     - not run yet
+   * - R4
+     - Back-substitution that interleaves only the S vectors of one subcarrier
+       spends 48 cycles per subcarrier at every S. A 4, 4, 4, 1 slot then needs
+       2,304 cycles per PRB against 2,025.
+     - medium
+     - Back-substitution always interleaves four REs, from consecutive
+       subcarriers when S < 4, and holds up to four R factors. The 4, 4, 4, 1
+       slot needs about 1,996 cycles at N = 7.
+     - Slot4441 run reports cycles per PRB (at most 2,025). Symbols run
+       reports cycles per RE at S = 1 and S = 3.
+     - not run yet
+   * - R5
+     - A working store of exactly five subcarriers limits the period to about
+       47.6 cycles, and one more latency cycle gives 49.8 cycles, 12.45 per RE.
+     - medium
+     - The store is sized from the generator's peak occupancy report for every
+       S at the chosen N (about 5,000 flip-flops).
+     - Generator check that the peak occupancy fits the store. Workload run.
+     - not run yet
+   * - R6
+     - Configuration passed by a toggle per ring write: after two writes the
+       toggle is back at 0, so the core never loads them after its reset, and
+       a ring reset alone changes nothing. Sampling held data directly can
+       catch a half-written field.
+     - high
+     - Four-phase request and acknowledge of a published set, requested after
+       a core reset and at every PRB start. The published set returns to its
+       defaults on a ring reset, and ``s_axis_tready`` stays low after a core
+       reset until the first snapshot.
+     - Config, core_reset and ring_reset runs: two and three writes followed by
+       a core reset release, and by a ring reset alone in mid-traffic.
+     - not run yet
+   * - R7
+     - A ring port with only valid and data cannot refuse a byte. A node in
+       reset drops the first bytes of a frame for the next instance and then
+       reads its data byte as a new frame. A reset during forwarding cuts a
+       frame for the other instance.
+     - high
+     - First and ready signals on both ring ports. Ready comes from a
+       flip-flop that is low through reset, a partial frame is dropped on a
+       first byte, the target sets an acknowledge bit, and ``STATUS`` is a
+       refreshed ring-domain copy.
+     - Ring_reset run with a model of the next node: a ring reset alone in
+       mid-frame with frames passing through, and a byte offered in the first
+       ring cycle after the reset.
+     - not run yet
+   * - R8
+     - A core reset after beat 60 of a 97-beat PRB makes the ingest count beat
+       61 as beat 0, so every later PRB is misframed or a stale bank is
+       emitted. A cut LLR packet runs into the next one downstream.
+     - high
+     - ``s_axis_tuser[0]`` marks the first beat, and beats are discarded after
+       a reset until one arrives. The length must be 49 + 12S with S from 1
+       to 4, or the PRB is dropped and a sticky ``STATUS`` bit is set.
+       ``m_axis_tuser[4]`` marks the first LLR beat of a PRB.
+     - Core_reset run with resets after beats 35 and 60. Malformed run with
+       ``s_axis_tlast`` on beats 95 and 97, a missing noise word, and S = 0
+       and S = 5. The next good PRB must be bit-exact.
+     - not run yet
+   * - R9
+     - Changing L and the modulation takes two ring writes about 33 core
+       cycles apart, so a PRB starting between them gets a mixed set (L = 2
+       with QPSK).
+     - medium
+     - Shadow registers and a ``COMMIT`` write that publishes them in one
+       step.
+     - Config run sweeping the gap between writes across a PRB start. Every
+       PRB must match the old or the new set.
+     - not run yet
+   * - R10
+     - The 5:1 aspect applies to the die, but the core was made 5:1. With a
+       1 um margin the die is 379 x 77 um, a ratio of 4.92, which fails the
+       limit.
+     - medium
+     - The die is derived at exactly 5:1 and the core is inset by whole rows
+       (about 383.4 x 76.7 um die, 381.2 x 74.5 um core).
+     - Floorplan check in CI of the die aspect and utilization. The early and
+       the full sign-off runs report ``outline_aspect``.
+     - not run yet
+   * - R11
+     - A clock trunk fed from the west edge adds about 40 ps per 100 um, so
+       the input-stream and LLR port registers, 220 um apart, fall outside
+       the window of 45 ps around the mean arrival.
+     - medium
+     - The clock runs unloaded to one root near x = 190 um with a balanced
+       tree both ways. Port registers sit on ungated leaves with
+       data-multiplexer enables.
+     - Sign-off timing, clock item, at SS, TT and FF. A post-CTS arrival
+       report over the port registers.
+     - not run yet
+   * - R12
+     - Gating only the engines, the store and the bank data leaves about 4,000
+       of 16,000 flip-flops clocked while stalled, about 20% of full-load power
+       against the limit of 18%.
+     - medium
+     - Every pipeline stage group sits behind a clock gate on ``advance`` and
+       its valid bit. Only the listed free-running registers (about 300
+       flip-flops) stay clocked.
+     - Power-ratio script on the two windows of the workload run, on the
+       synthesized netlist and at sign-off on the final netlist.
+     - not run yet
+   * - R13
+     - The size limit of 96,000 cells lets synthesis reach 144,000 logic cells
+       and still pass.
+     - high
+     - None. The size in the requirements is an estimate, and the limit is a
+       ceiling that catches a runaway synthesis. The size is set by the
+       engine-count rule against 48,000 cells and reported from the first
+       synthesis.
+     - Cell count of the first synthesis against 48,000 in the run records.
+     - not run yet
+   * - R14
+     - S changes between PRBs, for example in a 4, 4, 4, 1 slot sent PRB by
+       PRB. Static schedules for different S collide in the array, and
+       draining the array at each change costs about 175 cycles, twice per
+       PRB, so the slot needs about 2,350 cycles per PRB against 2,025.
+     - high
+     - The schedule generator gives collision-free transitions between
+       schedules of different S, and the build fails when the 4, 4, 4, 1 slot
+       needs more than 2,025 cycles per PRB.
+     - Slot4441 run
+     - not run yet
+   * - R15
+     - It was not defined which PRB a snapshot applies to. A ``COMMIT`` close to
+       a PRB start, or a ring reset while the request is pending, leaves the
+       expected LLRs undefined and a request unanswered.
+     - medium
+     - The snapshot applies to the PRB whose first beat requested it. That
+       beat is held until the snapshot arrives, also through a ring reset,
+       after which the defaults are returned.
+     - Config and ring_reset runs
+     - not run yet

@@ -1,0 +1,506 @@
+=======================
+Rodingite-MUD interface
+=======================
+
+The block has two AXI4-Stream ports on the core clock, a byte-serial register
+ring on its own clock, and a scan interface. Every transfer on a stream or on
+the ring takes place at a rising edge of the port's clock where valid and ready
+are both high. The arithmetic behind the LLR values is given in the
+specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 11 8 47
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     -
+     - west
+     - Core clock, 1105.92 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - Core reset, active low
+   * - ``ring_clk``
+     - 1
+     - in
+     -
+     - west
+     - Ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - Ring reset, active low
+   * - ``s_axis_tdata``
+     - 128
+     - in
+     - ``clk``
+     - north
+     - Input beat
+   * - ``s_axis_tuser``
+     - 1
+     - in
+     - ``clk``
+     - north
+     - Bit 0 marks the first beat of a PRB packet
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - north
+     - Input beat valid
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - ``clk``
+     - north
+     - Last beat of a PRB packet
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - ``clk``
+     - north
+     - Input ready, driven by a register
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - ``clk``
+     - south
+     - LLR beat, one layer of one RE
+   * - ``m_axis_tuser``
+     - 8
+     - out
+     - ``clk``
+     - south
+     - Layer, modulation and first-beat flag
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - ``clk``
+     - south
+     - LLR beat valid
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - ``clk``
+     - south
+     - Last beat of a PRB
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - ``clk``
+     - south
+     - LLR ready, registered on entry
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ``ring_clk``
+     - west
+     - Ring byte valid
+   * - ``ring_in_first``
+     - 1
+     - in
+     - ``ring_clk``
+     - west
+     - First byte of a frame
+   * - ``ring_in_data``
+     - 8
+     - in
+     - ``ring_clk``
+     - west
+     - Ring byte
+   * - ``ring_in_ready``
+     - 1
+     - out
+     - ``ring_clk``
+     - west
+     - Ring input ready, driven by a register
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ``ring_clk``
+     - east
+     - Ring byte valid, driven by a register
+   * - ``ring_out_first``
+     - 1
+     - out
+     - ``ring_clk``
+     - east
+     - First byte of a frame, driven by a register
+   * - ``ring_out_data``
+     - 8
+     - out
+     - ``ring_clk``
+     - east
+     - Ring byte, driven by a register
+   * - ``ring_out_ready``
+     - 1
+     - in
+     - ``ring_clk``
+     - east
+     - Ready of the next node
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - west
+     - Scan shift enable, low in functional mode
+   * - ``scan_in``
+     - 9
+     - in
+     - see text
+     - west
+     - Scan chain inputs
+   * - ``scan_out``
+     - 9
+     - out
+     - see text
+     - west
+     - Scan chain outputs, low while ``scan_en`` is low
+
+Scan chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. The
+supply pins are described in the integration document.
+
+Input stream
+============
+
+Every PRB and channel snapshot is one packet. ``s_axis_tuser[0]`` is high on
+its first beat only, and ``s_axis_tlast`` is high on its last beat. Beats are
+numbered from 0, and every 32-bit sample field holds ``{Q, I}`` with I in the
+low 16 bits, each a Q3.12 two's complement value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Beat
+     - Contents
+   * - 0 to 47
+     - Channel. Beat ``b`` holds subcarrier ``sc = b / 4`` and receive antenna
+       ``r = b % 4``. Bits ``[32c +: 32]`` hold ``H[sc][r][c]`` for layer column
+       ``c`` = 0 to 3.
+   * - 48
+     - Noise word (below)
+   * - 49 to 48 + 12S
+     - Received vectors, subcarrier-major. Beat ``49 + sc * S + s`` holds
+       ``y[sc][s]``, and bits ``[32r +: 32]`` hold its sample at receive
+       antenna ``r``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[15:0]``
+     - ``sigma``
+     - Noise standard deviation, unsigned Q4.12
+   * - ``[31:16]``
+     - ``W``
+     - Weight mantissa, unsigned
+   * - ``[35:32]``
+     - ``E``
+     - Weight exponent, 0 to 15, so that ``1/sigma^2 = W * 2^E / 2^16``
+   * - ``[50:48]``
+     - ``S``
+     - Data symbols in the packet, legal values 1 to 4
+
+The other bits of the noise word are ignored. A packet is accepted when its
+``s_axis_tlast`` is on beat ``48 + 12S`` with ``S`` from 1 to 4, so it has 61, 73,
+85 or 97 beats. The layer count ``L`` comes from the configuration snapshot of
+the PRB, and channel columns ``c >= L`` are read as zero. All four columns are
+still sent.
+
+A dropped PRB emits nothing. Its input bank is released and ``STATUS`` bit 1
+is set. The rules are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Outcome
+   * - ``s_axis_tlast`` before beat 48, so the noise word is missing
+     - PRB dropped at its last beat
+   * - ``S`` of 0, 5, 6 or 7
+     - PRB dropped at its last beat
+   * - ``s_axis_tlast`` on any beat other than ``48 + 12S``, including a packet
+       longer than 97 beats
+     - PRB dropped at its last beat
+   * - ``s_axis_tuser[0]`` on a beat inside a packet
+     - The packet in progress is dropped, and that beat starts a new PRB
+   * - ``s_axis_tuser[0]`` and ``s_axis_tlast`` on the same beat
+     - One-beat packet, dropped
+   * - A beat without ``s_axis_tuser[0]`` outside a packet (after a core
+       reset, or after a last beat)
+     - Discarded without setting ``STATUS``
+
+``s_axis_tready`` is low during a core reset and afterwards until the first
+configuration snapshot has arrived. It also falls while the first beat of a
+PRB waits for its snapshot, while output back-pressure stalls the pipeline,
+and while no input bank is free. Beats accepted before it falls are held, not
+lost.
+
+LLR stream
+==========
+
+Every accepted PRB produces ``12 * S * L`` beats in input order. The REs come in
+subcarrier-major order (subcarrier 0 symbol 0, subcarrier 0 symbol 1, up to
+subcarrier 11 symbol ``S - 1``), and each RE gives one beat per layer for
+layers 0 to ``L - 1``. ``m_axis_tlast`` marks the last beat of the PRB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Contents
+   * - ``m_axis_tdata[6b +: 6]``
+     - LLR of bit ``b``, 6-bit two's complement from -31 to +31, for ``b``
+       below the bits per symbol (2, 4, 6 or 8)
+   * - other ``m_axis_tdata`` bits
+     - Zero, including ``[63:48]``
+   * - ``m_axis_tuser[1:0]``
+     - Layer index
+   * - ``m_axis_tuser[3:2]``
+     - Modulation code (0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM)
+   * - ``m_axis_tuser[4]``
+     - First beat of a PRB
+   * - ``m_axis_tuser[7:5]``
+     - Zero
+
+Bit ``b`` follows the bit order of the modulation mapper of 3GPP TS 38.211,
+section 5.1. Even bits belong to the I dimension and odd bits to the Q
+dimension, and bits 0 and 1 are the sign bits. A positive LLR favours bit
+value 0.
+
+``m_axis_tready`` can be low in any cycle. The block keeps ``m_axis_tvalid``
+and the beat until it is accepted, and it never drops a beat because of
+back-pressure. With ``m_axis_tready`` held high the output never stalls the
+pipeline.
+
+Register ring
+=============
+
+The ring carries frames of three bytes from node to node. ``ring_in_first``
+and ``ring_out_first`` are high on byte 0 only. The frame is addressed by hop
+count, so both instances of the block are identical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Byte
+     - Bits
+     - Contents
+   * - 0
+     - ``[3:0]``
+     - Hop count
+   * - 0
+     - ``[4]``
+     - 1 for a read, 0 for a write
+   * - 0
+     - ``[5]``
+     - Acknowledge, set by the target
+   * - 0
+     - ``[7:6]``
+     - Zero
+   * - 1
+     - ``[7:0]``
+     - Register address
+   * - 2
+     - ``[7:0]``
+     - Write data, or the read value on the way back
+
+A node stores a whole frame before it forwards it, and it forwards frames in
+the order they arrived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frame arriving at the node
+     - Action
+   * - Acknowledge set
+     - Forwarded unchanged
+   * - Acknowledge clear, hop count not zero
+     - Forwarded with the hop count decreased by one
+   * - Acknowledge clear, hop count zero
+     - This node is the target. A write updates the register, a read places
+       the register value in byte 2, the acknowledge is set, and the frame is
+       forwarded.
+   * - First byte while a frame is incomplete
+     - The partial frame is dropped, and the byte starts a new frame
+   * - Byte without ``ring_in_first`` outside a frame
+     - Discarded
+
+A frame that returns to the ring controller with its acknowledge clear reached
+no target. ``ring_in_ready`` is low while a complete frame waits to leave.
+``ring_out_valid``, ``ring_out_first`` and ``ring_out_data`` hold until
+``ring_out_ready`` takes the byte.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 9 8 11 48
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``LAYERS``
+     - ``[2:0]``
+     - RW
+     - 4
+     - Layer count ``L``, 1 to 4. A write of 0 or above 4 is acknowledged and
+       ignored.
+   * - 0x01
+     - ``MODULATION``
+     - ``[7:0]``
+     - RW
+     - 0x00
+     - Modulation code of layer ``l`` in bits ``[2l+1:2l]``
+   * - 0x02
+     - ``LLR_SCALE``
+     - ``[7:0]``
+     - RW
+     - 0x10
+     - LLR scale, unsigned Q4.4 (0x10 is 1.0)
+   * - 0x03
+     - ``COMMIT``
+     - none
+     - W
+     - none
+     - A write of any value copies the three shadow registers into the
+       published set in one ring cycle. Reads return 0.
+   * - 0x04
+     - ``STATUS``
+     - ``[1:0]``
+     - R
+     - 0x01
+     - Bit 0: the core is in reset. Bit 1: a PRB has been dropped since the
+       last core reset (sticky).
+
+Writes to ``LAYERS``, ``MODULATION`` and ``LLR_SCALE`` go to shadow registers,
+and reads of these addresses return the shadows. The core uses only the
+published set, which cannot be read. Unused bits read as zero. A write to
+``STATUS`` or to any unused address is acknowledged and ignored, and a read of
+an unused address returns 0. The reset values are loaded by a ring reset into
+both the shadows and the published set.
+
+``STATUS`` is a copy that the ring domain refreshes in every ring cycle through
+synchronizers, so a read never waits for the core. It follows the core with a
+delay of up to three ring cycles. Its reset value holds until the first
+refresh after a ring reset.
+
+Configuration snapshot
+======================
+
+The core takes the published set by a snapshot, requested at the first beat of
+every PRB and once after a core reset. The snapshot applies to the PRB whose
+first beat requested it. That first beat, and every beat behind it, waits until
+the snapshot has arrived.
+
+A ``COMMIT`` takes effect at the ``ring_clk`` edge that presents its
+acknowledged frame on ``ring_out``. A ``COMMIT`` that takes effect before the
+first beat of PRB n is accepted always reaches PRB n. One that takes effect
+after that beat is accepted, and before the first beat of PRB n+1 is
+accepted, reaches PRB n or PRB n+1, and which one is free. The set of a PRB is
+never a mixture of an old and a new set.
+
+While the ring domain is in reset, requests are not answered and the PRB
+waits, also when the ring reset comes after the request. After the ring reset
+the request is answered with the default set.
+
+Resets
+======
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset, and
+``ring_in_ready`` and ``ring_out_valid`` are low during a ring reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - During the reset
+     - First cycles after the reset
+   * - Core alone (``rst_n``)
+     - Every PRB in flight is dropped without output and without setting
+       ``STATUS`` bit 1. The LLR packet in progress is cut without
+       ``m_axis_tlast``. ``STATUS`` reads 0x01 once refreshed. The ring node,
+       the registers and frames passing through are not affected.
+     - ``s_axis_tready`` stays low until the first snapshot has arrived. Input
+       beats are then discarded until a beat with ``s_axis_tuser[0]``.
+       ``m_axis_tvalid`` stays low until the first LLR beat of a PRB accepted
+       after the reset, which has ``m_axis_tuser[4]`` high.
+   * - Ring alone (``ring_rst_n``)
+     - The shadows and the published set return to their defaults and
+       ``STATUS`` to 0x01. A frame held in the node is lost, and a frame being
+       sent on ``ring_out`` is cut. The core keeps running, and PRBs that have
+       their snapshot are not affected.
+     - ``ring_in_ready`` stays low through the reset synchronizer's release and
+       rises no earlier than the third ``ring_clk`` edge after ``ring_rst_n``
+       rises. A byte offered before that is not taken. A PRB waiting for its
+       snapshot gets the defaults.
+
+A frame that was partly received when the ring reset came is lost, because its
+remaining bytes arrive without a first byte and are discarded. A frame cut on
+``ring_out`` is dropped by the next node at the next first byte. The ring
+controller repeats a frame that does not return.
+
+Conflicts
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - Array write and back-substitution read of one factor-bank slot
+     - The write waits until the slot has been read. A write to a slot that is
+       still full is an error, and the testbench flags it.
+   * - Write and read of one factor-bank macro in one cycle
+     - The write proceeds, and the read is retried in the next cycle.
+   * - Ingest and rotation array on the input-bank macros
+     - They never use the same bank. The ingest writes one bank while the
+       array reads the other, and a bank is written again only after the
+       array has released it.
+   * - ``COMMIT`` while a snapshot request is pending
+     - The ``COMMIT`` is never lost and does not reach the pending request. The
+       snapshot returns the set published before the ``COMMIT``, and later
+       requests return the new set.
+   * - ``COMMIT`` near the first beat of a PRB
+     - The PRB gets the old or the new set, as described under the
+       configuration snapshot. The order is free.
+   * - Two ring frames to one register
+     - They take effect in ring order. The later write wins, and a read returns
+       the value left by the frames before it.
+   * - ``s_axis_tuser[0]`` inside a packet
+     - The packet in progress is dropped, and a new PRB starts at that beat.
+   * - Ring reset while a PRB waits for its snapshot
+     - The PRB waits and gets the defaults after the ring reset.
+   * - ``STATUS`` read and a change of the core state
+     - The order is free within the refresh delay of ``STATUS``.
