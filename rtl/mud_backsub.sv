@@ -6,7 +6,9 @@ module mud_backsub
   input  logic        advance,
   input  logic        scan_en,
   input  logic        desc_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  prb_desc_t   desc,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        desc_take,
   output logic        fb_rd_en,
   output logic        fb_rd_bank,
@@ -29,24 +31,1011 @@ module mud_backsub
   output logic        ls_prb_last_re
 );
 
-  // placeholder until the unit is written
-  assign desc_take = '0;
-  assign fb_rd_en = '0;
-  assign fb_rd_bank = '0;
-  assign fb_rd_addr = '0;
-  assign fb_rd_last = '0;
-  assign ls_valid = '0;
-  assign ls_layer = '0;
-  assign ls_modulation = '0;
-  assign ls_used = '0;
-  assign ls_u = '0;
-  assign ls_re = '0;
-  assign ls_im = '0;
-  assign ls_weight_mant = '0;
-  assign ls_weight_exp = '0;
-  assign ls_llr_scale = '0;
-  assign ls_re_last = '0;
-  assign ls_prb_first_re = '0;
-  assign ls_prb_last_re = '0;
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] FILLING = 2'd1;
+  localparam logic [1:0] FULL = 2'd2;
+
+  function automatic logic [15:0] scale_of(input logic [1:0] code);
+    case (code)
+      2'd0:    scale_of = 16'd46341;
+      2'd1:    scale_of = 16'd20724;
+      2'd2:    scale_of = 16'd10112;
+      default: scale_of = 16'd5026;
+    endcase
+  endfunction
+
+  // column of each stored real of R (diagonal first, then the upper triangle)
+  function automatic logic [1:0] column_of(input logic [3:0] index);
+    case (index)
+      4'd0:                      column_of = 2'd0;
+      4'd1, 4'd4, 4'd5:          column_of = 2'd1;
+      4'd2, 4'd6, 4'd7:          column_of = 2'd2;
+      4'd10, 4'd11:              column_of = 2'd2;
+      default:                   column_of = 2'd3;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] first_z_word(input logic [1:0] symbol);
+    case (symbol)
+      2'd0:    first_z_word = 4'd5;
+      2'd1:    first_z_word = 4'd8;
+      2'd2:    first_z_word = 4'd10;
+      default: first_z_word = 4'd13;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] last_z_word(input logic [1:0] symbol);
+    case (symbol)
+      2'd0:    last_z_word = 4'd7;
+      2'd1:    last_z_word = 4'd10;
+      2'd2:    last_z_word = 4'd13;
+      default: last_z_word = 4'd15;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] round_scaled(input logic signed [33:0] product);
+    logic signed [33:0] biased;
+    biased = product + 34'sd32768 - {33'd0, product[33]};
+    round_scaled = 18'(biased >>> 16);
+  endfunction
+
+  // clock enables
+  logic control_enable;
+  logic take;
+  logic rb_enable [2];
+  logic zb_enable [2];
+  logic hold_enable;
+  logic lane_enable [2];
+  logic slice_enable [4];
+  logic mac_enable;
+  logic copy_enable [3];
+  logic copy_data_enable [3];
+  logic z_enable [6];
+  logic ls_enable;
+
+  logic control_clk;
+  logic desc_clk;
+  logic table_clk [2];
+  logic rb_clk [2];
+  logic zb_clk [2];
+  logic hold_clk;
+  logic lane_clk [2];
+  logic slice_clk [4];
+  logic mac_clk;
+  logic copy_clk [3];
+  logic copy_data_clk [3];
+  logic z_clk [6];
+  logic ls_clk;
+
+  assign control_enable = core_reset | advance;
+
+  mud_clock_gate u_gate_control (.clk(clk), .enable(control_enable), .test_enable(scan_en), .gated_clk(control_clk));
+  mud_clock_gate u_gate_desc (.clk(clk), .enable(advance & take), .test_enable(scan_en), .gated_clk(desc_clk));
+  mud_clock_gate u_gate_hold (.clk(clk), .enable(advance & hold_enable), .test_enable(scan_en), .gated_clk(hold_clk));
+  mud_clock_gate u_gate_mac (.clk(clk), .enable(advance & mac_enable), .test_enable(scan_en), .gated_clk(mac_clk));
+  mud_clock_gate u_gate_ls (.clk(clk), .enable(advance & ls_enable), .test_enable(scan_en), .gated_clk(ls_clk));
+
+  // per-PRB table, two entries selected by PRB parity
+  logic        table_bank [2];
+  logic [2:0]  table_symbols [2];
+  logic [2:0]  table_layers [2];
+  logic [7:0]  table_modulation [2];
+  logic [7:0]  table_llr_scale [2];
+  logic [15:0] table_weight_mant [2];
+  logic [3:0]  table_weight_exp [2];
+
+  logic [95:0] load_perm;
+
+  // subcarrier buffers of scaled R, double buffered by subcarrier
+  logic [1:0]         rb_state [2];
+  logic [3:0]         rb_subcarrier [2];
+  logic               rb_parity [2];
+  logic [7:0]         rb_perm [2];
+  logic signed [17:0] rb_real [2][16];
+
+  // observation buffers, double buffered by resource element
+  logic [1:0]         zb_state [2];
+  logic               zb_rb [2];
+  logic               zb_parity [2];
+  logic               zb_first [2];
+  logic               zb_last [2];
+  logic               zb_subcarrier_last [2];
+  logic signed [17:0] zb_real [2][8];
+
+  // layer-step stages: entry of position p holds what the step at p still needs
+  logic               f2_valid;
+  logic               f2_parity;
+  logic [7:0]         f2_perm;
+  logic               f2_first;
+  logic               f2_last;
+  logic signed [17:0] f2_u [3];
+  logic signed [17:0] f2_w01 [2];
+  logic signed [17:0] f2_w02 [2];
+  logic signed [17:0] f2_w12 [2];
+  logic signed [17:0] f2_z0 [2];
+  logic signed [17:0] f2_z1 [2];
+  logic signed [17:0] f2_z2 [2];
+
+  logic               f1_valid;
+  logic               f1_parity;
+  logic [7:0]         f1_perm;
+  logic               f1_first;
+  logic               f1_last;
+  logic signed [17:0] f1_u [2];
+  logic signed [17:0] f1_w01 [2];
+  logic signed [17:0] f1_z0 [2];
+  logic signed [17:0] f1_z1 [2];
+
+  logic               f0_valid;
+  logic               f0_parity;
+  logic [7:0]         f0_perm;
+  logic               f0_first;
+  logic               f0_last;
+  logic signed [17:0] f0_u;
+  logic signed [17:0] f0_z [2];
+
+  // descriptor take
+  logic have_desc;
+
+  assign desc_take = desc_valid & ~have_desc & ~core_reset;
+  assign take = desc_take;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_table
+    mud_clock_gate u_gate_table (
+      .clk         (clk),
+      .enable      (advance & take & (r_parity != entry[0])),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk[entry])
+    );
+
+    logic        bank;
+    logic [2:0]  symbols;
+    logic [2:0]  layers;
+    logic [7:0]  modulation;
+    logic [7:0]  llr_scale;
+    logic [15:0] weight_mant;
+    logic [3:0]  weight_exp;
+
+    always_ff @(posedge table_clk[entry]) begin
+      bank <= desc.bank;
+      symbols <= desc.symbols;
+      layers <= desc.layers;
+      modulation <= desc.modulation;
+      llr_scale <= desc.llr_scale;
+      weight_mant <= desc.weight_mant;
+      weight_exp <= desc.weight_exp;
+    end
+
+    assign table_bank[entry] = bank;
+    assign table_symbols[entry] = symbols;
+    assign table_layers[entry] = layers;
+    assign table_modulation[entry] = modulation;
+    assign table_llr_scale[entry] = llr_scale;
+    assign table_weight_mant[entry] = weight_mant;
+    assign table_weight_exp[entry] = weight_exp;
+  end
+
+  always_ff @(posedge desc_clk) begin
+    load_perm <= desc.perm;
+  end
+
+  // read request
+  logic       request_valid;
+  logic       request_z;
+  logic       request_bank;
+  logic [3:0] request_subcarrier;
+  logic [3:0] request_word;
+  logic       request_buffer;
+  logic [1:0] request_symbol;
+  logic       request_end;
+  logic       request_slot_last;
+  logic       accepted;
+  logic       request_load;
+
+  assign fb_rd_en = request_valid;
+  assign fb_rd_bank = request_bank;
+  assign fb_rd_addr = {request_subcarrier, request_word};
+  assign fb_rd_last = request_valid & request_slot_last;
+  assign accepted = request_valid & fb_rd_grant;
+  assign request_load = ~request_valid | accepted;
+
+  // R loader
+  logic       r_parity;
+  logic [3:0] r_subcarrier;
+  logic [2:0] r_word;
+  logic       r_buffer;
+  logic       r_want;
+
+  assign r_want = have_desc
+                & ((r_word != 3'd0) | (rb_state[r_buffer] == FREE))
+                & ~(accepted & ~request_z);
+
+  // observation loader
+  logic       z_parity;
+  logic [3:0] z_subcarrier;
+  logic [1:0] z_symbol;
+  logic [3:0] z_word;
+  logic       z_busy;
+  logic       z_buffer;
+  logic       z_rb;
+  logic [3:0] z_next_word;
+  logic [2:0] z_symbols;
+  logic       z_want;
+  logic       z_group_end;
+  logic       z_prb_symbol_last;
+
+  assign z_symbols = table_symbols[z_parity];
+  assign z_next_word = z_busy ? z_word : first_z_word(z_symbol);
+  assign z_want = z_busy
+                | ((zb_state[z_buffer] == FREE)
+                 & (rb_state[z_rb] == FULL)
+                 & (rb_subcarrier[z_rb] == z_subcarrier)
+                 & (rb_parity[z_rb] == z_parity));
+  assign z_group_end = z_next_word == last_z_word(z_symbol);
+  assign z_prb_symbol_last = {1'b0, z_symbol} == z_symbols - 3'd1;
+
+  logic load_z;
+  logic load_r;
+
+  assign load_z = request_load & z_want;
+  assign load_r = request_load & ~z_want & r_want;
+
+  // read data in flight
+  logic       flight_valid [2];
+  logic       flight_z [2];
+  logic [3:0] flight_word [2];
+  logic       flight_buffer [2];
+  logic [1:0] flight_symbol [2];
+  logic       flight_end [2];
+
+  logic arrive_r;
+  logic arrive_z;
+
+  assign arrive_r = flight_valid[1] & ~flight_z[1];
+  assign arrive_z = flight_valid[1] & flight_z[1];
+
+  // scaling lanes
+  logic               hold_valid;
+  logic signed [17:0] hold_value;
+  logic [3:0]         hold_index;
+  logic               hold_buffer;
+
+  logic               lane_in_valid [2];
+  logic signed [17:0] lane_in_value [2];
+  logic [3:0]         lane_in_index [2];
+  logic               lane_in_buffer [2];
+  logic [15:0]        lane_in_scale [2];
+
+  logic               lane_valid [2];
+  logic [3:0]         lane_index [2];
+  logic               lane_buffer [2];
+  logic signed [25:0] lane_low [2];
+  logic signed [25:0] lane_high [2];
+  logic signed [17:0] lane_result [2];
+
+  logic [3:0] arrive_first_index;
+
+  // 3 * word, truncated: only words 0 to 5 reach the lanes
+  assign arrive_first_index = 4'({flight_word[1], 2'b00} - {2'b00, flight_word[1]});
+
+  assign hold_enable = arrive_r & (flight_word[1] != 4'd5);
+
+  assign lane_in_valid[0] = hold_valid | arrive_r;
+  assign lane_in_value[0] = hold_valid ? hold_value : fb_rd_data[17:0];
+  assign lane_in_index[0] = hold_valid ? hold_index : arrive_first_index;
+  assign lane_in_buffer[0] = hold_valid ? hold_buffer : flight_buffer[1];
+
+  assign lane_in_valid[1] = arrive_r & (flight_word[1] != 4'd5);
+  assign lane_in_value[1] = fb_rd_data[35:18];
+  assign lane_in_index[1] = arrive_first_index + 4'd1;
+  assign lane_in_buffer[1] = flight_buffer[1];
+
+  always_ff @(posedge hold_clk) begin
+    hold_value <= fb_rd_data[53:36];
+    hold_index <= arrive_first_index + 4'd2;
+    hold_buffer <= flight_buffer[1];
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [1:0] layer;
+    logic [1:0] code;
+
+    assign layer = rb_perm[lane_in_buffer[lane]][2 * column_of(lane_in_index[lane]) +: 2];
+    assign code = table_modulation[rb_parity[lane_in_buffer[lane]]][2 * layer +: 2];
+    assign lane_in_scale[lane] = scale_of(code);
+    assign lane_enable[lane] = lane_in_valid[lane];
+
+    mud_clock_gate u_gate_lane (
+      .clk         (clk),
+      .enable      (advance & lane_enable[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[lane])
+    );
+
+    logic [3:0]         index;
+    logic               buffer;
+    logic signed [25:0] low;
+    logic signed [25:0] high;
+
+    // split product keeps each stage near half a multiplier deep
+    always_ff @(posedge lane_clk[lane]) begin
+      index <= lane_in_index[lane];
+      buffer <= lane_in_buffer[lane];
+      low <= lane_in_value[lane] * $signed({1'b0, lane_in_scale[lane][7:0]});
+      high <= lane_in_value[lane] * $signed({1'b0, lane_in_scale[lane][15:8]});
+    end
+
+    assign lane_index[lane] = index;
+    assign lane_buffer[lane] = buffer;
+    assign lane_low[lane] = low;
+    assign lane_high[lane] = high;
+
+    assign lane_result[lane] = round_scaled(34'(lane_high[lane]) * 34'sd256 + 34'(lane_low[lane]));
+  end
+
+  // slot timing: a step starts every 3 cycles, position p = slot
+  logic [1:0] cycle;
+  logic [1:0] slot;
+
+  logic       step_active [7];
+  logic [1:0] step_position [7];
+  logic       step_token [7];
+
+  logic       step_zb;
+  logic       f3_valid_now;
+  logic       f3_rb;
+
+  assign step_active[0] = cycle == 2'd0;
+  assign step_position[0] = slot;
+  assign f3_valid_now = zb_state[step_zb] == FULL;
+  assign f3_rb = zb_rb[step_zb];
+
+  always_comb begin
+    case (slot)
+      2'd3:    step_token[0] = f3_valid_now;
+      2'd2:    step_token[0] = f2_valid;
+      2'd1:    step_token[0] = f1_valid;
+      default: step_token[0] = f0_valid;
+    endcase
+  end
+
+  // events of the step pipeline
+  logic f3_release;
+  logic f3_release_rb;
+
+  assign f3_release = step_active[6] & (step_position[6] == 2'd3) & step_token[6];
+  assign f3_release_rb = f3_release & zb_subcarrier_last[step_zb];
+
+  // control state
+  always_ff @(posedge control_clk) begin
+    if (core_reset) begin
+      cycle <= '0;
+      slot <= '0;
+      for (int k = 1; k < 7; k++) begin
+        step_active[k] <= 1'b0;
+        step_position[k] <= '0;
+        step_token[k] <= 1'b0;
+      end
+      step_zb <= 1'b0;
+      have_desc <= 1'b0;
+      request_valid <= 1'b0;
+      request_z <= 1'b0;
+      request_bank <= 1'b0;
+      request_subcarrier <= '0;
+      request_word <= '0;
+      request_buffer <= 1'b0;
+      request_symbol <= '0;
+      request_end <= 1'b0;
+      request_slot_last <= 1'b0;
+      r_parity <= 1'b1;
+      r_subcarrier <= '0;
+      r_word <= '0;
+      r_buffer <= 1'b0;
+      z_parity <= 1'b0;
+      z_subcarrier <= '0;
+      z_symbol <= '0;
+      z_word <= '0;
+      z_busy <= 1'b0;
+      z_buffer <= 1'b0;
+      z_rb <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        flight_valid[i] <= 1'b0;
+        flight_z[i] <= 1'b0;
+        flight_word[i] <= '0;
+        flight_buffer[i] <= 1'b0;
+        flight_symbol[i] <= '0;
+        flight_end[i] <= 1'b0;
+        rb_state[i] <= FREE;
+        zb_state[i] <= FREE;
+        lane_valid[i] <= 1'b0;
+      end
+      hold_valid <= 1'b0;
+      ls_valid <= 1'b0;
+    end else begin
+
+      // slot counters
+      if (cycle == 2'd2) begin
+        cycle <= 2'd0;
+        slot <= slot + 2'd1;
+      end else begin
+        cycle <= cycle + 2'd1;
+      end
+
+      for (int k = 1; k < 7; k++) begin
+        step_active[k] <= step_active[k - 1];
+        step_position[k] <= step_position[k - 1];
+        step_token[k] <= step_token[k - 1];
+      end
+
+      ls_valid <= step_active[0];
+
+      // descriptor
+      if (take) begin
+        have_desc <= 1'b1;
+        r_parity <= ~r_parity;
+      end
+
+      // request register
+      if (accepted) begin
+        request_valid <= 1'b0;
+      end
+
+      if (load_z) begin
+        request_valid <= 1'b1;
+        request_z <= 1'b1;
+        request_bank <= table_bank[z_parity];
+        request_subcarrier <= z_subcarrier;
+        request_word <= z_next_word;
+        request_buffer <= z_buffer;
+        request_symbol <= z_symbol;
+        request_end <= z_group_end;
+        request_slot_last <= z_group_end & z_prb_symbol_last;
+
+        if (!z_busy) begin
+          zb_state[z_buffer] <= FILLING;
+        end
+
+        if (z_group_end) begin
+          z_busy <= 1'b0;
+          z_buffer <= ~z_buffer;
+          if (z_prb_symbol_last) begin
+            z_symbol <= '0;
+            z_rb <= ~z_rb;
+            if (z_subcarrier == 4'd11) begin
+              z_subcarrier <= '0;
+              z_parity <= ~z_parity;
+            end else begin
+              z_subcarrier <= z_subcarrier + 4'd1;
+            end
+          end else begin
+            z_symbol <= z_symbol + 2'd1;
+          end
+        end else begin
+          z_busy <= 1'b1;
+          z_word <= z_next_word + 4'd1;
+        end
+      end
+
+      if (load_r) begin
+        request_valid <= 1'b1;
+        request_z <= 1'b0;
+        request_bank <= table_bank[r_parity];
+        request_subcarrier <= r_subcarrier;
+        request_word <= {1'b0, r_word};
+        request_buffer <= r_buffer;
+        request_symbol <= '0;
+        request_end <= r_word == 3'd5;
+        request_slot_last <= 1'b0;
+
+        if (r_word == 3'd0) begin
+          rb_state[r_buffer] <= FILLING;
+        end
+
+        if (r_word == 3'd5) begin
+          r_word <= '0;
+          r_buffer <= ~r_buffer;
+          if (r_subcarrier == 4'd11) begin
+            r_subcarrier <= '0;
+            have_desc <= 1'b0;
+          end else begin
+            r_subcarrier <= r_subcarrier + 4'd1;
+          end
+        end else begin
+          r_word <= r_word + 3'd1;
+        end
+      end
+
+      // data in flight, two advance cycles to the read data
+      flight_valid[0] <= accepted;
+      flight_z[0] <= request_z;
+      flight_word[0] <= request_word;
+      flight_buffer[0] <= request_buffer;
+      flight_symbol[0] <= request_symbol;
+      flight_end[0] <= request_end;
+      flight_valid[1] <= flight_valid[0];
+      flight_z[1] <= flight_z[0];
+      flight_word[1] <= flight_word[0];
+      flight_buffer[1] <= flight_buffer[0];
+      flight_symbol[1] <= flight_symbol[0];
+      flight_end[1] <= flight_end[0];
+
+      hold_valid <= hold_enable;
+      lane_valid[0] <= lane_in_valid[0];
+      lane_valid[1] <= lane_in_valid[1];
+
+      // buffer states
+      if (arrive_z && flight_end[1]) begin
+        zb_state[flight_buffer[1]] <= FULL;
+      end
+
+      if (lane_valid[0] && lane_index[0] == 4'd15) begin
+        rb_state[lane_buffer[0]] <= FULL;
+      end
+
+      if (f3_release) begin
+        zb_state[step_zb] <= FREE;
+        step_zb <= ~step_zb;
+      end
+
+      if (f3_release_rb) begin
+        rb_state[f3_rb] <= FREE;
+      end
+    end
+  end
+
+  // subcarrier buffers
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_rb
+    logic start;
+
+    assign start = load_r & (r_word == 3'd0) & (r_buffer == buffer[0]);
+    assign rb_enable[buffer] = start
+                             | (lane_valid[0] & (lane_buffer[0] == buffer[0]))
+                             | (lane_valid[1] & (lane_buffer[1] == buffer[0]));
+
+    mud_clock_gate u_gate_rb (
+      .clk         (clk),
+      .enable      (advance & rb_enable[buffer]),
+      .test_enable (scan_en),
+      .gated_clk   (rb_clk[buffer])
+    );
+
+    logic [3:0]         subcarrier;
+    logic               parity;
+    logic [7:0]         perm;
+    logic signed [17:0] value [16];
+
+    always_ff @(posedge rb_clk[buffer]) begin
+      if (start) begin
+        subcarrier <= r_subcarrier;
+        parity <= r_parity;
+        perm <= load_perm[8 * r_subcarrier +: 8];
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_valid[lane] && lane_buffer[lane] == buffer[0]) begin
+          value[lane_index[lane]] <= lane_result[lane];
+        end
+      end
+    end
+
+    assign rb_subcarrier[buffer] = subcarrier;
+    assign rb_parity[buffer] = parity;
+    assign rb_perm[buffer] = perm;
+    assign rb_real[buffer] = value;
+  end
+
+  // observation buffers
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_zb
+    logic start;
+
+    assign start = load_z & ~z_busy & (z_buffer == buffer[0]);
+    assign zb_enable[buffer] = start | (arrive_z & (flight_buffer[1] == buffer[0]));
+
+    mud_clock_gate u_gate_zb (
+      .clk         (clk),
+      .enable      (advance & zb_enable[buffer]),
+      .test_enable (scan_en),
+      .gated_clk   (zb_clk[buffer])
+    );
+
+    logic               rb;
+    logic               parity;
+    logic               first;
+    logic               last;
+    logic               subcarrier_last;
+    logic signed [17:0] value [8];
+
+    always_ff @(posedge zb_clk[buffer]) begin
+      if (start) begin
+        rb <= z_rb;
+        parity <= z_parity;
+        first <= (z_subcarrier == 4'd0) & (z_symbol == 2'd0);
+        last <= (z_subcarrier == 4'd11) & z_prb_symbol_last;
+        subcarrier_last <= z_prb_symbol_last;
+      end
+      if (arrive_z && flight_buffer[1] == buffer[0]) begin
+        for (int lane = 0; lane < 3; lane++) begin
+          for (int j = 0; j < 8; j++) begin
+            if (6'(3 * flight_word[1] + lane) == 6'(16 + 8 * flight_symbol[1] + j)) begin
+              value[j] <= fb_rd_data[18 * lane +: 18];
+            end
+          end
+        end
+      end
+    end
+
+    assign zb_rb[buffer] = rb;
+    assign zb_parity[buffer] = parity;
+    assign zb_first[buffer] = first;
+    assign zb_last[buffer] = last;
+    assign zb_subcarrier_last[buffer] = subcarrier_last;
+    assign zb_real[buffer] = value;
+  end
+
+  // step entry at c0
+  logic [7:0]         c0_perm;
+  logic               c0_parity;
+  logic               c0_first;
+  logic               c0_last;
+  logic signed [17:0] c0_u;
+  logic signed [17:0] c0_v [2];
+  logic [1:0]         c0_layer;
+  logic [1:0]         c0_code;
+
+  always_comb begin
+    case (slot)
+      2'd3: begin
+        c0_perm = rb_perm[f3_rb];
+        c0_parity = zb_parity[step_zb];
+        c0_first = zb_first[step_zb];
+        c0_last = zb_last[step_zb];
+        c0_u = rb_real[f3_rb][3];
+        c0_v[0] = zb_real[step_zb][6];
+        c0_v[1] = zb_real[step_zb][7];
+      end
+      2'd2: begin
+        c0_perm = f2_perm;
+        c0_parity = f2_parity;
+        c0_first = f2_first;
+        c0_last = f2_last;
+        c0_u = f2_u[2];
+        c0_v[0] = f2_z2[0];
+        c0_v[1] = f2_z2[1];
+      end
+      2'd1: begin
+        c0_perm = f1_perm;
+        c0_parity = f1_parity;
+        c0_first = f1_first;
+        c0_last = f1_last;
+        c0_u = f1_u[1];
+        c0_v[0] = f1_z1[0];
+        c0_v[1] = f1_z1[1];
+      end
+      default: begin
+        c0_perm = f0_perm;
+        c0_parity = f0_parity;
+        c0_first = f0_first;
+        c0_last = f0_last;
+        c0_u = f0_u;
+        c0_v[0] = f0_z[0];
+        c0_v[1] = f0_z[1];
+      end
+    endcase
+  end
+
+  assign c0_layer = c0_perm[2 * slot +: 2];
+  assign c0_code = table_modulation[c0_parity][2 * c0_layer +: 2];
+
+  // demapper hand-over
+  assign ls_enable = step_active[0];
+
+  always_ff @(posedge ls_clk) begin
+    ls_layer <= c0_layer;
+    ls_modulation <= c0_code;
+    ls_used <= step_token[0] & ({1'b0, c0_layer} < table_layers[c0_parity]);
+    ls_u <= c0_u;
+    ls_re <= c0_v[0];
+    ls_im <= c0_v[1];
+    ls_weight_mant <= table_weight_mant[c0_parity];
+    ls_weight_exp <= table_weight_exp[c0_parity];
+    ls_llr_scale <= table_llr_scale[c0_parity];
+    ls_re_last <= slot == 2'd0;
+    ls_prb_first_re <= step_token[0] & c0_first;
+    ls_prb_last_re <= step_token[0] & c0_last;
+  end
+
+  // slicing: count4 = clamp(floor((v + 16u) / 2u), 0, 15) by restoring division
+  logic [1:0]         slice0_code;
+  logic [1:0]         slice1_code;
+  logic [1:0]         slice2_code;
+  logic [17:0]        slice0_u;
+  logic [17:0]        slice1_u;
+  logic signed [23:0] slice0_rest [2];
+  logic signed [23:0] slice1_rest [2];
+  logic [1:0]         slice_high [2];
+  logic [3:0]         slice_count [2];
+  logic signed [4:0]  slice_level [2];
+
+  logic signed [23:0] step1_rest [2];
+  logic [1:0]         step1_bits [2];
+  logic [3:0]         step2_count [2];
+  logic signed [4:0]  step3_level [2];
+
+  assign slice_enable[0] = step_active[0] & step_token[0];
+  assign slice_enable[1] = step_active[1] & step_token[1];
+  assign slice_enable[2] = step_active[2] & step_token[2];
+  assign slice_enable[3] = step_active[3] & step_token[3];
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_slice_gate
+    mud_clock_gate u_gate_slice (
+      .clk         (clk),
+      .enable      (advance & slice_enable[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk[stage])
+    );
+  end
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      logic signed [23:0] rest;
+      logic signed [23:0] threshold;
+
+      rest = slice0_rest[d];
+      threshold = $signed({2'b00, slice0_u, 4'b0000});
+      step1_bits[d][1] = rest >= threshold;
+      if (step1_bits[d][1]) rest = rest - threshold;
+      threshold = $signed({3'b000, slice0_u, 3'b000});
+      step1_bits[d][0] = rest >= threshold;
+      if (step1_bits[d][0]) rest = rest - threshold;
+      step1_rest[d] = rest;
+
+      rest = slice1_rest[d];
+      threshold = $signed({4'b0000, slice1_u, 2'b00});
+      step2_count[d][1] = rest >= threshold;
+      if (step2_count[d][1]) rest = rest - threshold;
+      threshold = $signed({5'b00000, slice1_u, 1'b0});
+      step2_count[d][0] = rest >= threshold;
+      step2_count[d][3:2] = slice_high[d];
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      logic [4:0] levels;
+      logic signed [5:0] count;
+
+      levels = 5'd2 << slice2_code;
+      count = $signed({2'b00, slice_count[d]}) - 6'sd8 + $signed({1'b0, levels[4:1]});
+      if (count < 0) count = 0;
+      if (count > $signed({1'b0, levels - 5'd1})) count = $signed({1'b0, levels - 5'd1});
+      step3_level[d] = 5'(2 * count - $signed({1'b0, levels - 5'd1}));
+    end
+  end
+
+  always_ff @(posedge slice_clk[0]) begin
+    slice0_code <= c0_code;
+    slice0_u <= c0_u;
+    for (int d = 0; d < 2; d++) begin
+      slice0_rest[d] <= 24'(c0_v[d]) + $signed({2'b00, c0_u, 4'b0000});
+    end
+  end
+
+  always_ff @(posedge slice_clk[1]) begin
+    slice1_code <= slice0_code;
+    slice1_u <= slice0_u;
+    slice1_rest <= step1_rest;
+    slice_high <= step1_bits;
+  end
+
+  always_ff @(posedge slice_clk[2]) begin
+    slice2_code <= slice1_code;
+    slice_count <= step2_count;
+  end
+
+  always_ff @(posedge slice_clk[3]) begin
+    slice_level <= step3_level;
+  end
+
+  // cancellation: one (q, p) pair per cycle in c4..c6, q = p - 1 first
+  logic               mac_in_valid;
+  logic [1:0]         mac_in_position;
+  logic [1:0]         mac_in_row;
+  logic signed [17:0] mac_in_w [2];
+  logic signed [17:0] mac_in_z [2];
+
+  always_comb begin
+    mac_in_valid = 1'b0;
+    mac_in_position = step_position[4];
+    mac_in_row = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (step_active[4 + i] && step_token[4 + i] && step_position[4 + i] > 2'(i)) begin
+        mac_in_valid = 1'b1;
+        mac_in_position = step_position[4 + i];
+        mac_in_row = step_position[4 + i] - 2'd1 - 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    mac_in_w[0] = '0;
+    mac_in_w[1] = '0;
+    mac_in_z[0] = '0;
+    mac_in_z[1] = '0;
+    case (mac_in_position)
+      2'd3: begin
+        case (mac_in_row)
+          2'd2: begin
+            mac_in_w[0] = rb_real[f3_rb][14];
+            mac_in_w[1] = rb_real[f3_rb][15];
+          end
+          2'd1: begin
+            mac_in_w[0] = rb_real[f3_rb][12];
+            mac_in_w[1] = rb_real[f3_rb][13];
+          end
+          default: begin
+            mac_in_w[0] = rb_real[f3_rb][8];
+            mac_in_w[1] = rb_real[f3_rb][9];
+          end
+        endcase
+        mac_in_z[0] = zb_real[step_zb][2 * mac_in_row];
+        mac_in_z[1] = zb_real[step_zb][2 * mac_in_row + 1];
+      end
+      2'd2: begin
+        mac_in_w[0] = mac_in_row[0] ? f2_w12[0] : f2_w02[0];
+        mac_in_w[1] = mac_in_row[0] ? f2_w12[1] : f2_w02[1];
+        mac_in_z[0] = mac_in_row[0] ? f2_z1[0] : f2_z0[0];
+        mac_in_z[1] = mac_in_row[0] ? f2_z1[1] : f2_z0[1];
+      end
+      default: begin
+        mac_in_w[0] = f1_w01[0];
+        mac_in_w[1] = f1_w01[1];
+        mac_in_z[0] = f1_z0[0];
+        mac_in_z[1] = f1_z0[1];
+      end
+    endcase
+  end
+
+  logic               mac_valid;
+  logic [1:0]         mac_position;
+  logic [1:0]         mac_row;
+  logic signed [22:0] mac_product [4];
+  logic signed [17:0] mac_z [2];
+  logic signed [17:0] mac_result [2];
+
+  assign mac_enable = mac_in_valid;
+
+  // products w_re*m_I, w_im*m_Q, w_re*m_Q, w_im*m_I
+  always_ff @(posedge mac_clk) begin
+    mac_position <= mac_in_position;
+    mac_row <= mac_in_row;
+    mac_product[0] <= mac_in_w[0] * slice_level[0];
+    mac_product[1] <= mac_in_w[1] * slice_level[1];
+    mac_product[2] <= mac_in_w[0] * slice_level[1];
+    mac_product[3] <= mac_in_w[1] * slice_level[0];
+    mac_z <= mac_in_z;
+  end
+
+  always_comb begin
+    logic signed [24:0] difference [2];
+
+    difference[0] = 25'(mac_z[0]) - 25'(mac_product[0]) + 25'(mac_product[1]);
+    difference[1] = 25'(mac_z[1]) - 25'(mac_product[2]) - 25'(mac_product[3]);
+    for (int d = 0; d < 2; d++) begin
+      if (difference[d] > 25'sd131071) begin
+        mac_result[d] = 18'sd131071;
+      end else if (difference[d] < -25'sd131072) begin
+        mac_result[d] = -18'sd131072;
+      end else begin
+        mac_result[d] = difference[d][17:0];
+      end
+    end
+  end
+
+  // cancelled observations into the next entry
+  for (genvar target = 0; target < 6; target++) begin : g_z_gate
+    localparam logic [1:0] POSITION = target < 3 ? 2'd3 : (target < 5 ? 2'd2 : 2'd1);
+    localparam logic [1:0] ROW = target < 3 ? 2'(target) : (target < 5 ? 2'(target - 3) : 2'd0);
+
+    assign z_enable[target] = mac_valid & (mac_position == POSITION) & (mac_row == ROW);
+
+    mud_clock_gate u_gate_z (
+      .clk         (clk),
+      .enable      (advance & z_enable[target]),
+      .test_enable (scan_en),
+      .gated_clk   (z_clk[target])
+    );
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (core_reset) begin
+      mac_valid <= 1'b0;
+    end else begin
+      mac_valid <= mac_in_valid;
+    end
+  end
+
+  always_ff @(posedge z_clk[0]) f2_z0 <= mac_result;
+  always_ff @(posedge z_clk[1]) f2_z1 <= mac_result;
+  always_ff @(posedge z_clk[2]) f2_z2 <= mac_result;
+  always_ff @(posedge z_clk[3]) f1_z0 <= mac_result;
+  always_ff @(posedge z_clk[4]) f1_z1 <= mac_result;
+  always_ff @(posedge z_clk[5]) f0_z <= mac_result;
+
+  // column and tag copies at c5
+  for (genvar entry = 0; entry < 3; entry++) begin : g_copy_gate
+    assign copy_enable[entry] = step_active[5] & (step_position[5] == 2'(entry + 1));
+    assign copy_data_enable[entry] = copy_enable[entry] & step_token[5];
+
+    mud_clock_gate u_gate_copy (
+      .clk         (clk),
+      .enable      (control_enable & (core_reset | copy_enable[entry])),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk[entry])
+    );
+
+    mud_clock_gate u_gate_copy_data (
+      .clk         (clk),
+      .enable      (advance & copy_data_enable[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_data_clk[entry])
+    );
+  end
+
+  always_ff @(posedge copy_clk[2]) begin
+    if (core_reset) begin
+      f2_valid <= 1'b0;
+    end else begin
+      f2_valid <= step_token[5];
+    end
+  end
+
+  always_ff @(posedge copy_data_clk[2]) begin
+    f2_parity <= zb_parity[step_zb];
+    f2_perm <= rb_perm[f3_rb];
+    f2_first <= zb_first[step_zb];
+    f2_last <= zb_last[step_zb];
+    f2_u[0] <= rb_real[f3_rb][0];
+    f2_u[1] <= rb_real[f3_rb][1];
+    f2_u[2] <= rb_real[f3_rb][2];
+    f2_w01[0] <= rb_real[f3_rb][4];
+    f2_w01[1] <= rb_real[f3_rb][5];
+    f2_w02[0] <= rb_real[f3_rb][6];
+    f2_w02[1] <= rb_real[f3_rb][7];
+    f2_w12[0] <= rb_real[f3_rb][10];
+    f2_w12[1] <= rb_real[f3_rb][11];
+  end
+
+  always_ff @(posedge copy_clk[1]) begin
+    if (core_reset) begin
+      f1_valid <= 1'b0;
+    end else begin
+      f1_valid <= step_token[5];
+    end
+  end
+
+  always_ff @(posedge copy_data_clk[1]) begin
+    f1_parity <= f2_parity;
+    f1_perm <= f2_perm;
+    f1_first <= f2_first;
+    f1_last <= f2_last;
+    f1_u[0] <= f2_u[0];
+    f1_u[1] <= f2_u[1];
+    f1_w01 <= f2_w01;
+  end
+
+  always_ff @(posedge copy_clk[0]) begin
+    if (core_reset) begin
+      f0_valid <= 1'b0;
+    end else begin
+      f0_valid <= step_token[5];
+    end
+  end
+
+  always_ff @(posedge copy_data_clk[0]) begin
+    f0_parity <= f1_parity;
+    f0_perm <= f1_perm;
+    f0_first <= f1_first;
+    f0_last <= f1_last;
+    f0_u <= f1_u[0];
+  end
 
 endmodule
