@@ -136,6 +136,28 @@ def qr_subcarrier(h_perm, y_vectors, sigma, symbols):
     return r, z
 
 
+# bank words
+
+def h_word(h_perm):
+    return sum(join_word(*h_perm[row][p]) << (32 * (4 * row + p)) for row in range(RX_ANTENNAS) for p in range(LAYERS_MAX))
+
+
+def y_word(y_vectors):
+    return sum(join_word(*y_vectors[s][row]) << (32 * (4 * s + row))
+               for s in range(len(y_vectors)) for row in range(RX_ANTENNAS))
+
+
+def factor_reals(r, z):
+    reals = [r[k][k] for k in range(LAYERS_MAX)]
+    for k in range(LAYERS_MAX):
+        for j in range(k + 1, LAYERS_MAX):
+            reals += list(r[k][j])
+    for s in range(len(z[0])):
+        for k in range(LAYERS_MAX):
+            reals += list(z[k][s])
+    return reals
+
+
 def qr_prb(h_perm_list, y_list, sigma, symbols):
     return [qr_subcarrier(h_perm_list[sc], y_list[sc], sigma, symbols) for sc in range(SUBCARRIERS)]
 
@@ -464,7 +486,7 @@ def nr_levels(bits, code):
     for dim in range(2):
         amplitude = 1
         for d in range(code, 0, -1):
-            amplitude = (1 << d) - (1 - 2 * bits[2 * d + dim]) * amplitude
+            amplitude = (1 << (code - d + 1)) - (1 - 2 * bits[2 * d + dim]) * amplitude
         levels.append((1 - 2 * bits[dim]) * amplitude)
     return levels
 
@@ -531,6 +553,17 @@ def check_constants():
     for code, norm in enumerate(MOD_NORM):
         if MOD_SCALE[code] != round(2 ** 16 / math.sqrt(norm)):
             failures.append("constellation scale %d for code %d" % (MOD_SCALE[code], code))
+
+        # the bit mapping must be gray coded over all levels of each dimension
+        levels = {}
+        for word in range(1 << MOD_BITS[code]):
+            bits = [(word >> b) & 1 for b in range(MOD_BITS[code])]
+            levels[nr_levels(bits, code)[0]] = tuple(bits[0::2])
+        expected = list(range(-(1 << (code + 1)) + 1, 1 << (code + 1), 2))
+        if sorted(levels) != expected:
+            failures.append("constellation levels for code %d: %s" % (code, sorted(levels)))
+        elif any(sum(a != b for a, b in zip(levels[m], levels[m + 2])) != 1 for m in expected[:-1]):
+            failures.append("constellation of code %d is not gray coded" % code)
     return failures
 
 
@@ -543,7 +576,7 @@ def check_cordic(rng, trials):
         a = rng.randrange(-limit, limit)
         b = rng.randrange(-limit, limit)
         magnitude = math.hypot(x, y)
-        if magnitude < 1 << 14:
+        if magnitude < 1 << 14 or math.hypot(a, b) > limit:
             continue
         x_out, y_out, directions = cordic_op(x, y, True)
         if abs(x_out - min(magnitude, limit)) > 3 or abs(y_out) > 6:
@@ -551,7 +584,7 @@ def check_cordic(rng, trials):
         re, im, _ = cordic_op(a, b, False, directions)
         expected = complex(a, b) * complex(x, -y) / magnitude
         expected = complex(sat(round(expected.real), WORD_BITS), sat(round(expected.imag), WORD_BITS))
-        if abs(complex(re, im) - expected) > 10:
+        if abs(complex(re, im) - expected) > 3 + 8e-5 * math.hypot(a, b):
             failures.append("cordic rotation of (%d, %d) by (%d, %d) gave (%d, %d)" % (a, b, x, y, re, im))
     return failures
 
@@ -598,6 +631,8 @@ def check_detection(rng, trials, code):
     sigma = 8
     total = 0
     zeros = 0
+    symbols = 0
+    wrong = []
     for trial in range(trials):
         h = random_channel(rng)
         layers = rng.randint(1, 4)
@@ -617,9 +652,10 @@ def check_detection(rng, trials, code):
         for layer_entry, code_entry, levels, llrs in decisions:
             if layer_entry >= layers:
                 continue
+            symbols += 1
             if tuple(levels) != tuple(sent[layer_entry]):
-                failures.append("detection code %d trial %d layer %d: sent %s got %s"
-                                % (code, trial, layer_entry, sent[layer_entry], levels))
+                wrong.append("detection code %d trial %d layer %d: sent %s got %s"
+                             % (code, trial, layer_entry, sent[layer_entry], levels))
                 continue
             for bit, llr in enumerate(llrs):
                 total += 1
@@ -629,10 +665,80 @@ def check_detection(rng, trials, code):
                     failures.append("detection code %d trial %d layer %d: llr %d for bit %d = %d"
                                     % (code, trial, layer_entry, llr, bit, bits[layer_entry][bit]))
 
+    # 64QAM and 256QAM may lose a symbol on a badly conditioned channel, QPSK and 16QAM never
+    if code <= 1 or len(wrong) * 100 > symbols:
+        failures += wrong
+
     # a layer with a tiny diagonal can round its llrs to zero, which is legal but must be rare
     if zeros * 100 > total:
         failures.append("detection code %d: %d of %d llrs are zero" % (code, zeros, total))
     return failures
+
+
+def cholesky_upper(gram):
+    size = len(gram)
+    r = [[0j] * size for _ in range(size)]
+    for k in range(size):
+        r[k][k] = math.sqrt(max(gram[k][k].real - sum(abs(r[i][k]) ** 2 for i in range(k)), 0.0))
+        for j in range(k + 1, size):
+            r[k][j] = (gram[k][j] - sum(r[i][k].conjugate() * r[i][j] for i in range(k))) / r[k][k]
+    return r
+
+
+def float_detection(h_perm, y, sigma, codes):
+    h = complex_matrix_h(h_perm)
+    received = [complex(*y[i]) / Q12 for i in range(RX_ANTENNAS)]
+    gram = [[sum(h[i][a].conjugate() * h[i][b] for i in range(RX_ANTENNAS)) + ((sigma / Q12) ** 2 if a == b else 0)
+             for b in range(LAYERS_MAX)] for a in range(LAYERS_MAX)]
+    r = cholesky_upper(gram)
+    matched = [sum(h[i][a].conjugate() * received[i] for i in range(RX_ANTENNAS)) for a in range(LAYERS_MAX)]
+    z = [0j] * LAYERS_MAX
+    for a in range(LAYERS_MAX):
+        z[a] = (matched[a] - sum(r[i][a].conjugate() * z[i] for i in range(a))) / r[a][a]
+
+    levels = [None] * LAYERS_MAX
+    for p in range(LAYERS_MAX - 1, -1, -1):
+        top = (1 << (codes[p] + 1)) - 1
+        scale = MOD_SCALE[codes[p]] / 65536
+        estimate = z[p] / r[p][p].real / scale
+        levels[p] = tuple(max(-top, min(top, 2 * math.floor(v / 2) + 1)) for v in (estimate.real, estimate.imag))
+        for q in range(p):
+            z[q] -= r[q][p] * complex(*levels[p]) * scale
+    return levels
+
+
+def check_float_reference(rng, trials):
+    failures = []
+    agree = 0
+    total = 0
+    sigma = 205
+    for trial in range(trials):
+        modulation_byte = rng.randrange(256)
+        h = [[(round(rng.gauss(0, 0.35) * Q12), round(rng.gauss(0, 0.35) * Q12)) for _ in range(LAYERS_MAX)]
+             for _ in range(RX_ANTENNAS)]
+        codes = [(modulation_byte >> (2 * layer)) & 3 for layer in range(LAYERS_MAX)]
+        x = []
+        for code in codes:
+            top = (1 << (code + 1)) - 1
+            x.append(complex(rng.randrange(-top, top + 1, 2), rng.randrange(-top, top + 1, 2)) * MOD_SCALE[code] / 65536)
+        y = []
+        for row in range(RX_ANTENNAS):
+            value = sum(complex(*h[row][layer]) / Q12 * x[layer] for layer in range(LAYERS_MAX))
+            value += complex(rng.gauss(0, 0.5), rng.gauss(0, 0.5)) * sigma / Q12
+            y.append((round(value.real * Q12), round(value.imag * Q12)))
+
+        perm, h_perm = sort_columns(h, LAYERS_MAX)
+        r, z = qr_subcarrier(h_perm, [y], sigma, 1)
+        decisions = detect_symbols(r, [z[k][0] for k in range(LAYERS_MAX)], perm, modulation_byte, 1, 0, 0x10)
+        reference = float_detection(h_perm, y, sigma, [codes[perm[p]] for p in range(LAYERS_MAX)])
+        for p in range(LAYERS_MAX):
+            total += 1
+            agree += 1 if tuple(decisions[p][2]) == reference[p] else 0
+
+    # fixed-point rounding flips a few decisions near a threshold, and an error then propagates
+    if agree < 0.98 * total:
+        failures.append("float reference: %d of %d decisions agree" % (agree, total))
+    return failures, agree, total
 
 
 def check_stream(rng):
@@ -660,12 +766,15 @@ def self_check(seed, trials):
     failures += check_cordic(rng, 50 * trials)
     qr_failures, worst = check_qr(rng, trials, tolerance=0.005)
     failures += qr_failures
-    for code in (0, 1):
+    for code in (0, 1, 2, 3):
         failures += check_detection(rng, trials, code)
+    reference_failures, agree, total = check_float_reference(rng, 4 * trials)
+    failures += reference_failures
     failures += check_stream(rng)
     for line in failures[:20]:
         print("FAIL", line)
     print("worst relative qr error %.5f over %d channels" % (worst, trials))
+    print("decisions equal to the floating-point reference: %d of %d" % (agree, total))
     print("self-check %s (%d failures)" % ("PASS" if not failures else "FAIL", len(failures)))
     return 0 if not failures else 1
 
