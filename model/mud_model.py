@@ -49,9 +49,9 @@ def cordic_op(x, y, vectoring, directions=None):
             quadrant = 1
         else:
             quadrant = 2
-        dirs = []
+        steps = []
     else:
-        quadrant, dirs = directions
+        quadrant, steps = directions
 
     if quadrant == 1:
         x, y = y, wrap(-x, ENGINE_BITS)
@@ -61,9 +61,9 @@ def cordic_op(x, y, vectoring, directions=None):
     for i in range(MICRO_ROTATIONS):
         if vectoring:
             direction = 1 if y < 0 else 0
-            dirs.append(direction)
+            steps.append(direction)
         else:
-            direction = dirs[i]
+            direction = steps[i]
         x_shift = x >> i
         y_shift = y >> i
         if direction == 0:
@@ -75,7 +75,7 @@ def cordic_op(x, y, vectoring, directions=None):
 
     x_out = sat(rhaz(x * GAIN_CORRECTION, 18), WORD_BITS)
     y_out = sat(rhaz(y * GAIN_CORRECTION, 18), WORD_BITS)
-    return x_out, y_out, (quadrant, list(dirs))
+    return x_out, y_out, (quadrant, list(steps))
 
 
 # ingest sort
@@ -111,18 +111,18 @@ def qr_subcarrier(h_perm, y_vectors, sigma, symbols):
         row = [(sat(re, WORD_BITS), sat(im, WORD_BITS)) for re, im in row]
 
         for k in range(LAYERS_MAX):
-            magnitude, _, phase_dirs = cordic_op(row[k][0], row[k][1], True)
+            magnitude, _, phase_directions = cordic_op(row[k][0], row[k][1], True)
             rotated = list(row)
             for j in range(k + 1, width):
-                re, im, _ = cordic_op(row[j][0], row[j][1], False, phase_dirs)
+                re, im, _ = cordic_op(row[j][0], row[j][1], False, phase_directions)
                 rotated[j] = (re, im)
 
-            diagonal, _, real_dirs = cordic_op(r_re[k][k], magnitude, True)
+            diagonal, _, real_directions = cordic_op(r_re[k][k], magnitude, True)
             r_re[k][k] = diagonal
             passed = list(rotated)
             for j in range(k + 1, width):
-                r_re[k][j], h_re, _ = cordic_op(r_re[k][j], rotated[j][0], False, real_dirs)
-                r_im[k][j], h_im, _ = cordic_op(r_im[k][j], rotated[j][1], False, real_dirs)
+                r_re[k][j], h_re, _ = cordic_op(r_re[k][j], rotated[j][0], False, real_directions)
+                r_im[k][j], h_im, _ = cordic_op(r_im[k][j], rotated[j][1], False, real_directions)
                 passed[j] = (h_re, h_im)
             row = passed
 
@@ -156,10 +156,6 @@ def factor_reals(r, z):
         for k in range(LAYERS_MAX):
             reals += list(z[k][s])
     return reals
-
-
-def qr_prb(h_perm_list, y_list, sigma, symbols):
-    return [qr_subcarrier(h_perm_list[sc], y_list[sc], sigma, symbols) for sc in range(SUBCARRIERS)]
 
 
 # back-substitution and demapper
@@ -196,7 +192,7 @@ def detect_symbols(r, z_s, perm, modulation_byte, weight_mant, weight_exp, llr_s
         scale = MOD_SCALE[code]
         levels = 1 << (code + 1)
         u = rhaz(r[p][p] * scale, 16)
-        gain = min((1 << 18) - 1, rhaz(u * weight_mant * llr_scale * (1 << weight_exp), 20))
+        gain = sat_u(rhaz(u * weight_mant * llr_scale * (1 << weight_exp), 20), 18)
 
         v_re, v_im = z[p]
         m_re = slice_level(v_re, u, levels)
@@ -358,7 +354,6 @@ KIND_BEAT = 0
 KIND_WRITE = 1
 KIND_COMMIT = 2
 KIND_GAP = 3
-MAX_BEATS = 97
 
 
 def beat_record(data, first, last, sequence):
@@ -432,7 +427,7 @@ class Parser:
             self.drop()
             return []
         sigma, weight_mant, weight_exp, symbols = noise_fields(self.beats[48])
-        if not 1 <= symbols <= 4 or length != 49 + 12 * symbols or length > MAX_BEATS:
+        if not 1 <= symbols <= 4 or length != 49 + 12 * symbols:
             self.drop()
             return []
         h_list, y_list = unpack_prb(self.beats, symbols)
@@ -440,12 +435,9 @@ class Parser:
 
 
 def process_stream(records, racing=(), ring_resets=(), core_resets=(), registers=None):
-    """Expected LLR beats for a list of in.hex records.
-
-    racing: PRB sequence numbers whose snapshot is taken after the ring records that follow their
-    first beat. ring_resets: record indices cut by a ring reset (the record is lost and the registers
-    return to their defaults). core_resets: record indices after which the core is reset.
-    """
+    # racing: PRBs whose snapshot is taken after the ring records that follow their first beat
+    # ring_resets: record indices cut by a ring reset, so the record is lost
+    # core_resets: record indices after which the core is reset
     registers = registers or RegisterFile()
     parser = Parser(registers)
     output = []
