@@ -73,8 +73,8 @@ class Prb:
         return model.pack_prb(self.h_list, self.y_list, self.noise)
 
 
-def make_prb(rng, symbols, layers, modulation_byte, sigma_real, amplitude=0.5, channel=None):
-    channel = channel or rayleigh_channel(rng, amplitude)
+def make_prb(rng, symbols, layers, modulation_byte, sigma_real, channel=None):
+    channel = channel or rayleigh_channel(rng)
     sigma = min(0xFFFF, round(sigma_real * 4096))
     weight_mant, weight_exp = weight_fields(sigma)
     h_list = []
