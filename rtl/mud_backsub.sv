@@ -128,6 +128,8 @@ module mud_backsub
 
   // subcarrier buffers of scaled R, double buffered by subcarrier
   logic [1:0]         rb_state [2];
+  logic               rb_r_issued [2];
+  logic               rb_z_issued [2];
   logic [3:0]         rb_subcarrier [2];
   logic               rb_parity [2];
   logic [7:0]         rb_perm [2];
@@ -246,9 +248,10 @@ module mud_backsub
   logic       r_buffer;
   logic       r_want;
 
+  // word 5 holds one real and rides lane 1, so it may follow word 4 directly
   assign r_want = have_desc
                 & ((r_word != 3'd0) | (rb_state[r_buffer] == FREE))
-                & ~(accepted & ~request_z);
+                & ~(accepted & ~request_z & (r_word != 3'd5));
 
   // observation loader
   logic       z_parity;
@@ -268,7 +271,7 @@ module mud_backsub
   assign z_next_word = z_busy ? z_word : first_z_word(z_symbol);
   assign z_want = z_busy
                 | ((zb_state[z_buffer] == FREE)
-                 & (rb_state[z_rb] == FULL)
+                 & (rb_state[z_rb] != FREE)
                  & (rb_subcarrier[z_rb] == z_subcarrier)
                  & (rb_parity[z_rb] == z_parity));
   assign z_group_end = z_next_word == last_z_word(z_symbol);
@@ -277,8 +280,9 @@ module mud_backsub
   logic load_z;
   logic load_r;
 
-  assign load_z = request_load & z_want;
-  assign load_r = request_load & ~z_want & r_want;
+  // R words may issue only every other cycle, so observation words fill the gaps
+  assign load_r = request_load & r_want;
+  assign load_z = request_load & ~r_want & z_want;
 
   // read data in flight
   logic       flight_valid [2];
@@ -320,14 +324,18 @@ module mud_backsub
 
   assign hold_enable = arrive_r & (flight_word[1] != 4'd5);
 
-  assign lane_in_valid[0] = hold_valid | arrive_r;
+  logic arrive_short;
+
+  assign arrive_short = arrive_r & (flight_word[1] == 4'd5);
+
+  assign lane_in_valid[0] = hold_valid | (arrive_r & ~arrive_short);
   assign lane_in_value[0] = hold_valid ? hold_value : fb_rd_data[17:0];
   assign lane_in_index[0] = hold_valid ? hold_index : arrive_first_index;
   assign lane_in_buffer[0] = hold_valid ? hold_buffer : flight_buffer[1];
 
-  assign lane_in_valid[1] = arrive_r & (flight_word[1] != 4'd5);
-  assign lane_in_value[1] = fb_rd_data[35:18];
-  assign lane_in_index[1] = arrive_first_index + 4'd1;
+  assign lane_in_valid[1] = arrive_r;
+  assign lane_in_value[1] = arrive_short ? fb_rd_data[17:0] : fb_rd_data[35:18];
+  assign lane_in_index[1] = arrive_short ? 4'd15 : arrive_first_index + 4'd1;
   assign lane_in_buffer[1] = flight_buffer[1];
 
   always_ff @(posedge hold_clk) begin
@@ -387,8 +395,8 @@ module mud_backsub
 
   assign step_active[0] = cycle == 2'd0;
   assign step_position[0] = slot;
-  assign f3_valid_now = zb_state[step_zb] == FULL;
   assign f3_rb = zb_rb[step_zb];
+  assign f3_valid_now = (zb_state[step_zb] == FULL) & (rb_state[f3_rb] == FULL);
 
   always_comb begin
     case (slot)
@@ -446,6 +454,8 @@ module mud_backsub
         flight_symbol[i] <= '0;
         flight_end[i] <= 1'b0;
         rb_state[i] <= FREE;
+        rb_r_issued[i] <= 1'b0;
+        rb_z_issued[i] <= 1'b0;
         zb_state[i] <= FREE;
         lane_valid[i] <= 1'b0;
       end
@@ -489,10 +499,14 @@ module mud_backsub
         request_buffer <= z_buffer;
         request_symbol <= z_symbol;
         request_end <= z_group_end;
-        request_slot_last <= z_group_end & z_prb_symbol_last;
+        request_slot_last <= z_group_end & z_prb_symbol_last & rb_r_issued[z_rb];
 
         if (!z_busy) begin
           zb_state[z_buffer] <= FILLING;
+        end
+
+        if (z_group_end && z_prb_symbol_last) begin
+          rb_z_issued[z_rb] <= 1'b1;
         end
 
         if (z_group_end) begin
@@ -525,10 +539,16 @@ module mud_backsub
         request_buffer <= r_buffer;
         request_symbol <= '0;
         request_end <= r_word == 3'd5;
-        request_slot_last <= 1'b0;
+        request_slot_last <= (r_word == 3'd5) & rb_z_issued[r_buffer];
 
         if (r_word == 3'd0) begin
           rb_state[r_buffer] <= FILLING;
+          rb_r_issued[r_buffer] <= 1'b0;
+          rb_z_issued[r_buffer] <= 1'b0;
+        end
+
+        if (r_word == 3'd5) begin
+          rb_r_issued[r_buffer] <= 1'b1;
         end
 
         if (r_word == 3'd5) begin
@@ -568,8 +588,8 @@ module mud_backsub
         zb_state[flight_buffer[1]] <= FULL;
       end
 
-      if (lane_valid[0] && lane_index[0] == 4'd15) begin
-        rb_state[lane_buffer[0]] <= FULL;
+      if (lane_valid[1] && lane_index[1] == 4'd15) begin
+        rb_state[lane_buffer[1]] <= FULL;
       end
 
       if (f3_release) begin
