@@ -1,0 +1,1187 @@
+module mud_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int IN_WORDS = 16384;
+  localparam int OUT_WORDS = 32768;
+  localparam int MAX_PRB = 1024;
+  localparam int RING_SLOTS = 256;
+  localparam int MAX_ERRORS = 5;
+  localparam int MAX_RESETS = 16;
+
+  // edges between a reset pin change and the port registers seeing it
+  localparam int RESET_LATENCY = 3;
+
+  localparam logic [7:0] REG_LAYERS = 8'h00;
+  localparam logic [7:0] REG_MODULATION = 8'h01;
+  localparam logic [7:0] REG_LLR_SCALE = 8'h02;
+  localparam logic [7:0] REG_COMMIT = 8'h03;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_UNUSED = 8'h05;
+
+  localparam int KIND_BEAT = 0;
+  localparam int KIND_WRITE = 1;
+  localparam int KIND_COMMIT = 2;
+  localparam int KIND_GAP = 3;
+
+  // clocks and resets
+  real clk_period = 0.9042;
+  real ring_period = 10.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // design ports
+  logic [127:0] s_axis_tdata = '0;
+  logic [0:0] s_axis_tuser = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic [7:0] m_axis_tuser;
+  logic m_axis_tready = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_first = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_ready;
+  logic ring_out_valid;
+  logic ring_out_first;
+  logic [7:0] ring_out_data;
+  logic ring_out_ready = 1'b0;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  mud dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tready  (m_axis_tready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_in_data   (ring_in_data),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .ring_out_data  (ring_out_data),
+    .ring_out_ready (ring_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run selection
+  string test_name = "workload";
+  string case_dir = "";
+  int seed = 1;
+  bit random_ready = 1'b0;
+  bit random_gaps = 1'b0;
+  bit ring_traffic = 1'b0;
+  bit random_ring_ready = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("ring_period_ns=%f", ring_period));
+    case_dir = {"tests/cases/", test_name, "/"};
+    void'($value$plusargs("cases=%s", case_dir));
+    random_ready = (test_name == "backpressure");
+    random_gaps = (test_name == "backpressure");
+    ring_traffic = (test_name == "ring_reset");
+    random_ring_ready = (test_name == "ring_reset");
+    void'($urandom(seed));
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+    join_none
+  end
+
+  // failure reporting
+  int errors = 0;
+  int beats_checked = 0;
+  int frames_checked = 0;
+
+  function automatic void finish_run();
+    $display("bench: test %s, %0d LLR beats and %0d ring frames checked, %0d errors",
+             test_name, beats_checked, frames_checked, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endfunction
+
+  // case files
+  bit cases_loaded = 1'b0;
+  logic [143:0] in_mem [IN_WORDS];
+  logic [95:0] out_mem [OUT_WORDS];
+  logic [95:0] alt_mem [OUT_WORDS];
+  int in_count = 0;
+  int out_count = 0;
+  int alt_count = 0;
+
+  int exp_first [MAX_PRB];
+  int exp_beats [MAX_PRB];
+  int alt_first [MAX_PRB];
+  int alt_beats [MAX_PRB];
+  int prb_symbols [MAX_PRB];
+  int prb_order [MAX_PRB];
+  int prb_total = 0;
+
+  // reset points, by record index
+  int core_reset_after [MAX_RESETS];
+  int core_reset_cycles [MAX_RESETS];
+  int core_reset_total = 0;
+  int ring_reset_at [MAX_RESETS];
+  int ring_reset_total = 0;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic void index_expected(input bit alternative);
+    int count;
+    int previous;
+    int prb;
+    logic [95:0] record;
+    count = alternative ? alt_count : out_count;
+    previous = -1;
+    for (int i = 1; i <= count; i++) begin
+      record = alternative ? alt_mem[i] : out_mem[i];
+      prb = int'(record[89:80]);
+      if (prb != previous) begin
+        if ((alternative ? alt_beats[prb] : exp_beats[prb]) != 0)
+          fail($sformatf("%s lists PRB %0d in two places", alternative ? "out_alt.hex" : "out.hex", prb));
+        if (alternative) begin
+          alt_first[prb] = i;
+        end else begin
+          exp_first[prb] = i;
+          prb_order[prb_total] = prb;
+          prb_total++;
+        end
+        previous = prb;
+      end
+      if (alternative)
+        alt_beats[prb]++;
+      else
+        exp_beats[prb]++;
+    end
+  endfunction
+
+  function automatic void index_input();
+    int beat;
+    int prb;
+    logic [143:0] record;
+    beat = 0;
+    prb = 0;
+    for (int i = 1; i <= in_count; i++) begin
+      record = in_mem[i];
+      if (int'(record[143:140]) == KIND_BEAT) begin
+        if (record[128]) begin
+          beat = 0;
+          prb = int'(record[139:130]);
+        end
+        if (beat == 48 && prb_symbols[prb] == 0)
+          prb_symbols[prb] = int'(record[50:48]);
+        beat++;
+      end
+    end
+  endfunction
+
+  function automatic int last_record_of(input int prb);
+    int index;
+    index = 0;
+    for (int i = 1; i <= in_count; i++)
+      if (int'(in_mem[i][143:140]) == KIND_BEAT && int'(in_mem[i][139:130]) == prb)
+        index = i;
+    return index;
+  endfunction
+
+  function automatic bit is_ring_record(input int index);
+    return int'(in_mem[index][143:140]) == KIND_WRITE || int'(in_mem[index][143:140]) == KIND_COMMIT;
+  endfunction
+
+  function automatic int first_record_of(input int prb);
+    for (int i = 1; i <= in_count; i++)
+      if (int'(in_mem[i][143:140]) == KIND_BEAT && in_mem[i][128] && int'(in_mem[i][139:130]) == prb)
+        return i;
+    return 0;
+  endfunction
+
+  // The core_reset case is cut after beat 35 of PRB 3 and beat 60 of PRB 7, and
+  // the ring_reset case loses the first ring record after PRBs 1 and 4 to a ring
+  // reset in the middle of its frame.
+  int core_reset_prbs [2] = '{3, 7};
+  int core_reset_beats [2] = '{35, 60};
+  int ring_reset_prbs [2] = '{1, 4};
+
+  function automatic void place_resets();
+    int index;
+    if (test_name == "core_reset") begin
+      foreach (core_reset_prbs[k]) begin
+        index = first_record_of(core_reset_prbs[k]);
+        if (index == 0 || last_record_of(core_reset_prbs[k]) < index + core_reset_beats[k] + 1) begin
+          fail($sformatf("core_reset case has no beat %0d in PRB %0d", core_reset_beats[k], core_reset_prbs[k]));
+        end else begin
+          core_reset_after[core_reset_total] = index + core_reset_beats[k];
+          core_reset_cycles[core_reset_total] = k == 0 ? 6 : 160;
+          core_reset_total++;
+        end
+      end
+    end
+    if (test_name == "ring_reset") begin
+      foreach (ring_reset_prbs[k]) begin
+        index = last_record_of(ring_reset_prbs[k]);
+        while (index != 0 && index <= in_count && !is_ring_record(index))
+          index++;
+        if (index == 0 || index > in_count) begin
+          fail($sformatf("ring_reset case has no ring record after PRB %0d", ring_reset_prbs[k]));
+        end else begin
+          ring_reset_at[ring_reset_total] = index;
+          ring_reset_total++;
+        end
+      end
+    end
+  endfunction
+
+  initial begin
+    for (int i = 0; i < MAX_PRB; i++) begin
+      exp_first[i] = 0;
+      exp_beats[i] = 0;
+      alt_first[i] = 0;
+      alt_beats[i] = 0;
+      prb_symbols[i] = 0;
+      prb_order[i] = 0;
+    end
+    #0.001;
+    if (!file_exists({case_dir, "in.hex"}) || !file_exists({case_dir, "out.hex"})) begin
+      fail($sformatf("case files missing in %s", case_dir));
+      finish_run();
+    end
+    $readmemh({case_dir, "in.hex"}, in_mem);
+    $readmemh({case_dir, "out.hex"}, out_mem);
+    in_count = int'(in_mem[0]);
+    out_count = int'(out_mem[0]);
+    if (file_exists({case_dir, "out_alt.hex"})) begin
+      $readmemh({case_dir, "out_alt.hex"}, alt_mem);
+      alt_count = int'(alt_mem[0]);
+    end
+    if (in_count >= IN_WORDS || out_count >= OUT_WORDS || alt_count >= OUT_WORDS) begin
+      fail("case file longer than the bench arrays");
+      finish_run();
+    end
+    index_input();
+    index_expected(1'b0);
+    index_expected(1'b1);
+    place_resets();
+    $display("bench: test %s, %0d input records, %0d expected beats in %0d PRBs, %0d alternative beats",
+             test_name, in_count, out_count, prb_total, alt_count);
+    cases_loaded = 1'b1;
+  end
+
+  // reset windows
+  // A pin change reaches the port registers on the third edge, so the ports are
+  // judged from the fourth edge after a fall and up to the third edge after a rise.
+  int core_edges_low = 0;
+  int core_edges_high = 0;
+  int ring_edges_low = 0;
+  int ring_edges_high = 0;
+  bit core_reset_acted = 1'b0;
+  bit ring_reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_edges_high <= 0;
+      if (core_edges_low < 1000000)
+        core_edges_low <= core_edges_low + 1;
+      if (core_edges_low >= RESET_LATENCY)
+        core_reset_acted <= 1'b1;
+    end else begin
+      core_edges_low <= 0;
+      if (core_edges_high < 1000000)
+        core_edges_high <= core_edges_high + 1;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_edges_high <= 0;
+      if (ring_edges_low < 1000000)
+        ring_edges_low <= ring_edges_low + 1;
+      if (ring_edges_low >= RESET_LATENCY)
+        ring_reset_acted <= 1'b1;
+    end else begin
+      ring_edges_low <= 0;
+      if (ring_edges_high < 1000000)
+        ring_edges_high <= ring_edges_high + 1;
+    end
+  end
+
+  wire core_quiet = core_reset_acted && ((!rst_n && core_edges_low >= RESET_LATENCY) || (rst_n && core_edges_high < RESET_LATENCY));
+  wire ring_quiet = ring_reset_acted && ((!ring_rst_n && ring_edges_low >= RESET_LATENCY) || (ring_rst_n && ring_edges_high < RESET_LATENCY));
+
+  // output checking, PRB by PRB
+  int head = 0;
+  int beat_index = 0;
+  bit main_live = 1'b1;
+  bit alt_live = 1'b0;
+  bit prb_done [MAX_PRB];
+  bit prb_dropped [MAX_PRB];
+  bit prb_took_alt [MAX_PRB];
+  realtime first_time [MAX_PRB];
+  realtime last_time [MAX_PRB];
+  int input_sequence = -1;
+  int prbs_completed = 0;
+
+  initial begin
+    for (int i = 0; i < MAX_PRB; i++) begin
+      prb_done[i] = 1'b0;
+      prb_dropped[i] = 1'b0;
+      prb_took_alt[i] = 1'b0;
+      first_time[i] = 0.0;
+      last_time[i] = 0.0;
+    end
+  end
+
+  function automatic void start_prb();
+    while (head < prb_total && prb_dropped[prb_order[head]])
+      head++;
+    beat_index = 0;
+    main_live = 1'b1;
+    alt_live = (head < prb_total) && (alt_beats[prb_order[head]] != 0);
+  endfunction
+
+  function automatic string beat_text(input logic [72:0] beat);
+    return $sformatf("tdata=%016h tuser=%02h tlast=%0d", beat[63:0], beat[71:64], beat[72]);
+  endfunction
+
+  function automatic void check_beat(input logic [63:0] tdata, input logic [7:0] tuser, input logic tlast);
+    int prb;
+    logic [72:0] beat;
+    logic [72:0] main_beat;
+    logic [72:0] alt_beat;
+    bit main_match;
+    bit alt_match;
+    bit main_end;
+    bit alt_end;
+    beat = {tlast, tuser, tdata};
+    start_prb_if_needed();
+    if (head >= prb_total) begin
+      fail($sformatf("extra LLR beat after the last expected PRB: %s", beat_text(beat)));
+      return;
+    end
+    prb = prb_order[head];
+    main_beat = beat_index < exp_beats[prb] ? out_mem[exp_first[prb] + beat_index][72:0] : 'x;
+    alt_beat = beat_index < alt_beats[prb] ? alt_mem[alt_first[prb] + beat_index][72:0] : 'x;
+    main_match = main_live && beat_index < exp_beats[prb] && beat === main_beat;
+    alt_match = alt_live && beat_index < alt_beats[prb] && beat === alt_beat;
+    if (beat_index == 0)
+      first_time[prb] = $realtime;
+    beats_checked++;
+
+    // mismatch
+    if (!(main_match || alt_match)) begin
+      if (alt_beats[prb] != 0)
+        fail($sformatf("PRB %0d beat %0d: got %s, expected %s (or %s from out_alt.hex)",
+                       prb, beat_index, beat_text(beat), beat_text(main_beat), beat_text(alt_beat)));
+      else
+        fail($sformatf("PRB %0d beat %0d: got %s, expected %s",
+                       prb, beat_index, beat_text(beat), beat_text(main_beat)));
+      // keep counting beats against the listing still in play, so one bad beat gives one message
+      main_match = main_live;
+      alt_match = !main_live && alt_live;
+    end
+
+    main_live = main_match;
+    alt_live = alt_match;
+    main_end = main_match && beat_index == exp_beats[prb] - 1;
+    alt_end = alt_match && beat_index == alt_beats[prb] - 1;
+    beat_index++;
+    if (main_end || alt_end) begin
+      prb_done[prb] = 1'b1;
+      prb_took_alt[prb] = alt_end && !main_end;
+      last_time[prb] = $realtime;
+      prbs_completed++;
+      if (prb_took_alt[prb])
+        $display("bench: PRB %0d matched out_alt.hex", prb);
+      head++;
+      start_prb();
+      prb_finished(prb);
+    end
+  endfunction
+
+  bit head_started = 1'b0;
+
+  function automatic void start_prb_if_needed();
+    if (!head_started) begin
+      head_started = 1'b1;
+      start_prb();
+    end
+  endfunction
+
+  // core reset drops every PRB that has entered the design and not left it
+  function automatic void drop_in_flight();
+    int prb;
+    start_prb_if_needed();
+    for (int k = head; k < prb_total; k++) begin
+      prb = prb_order[k];
+      if (prb <= input_sequence && !prb_done[prb] && !prb_dropped[prb]) begin
+        prb_dropped[prb] = 1'b1;
+        if (k == head && beat_index > 0)
+          $display("bench: PRB %0d cut by core reset after %0d of %0d beats", prb, beat_index, exp_beats[prb]);
+        else
+          $display("bench: PRB %0d dropped by core reset", prb);
+      end
+    end
+    start_prb();
+  endfunction
+
+  function automatic bit all_expected_done();
+    start_prb_if_needed();
+    return head >= prb_total;
+  endfunction
+
+  // output port monitor
+  logic [72:0] held_beat = '0;
+  bit held_pending = 1'b0;
+  bit rst_n_previous = 1'b0;
+  int core_transfers = 0;
+  int progress_cycles = 0;
+
+  always @(negedge clk) begin
+    if (cases_loaded) begin
+      progress_cycles++;
+
+      if (core_reset_acted) begin
+        if ($isunknown({s_axis_tready, m_axis_tvalid}))
+          fail($sformatf("unknown value on s_axis_tready or m_axis_tvalid (%b %b)", s_axis_tready, m_axis_tvalid));
+        if (m_axis_tvalid && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
+          fail("unknown value on m_axis data while m_axis_tvalid is high");
+        if ($isunknown(scan_out))
+          fail("unknown value on scan_out");
+      end
+
+      if (core_quiet) begin
+        if (s_axis_tvalid && s_axis_tready)
+          fail("s_axis transfer while the core is in reset");
+        if (m_axis_tvalid)
+          fail("m_axis_tvalid high while the core is in reset");
+      end
+
+      // beat must hold until taken
+      if (held_pending && rst_n && rst_n_previous) begin
+        if (!m_axis_tvalid)
+          fail("m_axis_tvalid fell before the beat was taken");
+        else if ({m_axis_tlast, m_axis_tuser, m_axis_tdata} !== held_beat)
+          fail($sformatf("m_axis beat changed while stalled: was %s, now %s", beat_text(held_beat),
+                         beat_text({m_axis_tlast, m_axis_tuser, m_axis_tdata})));
+      end
+      held_pending = core_reset_acted && m_axis_tvalid && !m_axis_tready;
+      held_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+      rst_n_previous = rst_n;
+
+      if (core_reset_acted && s_axis_tvalid && s_axis_tready) begin
+        core_transfers++;
+        progress_cycles = 0;
+      end
+      if (core_reset_acted && m_axis_tvalid && m_axis_tready) begin
+        core_transfers++;
+        progress_cycles = 0;
+        check_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+      end
+    end
+  end
+
+  // throughput figures
+  bit stall_request = 1'b0;
+  bit stall_active = 1'b0;
+  bit pause_request = 1'b0;
+  bit stall_done = 1'b0;
+  int stall_sequence = -1;
+
+  function automatic real cycles_between(input realtime start, input realtime stop);
+    return (stop - start) / clk_period;
+  endfunction
+
+  function automatic void prb_finished(input int prb);
+    int res;
+    real cycles;
+    if (test_name == "workload" && prb_total >= 5 && prb == prb_order[prb_total - 2]) begin
+      res = 0;
+      for (int k = 2; k <= prb_total - 2; k++)
+        res += 12 * prb_symbols[prb_order[k]];
+      cycles = cycles_between(first_time[prb_order[2]], last_time[prb]) + 1.0;
+      $display("FIGURE full_start_ns %0.3f", first_time[prb_order[2]]);
+      $display("FIGURE full_end_ns %0.3f", last_time[prb]);
+      $display("FIGURE cycles_per_re %0.3f", cycles / res);
+      $display("bench: steady window of %0d PRBs, %0d REs in %0.0f cycles", prb_total - 3, res, cycles);
+      stall_sequence = prb;
+      stall_request = 1'b1;
+    end
+  endfunction
+
+  // Slot and symbol figures run from the last beat of the first group to the last
+  // beat of the last one, so the pipeline is full at both ends.
+  function automatic void report_slot_figure();
+    int group_end [MAX_PRB];
+    int groups;
+    real cycles;
+    groups = 0;
+    for (int k = 0; k < prb_total; k++)
+      if (prb_symbols[prb_order[k]] == 1 && prb_done[prb_order[k]]) begin
+        group_end[groups] = prb_order[k];
+        groups++;
+      end
+    if (groups < 2) begin
+      fail($sformatf("slot run needs two complete 4, 4, 4, 1 groups, found %0d", groups));
+      return;
+    end
+    cycles = cycles_between(last_time[group_end[0]], last_time[group_end[groups - 1]]) / (groups - 1);
+    $display("FIGURE cycles_per_prb %0.1f", cycles);
+    if (cycles > 2025.0)
+      fail($sformatf("4, 4, 4, 1 slot takes %0.1f cycles per PRB, above 2025", cycles));
+  endfunction
+
+  function automatic void report_symbol_figures();
+    int run_start;
+    int run_length;
+    int symbols;
+    real cycles;
+    run_start = 0;
+    while (run_start < prb_total) begin
+      symbols = prb_symbols[prb_order[run_start]];
+      run_length = 1;
+      while (run_start + run_length < prb_total && prb_symbols[prb_order[run_start + run_length]] == symbols)
+        run_length++;
+      if (run_length >= 2 && prb_done[prb_order[run_start]] && prb_done[prb_order[run_start + run_length - 1]]) begin
+        cycles = cycles_between(last_time[prb_order[run_start]], last_time[prb_order[run_start + run_length - 1]]);
+        $display("FIGURE cycles_per_re_s%0d %0.3f", symbols, cycles / (12 * symbols * (run_length - 1)));
+      end
+      run_start += run_length;
+    end
+  endfunction
+
+  // output ready
+  int ready_run = 0;
+  bit ready_level = 1'b1;
+  int sweep_left = 0;
+
+  always @(posedge clk) begin
+    #0.001;
+    if (stall_active) begin
+      m_axis_tready = 1'b0;
+    end else if (random_ready) begin
+      if (sweep_left > 0) begin
+        // one-cycle drops every 13 cycles walk across every phase of the 12- and 48-cycle schedules
+        m_axis_tready = (sweep_left % 13) != 0;
+        sweep_left--;
+      end else if (ready_run > 0) begin
+        m_axis_tready = ready_level;
+        ready_run--;
+      end else begin
+        int roll;
+        roll = $urandom_range(99);
+        if (roll < 5) begin
+          sweep_left = 13 * 48;
+          m_axis_tready = 1'b1;
+        end else if (ready_level) begin
+          ready_level = 1'b0;
+          if (roll < 45)
+            ready_run = 1;
+          else if (roll < 70)
+            ready_run = $urandom_range(6, 2);
+          else if (roll < 92)
+            ready_run = $urandom_range(40, 7);
+          else
+            ready_run = $urandom_range(400, 100);
+          m_axis_tready = 1'b0;
+          ready_run--;
+        end else begin
+          ready_level = 1'b1;
+          ready_run = roll < 30 ? $urandom_range(3, 1) : $urandom_range(60, 4);
+          m_axis_tready = 1'b1;
+          ready_run--;
+        end
+      end
+    end else begin
+      m_axis_tready = 1'b1;
+    end
+  end
+
+  // ring model
+  logic [23:0] ring_expect [RING_SLOTS];
+  logic [23:0] ring_mask [RING_SLOTS];
+  int ring_sent = 0;
+  int ring_returned = 0;
+  int ring_dropped_from = 0;
+  bit ring_lock = 1'b0;
+  bit ring_cut_allowed = 1'b0;
+  logic [23:0] rx_frame = '0;
+  int rx_count = 0;
+  logic [8:0] rx_held = '0;
+  bit rx_held_pending = 1'b0;
+  bit ring_rst_n_previous = 1'b0;
+
+  logic [7:0] shadow_layers = 8'd4;
+  logic [7:0] shadow_modulation = 8'h00;
+  logic [7:0] shadow_llr_scale = 8'h10;
+  bit expect_dropped = 1'b0;
+
+  function automatic void shadow_defaults();
+    shadow_layers = 8'd4;
+    shadow_modulation = 8'h00;
+    shadow_llr_scale = 8'h10;
+  endfunction
+
+  function automatic void shadow_write(input logic [7:0] address, input logic [7:0] data);
+    if (address == REG_LAYERS && data >= 1 && data <= 4)
+      shadow_layers = data;
+    else if (address == REG_MODULATION)
+      shadow_modulation = data;
+    else if (address == REG_LLR_SCALE)
+      shadow_llr_scale = data;
+  endfunction
+
+  function automatic logic [7:0] shadow_read(input logic [7:0] address);
+    case (address)
+      REG_LAYERS: return shadow_layers;
+      REG_MODULATION: return shadow_modulation;
+      REG_LLR_SCALE: return shadow_llr_scale;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  function automatic string frame_text(input logic [23:0] frame);
+    string access;
+    if (frame[20])
+      access = "read";
+    else
+      access = "write";
+    return $sformatf("hop %0d %s ack %0d address %02h data %02h", frame[19:16], access, frame[21], frame[15:8], frame[7:0]);
+  endfunction
+
+  // what the next node sees of a frame after it passed the design
+  function automatic logic [23:0] forwarded(input logic [23:0] frame);
+    logic [23:0] result;
+    result = frame;
+    if (!frame[21]) begin
+      if (frame[19:16] != 4'd0) begin
+        result[19:16] = frame[19:16] - 4'd1;
+      end else begin
+        result[21] = 1'b1;
+        if (frame[20])
+          result[7:0] = shadow_read(frame[15:8]);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic void check_frame(input logic [23:0] frame);
+    int slot;
+    frames_checked++;
+    if (ring_returned >= ring_sent) begin
+      fail($sformatf("ring frame that was never sent: %s", frame_text(frame)));
+      return;
+    end
+    // frames caught by a ring reset may be lost
+    while (ring_returned < ring_dropped_from) begin
+      slot = ring_returned % RING_SLOTS;
+      if (((frame ^ ring_expect[slot]) & ring_mask[slot]) == 0)
+        break;
+      $display("bench: ring frame %0d lost in the ring reset", ring_returned);
+      ring_returned++;
+    end
+    if (ring_returned >= ring_sent) begin
+      fail($sformatf("ring frame that was never sent: %s", frame_text(frame)));
+      return;
+    end
+    slot = ring_returned % RING_SLOTS;
+    if (((frame ^ ring_expect[slot]) & ring_mask[slot]) != 0)
+      fail($sformatf("ring frame %0d: got %s, expected %s", ring_returned, frame_text(frame), frame_text(ring_expect[slot])));
+    ring_returned++;
+  endfunction
+
+  // next node: receive side of the ring
+  always @(negedge ring_clk) begin
+    if (ring_reset_acted) begin
+      if ($isunknown({ring_in_ready, ring_out_valid}))
+        fail($sformatf("unknown value on ring_in_ready or ring_out_valid (%b %b)", ring_in_ready, ring_out_valid));
+      if (ring_out_valid && $isunknown({ring_out_first, ring_out_data}))
+        fail("unknown value on ring_out data while ring_out_valid is high");
+    end
+
+    if (ring_quiet) begin
+      if (ring_in_valid && ring_in_ready)
+        fail("ring_in transfer while the ring is in reset");
+      if (ring_in_ready)
+        fail("ring_in_ready high while the ring is in reset");
+      if (ring_out_valid)
+        fail("ring_out_valid high while the ring is in reset");
+    end
+
+    if (rx_held_pending && ring_rst_n && ring_rst_n_previous) begin
+      if (!ring_out_valid)
+        fail("ring_out_valid fell before the byte was taken");
+      else if ({ring_out_first, ring_out_data} !== rx_held)
+        fail("ring_out byte changed while stalled");
+    end
+    rx_held_pending = ring_reset_acted && ring_out_valid && !ring_out_ready;
+    rx_held = {ring_out_first, ring_out_data};
+    ring_rst_n_previous = ring_rst_n;
+
+    if (ring_reset_acted && ring_out_valid && ring_out_ready) begin
+      if (ring_out_first) begin
+        if (rx_count != 0) begin
+          if (ring_cut_allowed)
+            $display("bench: partial ring frame of %0d bytes dropped after the ring reset", rx_count);
+          else
+            fail($sformatf("ring frame cut after %0d bytes", rx_count));
+        end
+        rx_count = 0;
+        if (ring_rst_n)
+          ring_cut_allowed = 1'b0;
+      end else if (rx_count == 0) begin
+        fail("ring byte without a first byte");
+      end
+      if (ring_out_first || rx_count != 0) begin
+        rx_frame = {rx_frame[15:0], ring_out_data};
+        rx_count++;
+        if (rx_count == 3) begin
+          check_frame(rx_frame);
+          rx_count = 0;
+        end
+      end
+    end
+  end
+
+  // next node ready
+  bit ring_ready_hold = 1'b0;
+
+  always @(posedge ring_clk) begin
+    #0.001;
+    if (ring_ready_hold)
+      ring_out_ready = 1'b0;
+    else if (random_ring_ready)
+      ring_out_ready = $urandom_range(99) < 70;
+    else
+      ring_out_ready = 1'b1;
+  end
+
+  // ring master
+  // Ring inputs change only while ring_clk is high, so the negedge sample always
+  // sees a byte before the edge that can take it.
+  task automatic ring_acquire();
+    while (ring_lock) begin
+      @(posedge ring_clk);
+      #0.001;
+    end
+    ring_lock = 1'b1;
+    if (!ring_clk) begin
+      @(posedge ring_clk);
+      #0.001;
+    end
+  endtask
+
+  task automatic ring_byte(input logic first, input logic [7:0] data);
+    int waited;
+    ring_in_valid = 1'b1;
+    ring_in_first = first;
+    ring_in_data = data;
+    waited = 0;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_in_ready)
+        break;
+      waited++;
+      if (waited == 2000) begin
+        fail("ring_in_ready stayed low for 2000 ring cycles");
+        finish_run();
+      end
+    end
+    @(posedge ring_clk);
+    #0.001;
+    ring_in_valid = 1'b0;
+    ring_in_first = 1'b0;
+  endtask
+
+  // sends a frame and returns its number in the ring order
+  task automatic ring_send(input logic [23:0] frame, input logic [23:0] expected, input logic [23:0] mask,
+                           output int number);
+    number = ring_sent;
+    ring_expect[number % RING_SLOTS] = expected;
+    ring_mask[number % RING_SLOTS] = mask;
+    ring_sent++;
+    ring_byte(1'b1, frame[23:16]);
+    ring_byte(1'b0, frame[15:8]);
+    ring_byte(1'b0, frame[7:0]);
+  endtask
+
+  task automatic ring_wait(input int number);
+    int waited;
+    waited = 0;
+    while (ring_returned <= number) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited == 2000) begin
+        fail($sformatf("ring frame %0d did not come back within 2000 ring cycles", number));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic ring_transaction(input logic [23:0] frame, input logic [23:0] expected, input logic [23:0] mask);
+    int number;
+    ring_acquire();
+    ring_send(frame, expected, mask, number);
+    ring_lock = 1'b0;
+    ring_wait(number);
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [7:0] data);
+    logic [23:0] frame;
+    frame = {8'h00, address, data};
+    ring_transaction(frame, forwarded(frame), 24'hffffff);
+    shadow_write(address, data);
+  endtask
+
+  task automatic ring_read_check(input logic [7:0] address, input logic [7:0] value, input logic [7:0] mask);
+    ring_transaction({8'h10, address, 8'h00}, {8'h30, address, value}, {16'hffff, mask});
+  endtask
+
+  // frames for other nodes, passing through the design
+  function automatic logic [23:0] passing_frame();
+    logic [3:0] hop;
+    hop = 4'($urandom_range(15, 1));
+    if ($urandom_range(3) == 0)
+      return {2'b00, 1'b1, 1'($urandom_range(1)), 4'($urandom_range(15)), 8'($urandom), 8'($urandom)};
+    return {2'b00, 1'b0, 1'($urandom_range(1)), hop, 8'($urandom), 8'($urandom)};
+  endfunction
+
+  bit stimulus_done = 1'b0;
+
+  initial begin
+    int number;
+    logic [23:0] frame;
+    wait (cases_loaded && ring_traffic);
+    wait (ring_rst_n);
+    while (!stimulus_done) begin
+      repeat ($urandom_range(40, 10)) @(posedge ring_clk);
+      #0.002;
+      if (!ring_lock && ring_rst_n && ring_edges_high > RESET_LATENCY) begin
+        ring_lock = 1'b1;
+        frame = passing_frame();
+        ring_send(frame, forwarded(frame), 24'hffffff, number);
+        ring_lock = 1'b0;
+      end
+    end
+  end
+
+  // Ring reset in the middle of the frame of a ring record, which is lost. In the
+  // first variant the frame has two bytes inside the node. In the second a frame
+  // for another node is held in the node and cut on ring_out by a stalled next node.
+  int ring_resets_done = 0;
+
+  task automatic ring_reset_cut(input logic [143:0] record);
+    logic [23:0] frame;
+    int number;
+    int waited;
+    ring_acquire();
+    if (ring_resets_done % 2 == 1) begin
+      ring_ready_hold = 1'b1;
+      frame = {2'b00, 1'b0, 1'b0, 4'd1, 8'h5a, 8'ha5};
+      ring_send(frame, forwarded(frame), 24'hffffff, number);
+      waited = 0;
+      while (!ring_out_valid && waited < 20) begin
+        @(posedge ring_clk);
+        #0.001;
+        waited++;
+      end
+      ring_ready_hold = 1'b0;
+      @(posedge ring_clk);
+      #0.001;
+      ring_ready_hold = 1'b1;
+    end
+
+    frame = int'(record[143:140]) == KIND_COMMIT ? {8'h00, REG_COMMIT, 8'h00} : {8'h00, record[15:8], record[7:0]};
+    ring_expect[ring_sent % RING_SLOTS] = forwarded(frame);
+    ring_mask[ring_sent % RING_SLOTS] = 24'hffffff;
+    ring_sent++;
+    ring_in_valid = 1'b1;
+    ring_in_first = 1'b1;
+    ring_in_data = frame[23:16];
+    for (int b = 1; b <= 2; b++) begin
+      waited = 0;
+      forever begin
+        @(negedge ring_clk);
+        if (ring_in_ready || waited == 50)
+          break;
+        waited++;
+      end
+      @(posedge ring_clk);
+      #0.001;
+      ring_in_first = 1'b0;
+      ring_in_data = b == 1 ? frame[15:8] : frame[7:0];
+    end
+    $display("bench: ring reset in the frame %s, %0d frames in flight", frame_text(frame), ring_sent - ring_returned);
+    ring_rst_n = 1'b0;
+    ring_dropped_from = ring_sent;
+    ring_cut_allowed = 1'b1;
+    shadow_defaults();
+    repeat (RESET_LATENCY) @(posedge ring_clk);
+    #0.001;
+    ring_in_valid = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #0.001;
+    ring_ready_hold = 1'b0;
+    ring_rst_n = 1'b1;
+    ring_resets_done++;
+    ring_lock = 1'b0;
+  endtask
+
+  // input stream
+  task automatic core_step();
+    @(posedge clk);
+    #0.001;
+  endtask
+
+  task automatic offer_beat(input logic [143:0] record);
+    s_axis_tdata = record[127:0];
+    s_axis_tuser = record[128];
+    s_axis_tlast = record[129];
+    s_axis_tvalid = 1'b1;
+  endtask
+
+  task automatic send_beat(input logic [143:0] record);
+    while (pause_request) begin
+      s_axis_tvalid = 1'b0;
+      core_step();
+    end
+    if (random_gaps && $urandom_range(99) < 12) begin
+      s_axis_tvalid = 1'b0;
+      repeat ($urandom_range(99) < 8 ? $urandom_range(120, 20) : $urandom_range(6, 1)) core_step();
+    end
+    offer_beat(record);
+    forever begin
+      @(negedge clk);
+      if (s_axis_tready)
+        break;
+    end
+    if (record[128]) begin
+      input_sequence = int'(record[139:130]);
+      if (exp_beats[input_sequence] == 0)
+        expect_dropped = 1'b1;
+    end
+    core_step();
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  function automatic int next_packet(input int index);
+    int i;
+    i = index;
+    while (i <= in_count && int'(in_mem[i][143:140]) == KIND_BEAT && !in_mem[i][128])
+      i++;
+    return i;
+  endfunction
+
+  // The port may take beats until the reset has reached it, so the next first beat
+  // is offered only from then on, through the rest of the reset and its release.
+  task automatic core_reset_cut(input int index, input int cycles, output int resume);
+    int waited;
+    int previous;
+    s_axis_tvalid = 1'b0;
+
+    // pause mid-packet until the PRB before the cut one is half out, so the reset also cuts an LLR packet
+    previous = input_sequence - 1;
+    waited = 0;
+    while (previous >= 0 && exp_beats[previous] != 0 && !prb_done[previous] && waited < 20000) begin
+      if (head < prb_total && prb_order[head] == previous && beat_index >= exp_beats[previous] / 2)
+        break;
+      core_step();
+      waited++;
+    end
+
+    rst_n = 1'b0;
+    resume = next_packet(index + 1);
+    $display("bench: core reset for %0d cycles after record %0d (PRB %0d)", cycles, index, input_sequence);
+    repeat (RESET_LATENCY) core_step();
+    if (resume <= in_count && int'(in_mem[resume][143:140]) == KIND_BEAT)
+      offer_beat(in_mem[resume]);
+
+    // long reset: STATUS must report the core in reset
+    if (cycles > 100) begin
+      repeat (40) core_step();
+      ring_read_check(REG_STATUS, 8'h01, 8'hff);
+      core_step();
+    end
+    while (core_edges_low < cycles)
+      core_step();
+
+    drop_in_flight();
+    expect_dropped = 1'b0;
+    rst_n = 1'b1;
+  endtask
+
+  int record_index = 1;
+
+  initial begin
+    logic [143:0] record;
+    bit is_core_reset;
+    int reset_cycles;
+
+    wait (cases_loaded);
+    repeat (4) @(posedge ring_clk);
+    #0.001;
+    ring_rst_n = 1'b1;
+    repeat (20) core_step();
+    rst_n = 1'b1;
+    repeat (4) core_step();
+
+    while (record_index <= in_count) begin
+      record = in_mem[record_index];
+      is_core_reset = 1'b0;
+      for (int r = 0; r < core_reset_total; r++)
+        if (core_reset_after[r] == record_index) begin
+          is_core_reset = 1'b1;
+          reset_cycles = core_reset_cycles[r];
+        end
+      begin
+        bit is_ring_reset;
+        is_ring_reset = 1'b0;
+        for (int r = 0; r < ring_reset_total; r++)
+          if (ring_reset_at[r] == record_index)
+            is_ring_reset = 1'b1;
+        if (is_ring_reset) begin
+          ring_reset_cut(record);
+          core_step();
+          record_index++;
+          continue;
+        end
+      end
+
+      case (int'(record[143:140]))
+        KIND_BEAT: send_beat(record);
+        KIND_WRITE: begin
+          ring_write(record[15:8], record[7:0]);
+          core_step();
+        end
+        KIND_COMMIT: begin
+          ring_write(REG_COMMIT, 8'h00);
+          core_step();
+        end
+        KIND_GAP: begin
+          repeat (int'(record[15:0])) begin
+            core_step();
+            progress_cycles = 0;
+          end
+        end
+        default: fail($sformatf("in.hex record %0d has unknown kind %0d", record_index, record[143:140]));
+      endcase
+
+      if (is_core_reset)
+        core_reset_cut(record_index, reset_cycles, record_index);
+      else
+        record_index++;
+    end
+    s_axis_tvalid = 1'b0;
+    stimulus_done = 1'b1;
+  end
+
+  // workload stall window
+  initial begin
+    wait (stall_request);
+    pause_request = 1'b1;
+    while (s_axis_tvalid)
+      core_step();
+    stall_active = 1'b1;
+    repeat (64) core_step();
+    $display("FIGURE stall_start_ns %0.3f", $realtime);
+    repeat (2048) core_step();
+    $display("FIGURE stall_end_ns %0.3f", $realtime);
+    stall_active = 1'b0;
+    stall_done = 1'b1;
+    pause_request = 1'b0;
+  end
+
+  // end of run
+  initial begin
+    wait (stimulus_done);
+    while (!all_expected_done() || (stall_request && !stall_done))
+      core_step();
+    repeat (1000) core_step();
+
+    // register read-back
+    ring_read_check(REG_LAYERS, shadow_read(REG_LAYERS), 8'hff);
+    ring_read_check(REG_MODULATION, shadow_read(REG_MODULATION), 8'hff);
+    ring_read_check(REG_LLR_SCALE, shadow_read(REG_LLR_SCALE), 8'hff);
+    ring_read_check(REG_COMMIT, 8'h00, 8'hff);
+    ring_read_check(REG_STATUS, {6'b0, expect_dropped, 1'b0}, 8'hff);
+    ring_read_check(REG_UNUSED, 8'h00, 8'hff);
+    repeat (200) core_step();
+
+    if (test_name == "slot4441")
+      report_slot_figure();
+    if (test_name == "symbols")
+      report_symbol_figures();
+    $display("bench: %0d PRBs completed, %0d taken from out_alt.hex", prbs_completed, count_alt());
+    finish_run();
+  end
+
+  function automatic int count_alt();
+    int count;
+    count = 0;
+    for (int i = 0; i < MAX_PRB; i++)
+      count += prb_took_alt[i];
+    return count;
+  endfunction
+
+  // watchdog
+  int run_cycles = 0;
+
+  initial begin
+    wait (cases_loaded);
+    forever begin
+      core_step();
+      run_cycles++;
+      if (run_cycles > 2000000) begin
+        fail("run longer than 2000000 cycles");
+        finish_run();
+      end
+      if (progress_cycles > 40000) begin
+        int prb;
+        start_prb_if_needed();
+        prb = head < prb_total ? prb_order[head] : -1;
+        fail($sformatf("no stream transfer for 40000 cycles: record %0d of %0d sent, PRB %0d has %0d of %0d beats",
+                       record_index, in_count, prb, beat_index, prb >= 0 ? exp_beats[prb] : 0));
+        finish_run();
+      end
+    end
+  end
+
+endmodule
