@@ -15,7 +15,84 @@ module mud_input_bank
   output logic [511:0] rd_data
 );
 
-  // placeholder until the unit is written
-  assign rd_data = '0;
+  // macro access per bank
+  logic [1:0]   bank_write;
+  logic [1:0]   bank_access;
+  logic [5:0]   bank_address [2];
+  logic [1:0]   macro_clk;
+  logic [511:0] macro_data [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    assign bank_write[bank] = wr_en & (wr_bank == 1'(bank));
+    assign bank_access[bank] = bank_write[bank] | rd_en & (rd_bank == 1'(bank));
+
+    // a write and a read of one bank in the same cycle is a protocol error, the write is served
+    assign bank_address[bank] = bank_write[bank] ? {1'b0, wr_addr} : {1'b0, rd_addr};
+
+    // the macro sees an edge only in an advance cycle that accesses it, so its output holds through stalls
+    mud_clock_gate u_macro_gate (
+      .clk         (clk),
+      .enable      (advance & bank_access[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk[bank])
+    );
+
+    mud_sram_64x256 u_low (
+      .clk        (macro_clk[bank]),
+      .enable     (bank_access[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data (wr_data[255:0]),
+      .read_data  (macro_data[bank][255:0])
+    );
+
+    mud_sram_64x256 u_high (
+      .clk        (macro_clk[bank]),
+      .enable     (bank_access[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data (wr_data[511:256]),
+      .read_data  (macro_data[bank][511:256])
+    );
+  end
+
+  // read stage after the macro edge
+  logic control_clk;
+  logic read_valid_q;
+  logic read_bank_q;
+
+  mud_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (core_reset | advance),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (core_reset) begin
+      read_valid_q <= 1'b0;
+      read_bank_q <= 1'b0;
+    end else begin
+      read_valid_q <= rd_en;
+      read_bank_q <= rd_bank;
+    end
+  end
+
+  // read data register
+  logic         data_clk;
+  logic [511:0] read_data_q;
+
+  mud_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (advance & read_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    read_data_q <= macro_data[read_bank_q];
+  end
+
+  assign rd_data = read_data_q;
 
 endmodule
