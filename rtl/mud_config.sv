@@ -98,8 +98,6 @@ module mud_config
   end
 
   // snapshot, ring side
-  // The hold register is not reset: the core may still be sampling it when a ring
-  // reset clears the acknowledge, and its value is only used under the acknowledge.
   logic       core_request_q;
   logic       request_ring;
   logic       ack_q;
@@ -121,9 +119,11 @@ module mud_config
       ack_q <= request_ring;
   end
 
-  // A COMMIT during a request updates the published set at once. The snapshot in
-  // flight keeps the old set in the hold register, the same outcome as deferring
-  // the commit until the acknowledge has fallen.
+  // a COMMIT during a request updates the published set at once, while the snapshot in
+  // flight keeps the old set here, which is the same outcome as deferring the commit
+  // until the acknowledge has fallen
+  // the hold register is left out of the ring reset because the core may still be
+  // sampling it when the reset clears the acknowledge
   always_ff @(posedge ring_clk) begin
     if (request_ring && !ack_q) begin
       hold_layers_q <= published_layers_q;
@@ -133,8 +133,8 @@ module mud_config
   end
 
   // snapshot, core side
-  // The acknowledge synchroniser is not reset by the core reset, so that a core
-  // reset in mid-handshake still waits for the old acknowledge to fall.
+  // the acknowledge synchroniser is kept out of the core reset so that a request
+  // after a reset in mid-handshake still waits for the old acknowledge to fall
   logic ack_core;
   logic capture;
   logic ready_q;

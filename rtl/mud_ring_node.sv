@@ -51,7 +51,7 @@ module mud_ring_node
   assign frame_complete = frame_waiting | (byte_in & ~ring_in_first & (receive_count_q == 2'd2));
   assign frame_data = frame_waiting ? receive_data_q : ring_in_data;
 
-  // the send buffer takes a frame when its last byte leaves in this cycle
+  // the send buffer takes a frame when empty or when its last byte leaves in this cycle
   assign send_free = (send_count_q == 2'd0) | ((send_count_q == 2'd1) & byte_out);
   assign frame_move = frame_complete & send_free;
 
