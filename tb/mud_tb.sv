@@ -1142,7 +1142,11 @@ module mud_tb;
     ring_read_check(REG_LLR_SCALE, shadow_read(REG_LLR_SCALE), 8'hff);
     ring_read_check(REG_COMMIT, 8'h00, 8'hff);
     ring_read_check(REG_STATUS, {6'b0, expect_dropped, 1'b0}, 8'hff);
+    ring_write(REG_STATUS, 8'hff);
+    ring_write(REG_UNUSED, 8'ha5);
+    ring_read_check(REG_STATUS, {6'b0, expect_dropped, 1'b0}, 8'hff);
     ring_read_check(REG_UNUSED, 8'h00, 8'hff);
+    ring_read_check(REG_LAYERS, shadow_read(REG_LAYERS), 8'hff);
     repeat (200) core_step();
 
     if (test_name == "slot4441")
