@@ -15,7 +15,9 @@ module mud_backsub
   output logic [7:0]  fb_rd_addr,
   output logic        fb_rd_last,
   input  logic        fb_rd_grant,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] fb_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        ls_valid,
   output logic [1:0]  ls_layer,
   output logic [1:0]  ls_modulation,
@@ -82,8 +84,6 @@ module mud_backsub
   // clock enables
   logic control_enable;
   logic take;
-  logic rb_enable [2];
-  logic zb_enable [2];
   logic hold_enable;
   logic lane_enable [2];
   logic slice_enable [4];
@@ -96,8 +96,6 @@ module mud_backsub
   logic control_clk;
   logic desc_clk;
   logic table_clk [2];
-  logic rb_clk [2];
-  logic zb_clk [2];
   logic hold_clk;
   logic lane_clk [2];
   logic slice_clk [4];
@@ -294,9 +292,32 @@ module mud_backsub
 
   logic arrive_r;
   logic arrive_z;
+  logic signed [6:0] arrive_offset;
 
   assign arrive_r = flight_valid[1] & ~flight_z[1];
   assign arrive_z = flight_valid[1] & flight_z[1];
+
+  // slot j of the observation buffer takes lane j + offset of the arriving word
+  assign arrive_offset = 7'($signed({3'b000, flight_symbol[1], 3'b000}) + 7'sd16
+                       - $signed({1'b0, flight_word[1], 2'b00}) + $signed({3'b000, flight_word[1]}));
+
+  logic signed [17:0] arrive_z_value [8];
+  logic               arrive_z_hit [8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      arrive_z_hit[j] = 1'b1;
+      case (7'(j) + arrive_offset)
+        7'sd0: arrive_z_value[j] = fb_rd_data[17:0];
+        7'sd1: arrive_z_value[j] = fb_rd_data[35:18];
+        7'sd2: arrive_z_value[j] = fb_rd_data[53:36];
+        default: begin
+          arrive_z_value[j] = fb_rd_data[17:0];
+          arrive_z_hit[j] = 1'b0;
+        end
+      endcase
+    end
+  end
 
   // scaling lanes
   logic               hold_valid;
@@ -389,9 +410,16 @@ module mud_backsub
   logic [1:0] step_position [7];
   logic       step_token [7];
 
-  logic       step_zb;
-  logic       f3_valid_now;
-  logic       f3_rb;
+  logic               step_zb;
+  logic               f3_valid_now;
+  logic               f3_rb;
+  logic signed [17:0] f3_real [16];
+  logic signed [17:0] f3_z [8];
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) f3_real[k] = f3_rb ? rb_real[1][k] : rb_real[0][k];
+    for (int k = 0; k < 8; k++) f3_z[k] = step_zb ? zb_real[1][k] : zb_real[0][k];
+  end
 
   assign step_active[0] = cycle == 2'd0;
   assign step_position[0] = slot;
@@ -603,84 +631,97 @@ module mud_backsub
     end
   end
 
-  // subcarrier buffers
+  // subcarrier buffers: lane 1 always carries reals 1, 4, 7, 10, 13 and 15, lane 0 the rest
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_rb
-    logic start;
-
-    assign start = load_r & (r_word == 3'd0) & (r_buffer == buffer[0]);
-    assign rb_enable[buffer] = start
-                             | (lane_valid[0] & (lane_buffer[0] == buffer[0]))
-                             | (lane_valid[1] & (lane_buffer[1] == buffer[0]));
-
-    mud_clock_gate u_gate_rb (
-      .clk         (clk),
-      .enable      (advance & rb_enable[buffer]),
-      .test_enable (scan_en),
-      .gated_clk   (rb_clk[buffer])
-    );
-
+    logic               start;
+    logic               tag_clk;
     logic [3:0]         subcarrier;
     logic               parity;
     logic [7:0]         perm;
-    logic signed [17:0] value [16];
 
-    always_ff @(posedge rb_clk[buffer]) begin
-      if (start) begin
-        subcarrier <= r_subcarrier;
-        parity <= r_parity;
-        perm <= load_perm[8 * r_subcarrier +: 8];
+    assign start = load_r & (r_word == 3'd0) & (r_buffer == buffer[0]);
+
+    mud_clock_gate u_gate_rb (
+      .clk         (clk),
+      .enable      (advance & start),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      subcarrier <= r_subcarrier;
+      parity <= r_parity;
+      perm <= load_perm[8 * r_subcarrier +: 8];
+    end
+
+    for (genvar index = 0; index < 16; index++) begin : g_real
+      localparam int LANE = (index % 3 == 1 || index == 15) ? 1 : 0;
+
+      logic               real_clk;
+      logic signed [17:0] value;
+
+      mud_clock_gate u_gate_real (
+        .clk         (clk),
+        .enable      (advance & lane_valid[LANE] & (lane_buffer[LANE] == buffer[0]) & (lane_index[LANE] == 4'(index))),
+        .test_enable (scan_en),
+        .gated_clk   (real_clk)
+      );
+
+      always_ff @(posedge real_clk) begin
+        value <= lane_result[LANE];
       end
-      for (int lane = 0; lane < 2; lane++) begin
-        if (lane_valid[lane] && lane_buffer[lane] == buffer[0]) begin
-          value[lane_index[lane]] <= lane_result[lane];
-        end
-      end
+
+      assign rb_real[buffer][index] = value;
     end
 
     assign rb_subcarrier[buffer] = subcarrier;
     assign rb_parity[buffer] = parity;
     assign rb_perm[buffer] = perm;
-    assign rb_real[buffer] = value;
   end
 
   // observation buffers
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_zb
-    logic start;
-
-    assign start = load_z & ~z_busy & (z_buffer == buffer[0]);
-    assign zb_enable[buffer] = start | (arrive_z & (flight_buffer[1] == buffer[0]));
-
-    mud_clock_gate u_gate_zb (
-      .clk         (clk),
-      .enable      (advance & zb_enable[buffer]),
-      .test_enable (scan_en),
-      .gated_clk   (zb_clk[buffer])
-    );
-
+    logic               start;
+    logic               tag_clk;
     logic               rb;
     logic               parity;
     logic               first;
     logic               last;
     logic               subcarrier_last;
-    logic signed [17:0] value [8];
 
-    always_ff @(posedge zb_clk[buffer]) begin
-      if (start) begin
-        rb <= z_rb;
-        parity <= z_parity;
-        first <= (z_subcarrier == 4'd0) & (z_symbol == 2'd0);
-        last <= (z_subcarrier == 4'd11) & z_prb_symbol_last;
-        subcarrier_last <= z_prb_symbol_last;
+    assign start = load_z & ~z_busy & (z_buffer == buffer[0]);
+
+    mud_clock_gate u_gate_zb (
+      .clk         (clk),
+      .enable      (advance & start),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      rb <= z_rb;
+      parity <= z_parity;
+      first <= (z_subcarrier == 4'd0) & (z_symbol == 2'd0);
+      last <= (z_subcarrier == 4'd11) & z_prb_symbol_last;
+      subcarrier_last <= z_prb_symbol_last;
+    end
+
+    for (genvar slot_index = 0; slot_index < 8; slot_index++) begin : g_real
+      logic               real_clk;
+      logic signed [17:0] value;
+
+      mud_clock_gate u_gate_real (
+        .clk         (clk),
+        .enable      (advance & arrive_z & (flight_buffer[1] == buffer[0]) & arrive_z_hit[slot_index]),
+        .test_enable (scan_en),
+        .gated_clk   (real_clk)
+      );
+
+      always_ff @(posedge real_clk) begin
+        value <= arrive_z_value[slot_index];
       end
-      if (arrive_z && flight_buffer[1] == buffer[0]) begin
-        for (int lane = 0; lane < 3; lane++) begin
-          for (int j = 0; j < 8; j++) begin
-            if (6'(3 * flight_word[1] + lane) == 6'(16 + 8 * flight_symbol[1] + j)) begin
-              value[j] <= fb_rd_data[18 * lane +: 18];
-            end
-          end
-        end
-      end
+
+      assign zb_real[buffer][slot_index] = value;
     end
 
     assign zb_rb[buffer] = rb;
@@ -688,7 +729,6 @@ module mud_backsub
     assign zb_first[buffer] = first;
     assign zb_last[buffer] = last;
     assign zb_subcarrier_last[buffer] = subcarrier_last;
-    assign zb_real[buffer] = value;
   end
 
   // step entry at c0
@@ -708,9 +748,9 @@ module mud_backsub
         c0_parity = zb_parity[step_zb];
         c0_first = zb_first[step_zb];
         c0_last = zb_last[step_zb];
-        c0_u = rb_real[f3_rb][3];
-        c0_v[0] = zb_real[step_zb][6];
-        c0_v[1] = zb_real[step_zb][7];
+        c0_u = f3_real[3];
+        c0_v[0] = f3_z[6];
+        c0_v[1] = f3_z[7];
       end
       2'd2: begin
         c0_perm = f2_perm;
@@ -884,20 +924,20 @@ module mud_backsub
       2'd3: begin
         case (mac_in_row)
           2'd2: begin
-            mac_in_w[0] = rb_real[f3_rb][14];
-            mac_in_w[1] = rb_real[f3_rb][15];
+            mac_in_w[0] = f3_real[14];
+            mac_in_w[1] = f3_real[15];
           end
           2'd1: begin
-            mac_in_w[0] = rb_real[f3_rb][12];
-            mac_in_w[1] = rb_real[f3_rb][13];
+            mac_in_w[0] = f3_real[12];
+            mac_in_w[1] = f3_real[13];
           end
           default: begin
-            mac_in_w[0] = rb_real[f3_rb][8];
-            mac_in_w[1] = rb_real[f3_rb][9];
+            mac_in_w[0] = f3_real[8];
+            mac_in_w[1] = f3_real[9];
           end
         endcase
-        mac_in_z[0] = zb_real[step_zb][2 * mac_in_row];
-        mac_in_z[1] = zb_real[step_zb][2 * mac_in_row + 1];
+        mac_in_z[0] = f3_z[2 * mac_in_row];
+        mac_in_z[1] = f3_z[2 * mac_in_row + 1];
       end
       2'd2: begin
         mac_in_w[0] = mac_in_row[0] ? f2_w12[0] : f2_w02[0];
@@ -1013,15 +1053,15 @@ module mud_backsub
     f2_perm <= rb_perm[f3_rb];
     f2_first <= zb_first[step_zb];
     f2_last <= zb_last[step_zb];
-    f2_u[0] <= rb_real[f3_rb][0];
-    f2_u[1] <= rb_real[f3_rb][1];
-    f2_u[2] <= rb_real[f3_rb][2];
-    f2_w01[0] <= rb_real[f3_rb][4];
-    f2_w01[1] <= rb_real[f3_rb][5];
-    f2_w02[0] <= rb_real[f3_rb][6];
-    f2_w02[1] <= rb_real[f3_rb][7];
-    f2_w12[0] <= rb_real[f3_rb][10];
-    f2_w12[1] <= rb_real[f3_rb][11];
+    f2_u[0] <= f3_real[0];
+    f2_u[1] <= f3_real[1];
+    f2_u[2] <= f3_real[2];
+    f2_w01[0] <= f3_real[4];
+    f2_w01[1] <= f3_real[5];
+    f2_w02[0] <= f3_real[6];
+    f2_w02[1] <= f3_real[7];
+    f2_w12[0] <= f3_real[10];
+    f2_w12[1] <= f3_real[11];
   end
 
   always_ff @(posedge copy_clk[1]) begin
