@@ -59,7 +59,7 @@ module mud_input_bank
   // read stage after the macro edge
   logic control_clk;
   logic read_valid_q;
-  logic read_bank_q;
+  logic [1:0] read_bank_q;
 
   mud_clock_gate u_control_gate (
     .clk         (clk),
@@ -71,10 +71,10 @@ module mud_input_bank
   always_ff @(posedge control_clk) begin
     if (core_reset) begin
       read_valid_q <= 1'b0;
-      read_bank_q <= 1'b0;
+      read_bank_q <= 2'b00;
     end else begin
       read_valid_q <= rd_en;
-      read_bank_q <= rd_bank;
+      read_bank_q <= {rd_bank, ~rd_bank};
     end
   end
 
@@ -89,8 +89,9 @@ module mud_input_bank
     .gated_clk   (data_clk)
   );
 
+  // the bank select is kept one-hot so the selection is a plain and-or
   always_ff @(posedge data_clk) begin
-    read_data_q <= macro_data[read_bank_q];
+    read_data_q <= macro_data[0] & {512{read_bank_q[0]}} | macro_data[1] & {512{read_bank_q[1]}};
   end
 
   assign rd_data = read_data_q;
