@@ -399,7 +399,7 @@ module mud_backsub
     assign lane_low[lane] = low;
     assign lane_high[lane] = high;
 
-    assign lane_result[lane] = round_scaled(34'(lane_high[lane]) * 34'sd256 + 34'(lane_low[lane]));
+    assign lane_result[lane] = round_scaled({lane_high[lane], 8'd0} + 34'(lane_low[lane]));
   end
 
   // slot timing: a step starts every 3 cycles, position p = slot

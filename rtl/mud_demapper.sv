@@ -201,7 +201,7 @@ module mud_demapper
     logic               lane_enable;
     logic               lane_clk;
 
-    assign index = 4'(3 * window + lane);
+    assign index = {1'b0, window, 1'b0} + {2'b00, window} + 4'(lane);
     assign operand = term[index[2:1]][index[0]];
     assign lane_enable = window_active & g_used & (index < 4'd8);
 
@@ -231,7 +231,7 @@ module mud_demapper
       logic signed [40:0] biased;
       logic signed [16:0] rounded;
 
-      product = 41'(lane_high[lane]) * 41'sd512 + 41'(lane_low[lane]);
+      product = {lane_high[lane], 9'd0} + 41'(lane_low[lane]);
       biased = product + 41'sd8388608 - {40'd0, product[40]};
       rounded = 17'(biased >>> 24);
       if (!lane_keep[lane]) lane_llr[lane] = 6'sd0;
