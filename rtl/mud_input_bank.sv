@@ -41,7 +41,7 @@ module mud_input_bank
       .clk        (macro_clk[bank]),
       .enable     (bank_access[bank]),
       .write      (bank_write[bank]),
-      .address    (bank_address[bank]),
+      .addr       (bank_address[bank]),
       .write_data (wr_data[255:0]),
       .read_data  (macro_data[bank][255:0])
     );
@@ -50,7 +50,7 @@ module mud_input_bank
       .clk        (macro_clk[bank]),
       .enable     (bank_access[bank]),
       .write      (bank_write[bank]),
-      .address    (bank_address[bank]),
+      .addr       (bank_address[bank]),
       .write_data (wr_data[511:256]),
       .read_data  (macro_data[bank][511:256])
     );
