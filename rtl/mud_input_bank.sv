@@ -19,7 +19,8 @@ module mud_input_bank
   logic [1:0]   bank_write;
   logic [1:0]   bank_access;
   logic [5:0]   bank_address [2];
-  logic [1:0]   macro_clk;
+  logic [1:0]   low_clk;
+  logic [1:0]   high_clk;
   logic [511:0] macro_data [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -29,16 +30,23 @@ module mud_input_bank
     // a write and a read of one bank in the same cycle is a protocol error, the write is served
     assign bank_address[bank] = bank_write[bank] ? {1'b0, wr_addr} : {1'b0, rd_addr};
 
-    // the macro sees an edge only in an advance cycle that accesses it, so its output holds through stalls
-    mud_clock_gate u_macro_gate (
+    // a macro sees an edge only in an advance cycle that accesses it, so its output holds through stalls
+    mud_clock_gate u_low_gate (
       .clk         (clk),
       .enable      (advance & bank_access[bank]),
       .test_enable (scan_en),
-      .gated_clk   (macro_clk[bank])
+      .gated_clk   (low_clk[bank])
+    );
+
+    mud_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (advance & bank_access[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk[bank])
     );
 
     mud_sram_64x256 u_low (
-      .clk        (macro_clk[bank]),
+      .clk        (low_clk[bank]),
       .enable     (bank_access[bank]),
       .write      (bank_write[bank]),
       .addr       (bank_address[bank]),
@@ -47,7 +55,7 @@ module mud_input_bank
     );
 
     mud_sram_64x256 u_high (
-      .clk        (macro_clk[bank]),
+      .clk        (high_clk[bank]),
       .enable     (bank_access[bank]),
       .write      (bank_write[bank]),
       .addr       (bank_address[bank]),
