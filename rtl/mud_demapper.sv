@@ -28,8 +28,17 @@ module mud_demapper
   output logic        llr_prb_last_re
 );
 
+  typedef struct packed {
+    logic       used;
+    logic [1:0] layer;
+    logic [1:0] code;
+    logic       re_last;
+    logic       first;
+    logic       last;
+  } tag_t;
+
   // a step arrives every 3 cycles and every stage register holds for 3 cycles
-  logic strobe [9];
+  logic strobe [13];
 
   assign strobe[0] = ls_valid;
 
@@ -44,23 +53,22 @@ module mud_demapper
 
   always_ff @(posedge control_clk) begin
     if (core_reset) begin
-      for (int k = 1; k < 9; k++) begin
+      for (int k = 1; k < 13; k++) begin
         strobe[k] <= 1'b0;
       end
     end else begin
-      for (int k = 1; k < 9; k++) begin
+      for (int k = 1; k < 13; k++) begin
         strobe[k] <= strobe[k - 1];
       end
     end
   end
 
+  function automatic logic stage_clock_enable(input logic strobe_now, input logic used_now);
+    stage_clock_enable = strobe_now & used_now;
+  endfunction
+
   // input stage
-  logic               in_used;
-  logic [1:0]         in_layer;
-  logic [1:0]         in_code;
-  logic               in_re_last;
-  logic               in_first;
-  logic               in_last;
+  tag_t               in_tag;
   logic [17:0]        in_u;
   logic signed [17:0] in_v [2];
   logic [23:0]        in_ws;
@@ -73,12 +81,8 @@ module mud_demapper
   mud_clock_gate u_gate_in_data (.clk(clk), .enable(advance & strobe[0] & ls_used), .test_enable(scan_en), .gated_clk(in_data_clk));
 
   always_ff @(posedge in_tag_clk) begin
-    in_used <= ls_used;
-    in_layer <= ls_layer;
-    in_code <= ls_modulation;
-    in_re_last <= ls_re_last;
-    in_first <= ls_prb_first_re;
-    in_last <= ls_prb_last_re;
+    in_tag <= '{used: ls_used, layer: ls_layer, code: ls_modulation, re_last: ls_re_last,
+                first: ls_prb_first_re, last: ls_prb_last_re};
   end
 
   always_ff @(posedge in_data_clk) begin
@@ -89,55 +93,26 @@ module mud_demapper
     in_exp <= ls_weight_exp;
   end
 
-  // gain product u * W * LLR_SCALE in two halves, then the sum
-  logic [29:0]        gain_low;
-  logic [29:0]        gain_high;
-  logic [41:0]        gain_product;
-  logic signed [21:0] term1 [2];
-  logic signed [21:0] term2 [2];
+  // gain g = min(2^18 - 1, rhaz(u * W * LLR_SCALE * 2^E, 20))
+  logic [29:0] gain_low;
+  logic [29:0] gain_high;
+  logic [41:0] gain_product;
+  logic [17:0] gain_next;
 
   logic s1_clk;
   logic s2_clk;
 
-  mud_clock_gate u_gate_s1 (.clk(clk), .enable(advance & strobe[1] & in_used), .test_enable(scan_en), .gated_clk(s1_clk));
-  mud_clock_gate u_gate_s2 (.clk(clk), .enable(advance & strobe[2] & in_used), .test_enable(scan_en), .gated_clk(s2_clk));
-
-  function automatic logic signed [21:0] folded(input logic [17:0] u, input logic [1:0] shift,
-                                                input logic signed [21:0] previous);
-    logic [21:0] magnitude;
-    logic [21:0] level;
-
-    magnitude = previous < 0 ? 22'(-previous) : 22'(previous);
-    level = {4'b0000, u} << shift;
-    folded = $signed(level - magnitude);
-  endfunction
+  mud_clock_gate u_gate_s1 (.clk(clk), .enable(advance & stage_clock_enable(strobe[1], in_tag.used)), .test_enable(scan_en), .gated_clk(s1_clk));
+  mud_clock_gate u_gate_s2 (.clk(clk), .enable(advance & stage_clock_enable(strobe[2], in_tag.used)), .test_enable(scan_en), .gated_clk(s2_clk));
 
   always_ff @(posedge s1_clk) begin
     gain_low <= in_u * in_ws[11:0];
     gain_high <= in_u * in_ws[23:12];
-    for (int d = 0; d < 2; d++) begin
-      term1[d] <= folded(in_u, in_code, 22'(in_v[d]));
-    end
   end
 
   always_ff @(posedge s2_clk) begin
     gain_product <= {gain_high, 12'd0} + 42'(gain_low);
-    for (int d = 0; d < 2; d++) begin
-      term2[d] <= folded(in_u, in_code - 2'd1, term1[d]);
-    end
   end
-
-  // gain g and the LLR terms, held for the three product cycles
-  logic [17:0]        gain;
-  logic signed [21:0] term [4][2];
-  logic               g_used;
-  logic [1:0]         g_layer;
-  logic [1:0]         g_code;
-  logic               g_re_last;
-  logic               g_first;
-  logic               g_last;
-
-  logic [17:0] gain_next;
 
   always_comb begin
     logic [56:0] shifted;
@@ -148,142 +123,175 @@ module mud_demapper
     gain_next = |whole[36:18] ? 18'h3ffff : whole[17:0];
   end
 
+  // operands held for the three product cycles
+  tag_t               g_tag;
+  tag_t               chain_tag;
+  tag_t               out_tag;
+  logic [17:0]        gain;
+  logic signed [18:0] operand_hold [3];
+
   logic s3_tag_clk;
   logic s3_clk;
 
   mud_clock_gate u_gate_s3_tag (.clk(clk), .enable(advance & strobe[3]), .test_enable(scan_en), .gated_clk(s3_tag_clk));
-  mud_clock_gate u_gate_s3 (.clk(clk), .enable(advance & strobe[3] & in_used), .test_enable(scan_en), .gated_clk(s3_clk));
+  mud_clock_gate u_gate_s3 (.clk(clk), .enable(advance & stage_clock_enable(strobe[3], in_tag.used)), .test_enable(scan_en), .gated_clk(s3_clk));
 
   always_ff @(posedge s3_tag_clk) begin
-    g_used <= in_used;
-    g_layer <= in_layer;
-    g_code <= in_code;
-    g_re_last <= in_re_last;
-    g_first <= in_first;
-    g_last <= in_last;
+    g_tag <= in_tag;
   end
 
   always_ff @(posedge s3_clk) begin
     gain <= gain_next;
-    for (int d = 0; d < 2; d++) begin
-      term[0][d] <= 22'(in_v[d]);
-      term[1][d] <= term1[d];
-      term[2][d] <= term2[d];
-      term[3][d] <= folded(in_u, 2'd1, term2[d]);
-    end
+    operand_hold[0] <= 19'(in_v[0]);
+    operand_hold[1] <= 19'(in_v[1]);
+    operand_hold[2] <= $signed({1'b0, in_u});
   end
 
-  // three product lanes, product j = 3i + lane in cycle i; bit b of NR order is j
-  logic [1:0] window;
-  logic       window_active;
-  logic       o_used;
+  // one multiplier: v_I * g, v_Q * g, u * g in cycles s4, s5, s6
+  logic [1:0]         product_index;
+  logic signed [18:0] operand;
+  logic signed [28:0] product_low;
+  logic signed [28:0] product_high;
+  logic signed [37:0] product;
 
   always_comb begin
-    window_active = 1'b1;
-    if (strobe[4]) window = 2'd0;
-    else if (strobe[5]) window = 2'd1;
-    else if (strobe[6]) window = 2'd2;
-    else begin
-      window = 2'd0;
-      window_active = 1'b0;
+    if (strobe[5]) product_index = 2'd1;
+    else if (strobe[6]) product_index = 2'd2;
+    else product_index = 2'd0;
+  end
+
+  assign operand = operand_hold[product_index];
+
+  logic multiply_clk;
+
+  mud_clock_gate u_gate_multiply (
+    .clk         (clk),
+    .enable      (advance & (strobe[4] | strobe[5] | strobe[6]) & g_tag.used),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    product_low <= operand * $signed({1'b0, gain[8:0]});
+    product_high <= operand * $signed({1'b0, gain[17:9]});
+  end
+
+  assign product = {product_high, 9'd0} + 38'(product_low);
+
+  // products land at the ends of s5, s6, s7
+  logic signed [37:0] product_re;
+  logic signed [37:0] product_im;
+  logic signed [37:0] product_u;
+  logic               product_clk [3];
+  logic               product_used;
+
+  for (genvar target = 0; target < 3; target++) begin : g_product
+    mud_clock_gate u_gate_product (
+      .clk         (clk),
+      .enable      (advance & strobe[5 + target] & product_used),
+      .test_enable (scan_en),
+      .gated_clk   (product_clk[target])
+    );
+  end
+
+  assign product_used = strobe[7] ? chain_tag.used : g_tag.used;
+
+  always_ff @(posedge product_clk[0]) product_re <= product;
+  always_ff @(posedge product_clk[1]) product_im <= product;
+  always_ff @(posedge product_clk[2]) product_u <= product;
+
+  // t_d * g = ((u * g) << k) - |t_(d-1) * g|, the LLR terms times the gain without further products
+  function automatic logic signed [40:0] fold(input logic signed [37:0] unit, input logic [1:0] shift,
+                                              input logic signed [40:0] previous);
+    logic signed [40:0] level;
+
+    level = 41'(unit) <<< shift;
+    fold = previous < 0 ? level + previous : level - previous;
+  endfunction
+
+  logic signed [40:0] scaled0 [2];
+  logic signed [40:0] scaled1 [2];
+  logic signed [40:0] scaled2 [2];
+  logic signed [40:0] scaled3 [2];
+
+  logic s6_tag_clk;
+  logic s8_clk;
+  logic s9_clk;
+  logic s10_clk;
+
+  mud_clock_gate u_gate_s6_tag (.clk(clk), .enable(advance & strobe[6]), .test_enable(scan_en), .gated_clk(s6_tag_clk));
+  mud_clock_gate u_gate_s8 (.clk(clk), .enable(advance & stage_clock_enable(strobe[8], chain_tag.used)), .test_enable(scan_en), .gated_clk(s8_clk));
+  mud_clock_gate u_gate_s9 (.clk(clk), .enable(advance & stage_clock_enable(strobe[9], chain_tag.used)), .test_enable(scan_en), .gated_clk(s9_clk));
+  mud_clock_gate u_gate_s10 (.clk(clk), .enable(advance & stage_clock_enable(strobe[10], out_tag.used)), .test_enable(scan_en), .gated_clk(s10_clk));
+
+  always_ff @(posedge s6_tag_clk) begin
+    chain_tag <= g_tag;
+  end
+
+  always_ff @(posedge s8_clk) begin
+    scaled0[0] <= 41'(product_re);
+    scaled0[1] <= 41'(product_im);
+    scaled1[0] <= fold(product_u, chain_tag.code, 41'(product_re));
+    scaled1[1] <= fold(product_u, chain_tag.code, 41'(product_im));
+  end
+
+  always_ff @(posedge s9_clk) begin
+    for (int d = 0; d < 2; d++) begin
+      scaled2[d] <= fold(product_u, chain_tag.code - 2'd1, scaled1[d]);
     end
   end
 
-  logic signed [31:0] lane_low [3];
-  logic signed [31:0] lane_high [3];
-  logic               lane_keep [3];
-  logic signed [5:0]  lane_llr [3];
-  logic [5:0]         field [8];
-
-  for (genvar lane = 0; lane < 3; lane++) begin : g_lane
-    logic [3:0]         index;
-    logic signed [21:0] operand;
-    logic               lane_enable;
-    logic               lane_clk;
-
-    assign index = {1'b0, window, 1'b0} + {2'b00, window} + 4'(lane);
-    assign operand = term[index[2:1]][index[0]];
-    assign lane_enable = window_active & g_used & (index < 4'd8);
-
-    mud_clock_gate u_gate_lane (
-      .clk         (clk),
-      .enable      (advance & lane_enable),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
-    logic signed [31:0] low;
-    logic signed [31:0] high;
-    logic               keep;
-
-    always_ff @(posedge lane_clk) begin
-      low <= operand * $signed({1'b0, gain[8:0]});
-      high <= operand * $signed({1'b0, gain[17:9]});
-      keep <= index[3:1] <= {1'b0, g_code};
+  always_ff @(posedge s10_clk) begin
+    for (int d = 0; d < 2; d++) begin
+      scaled3[d] <= fold(product_u, 2'd1, scaled2[d]);
     end
+  end
 
-    assign lane_low[lane] = low;
-    assign lane_high[lane] = high;
-    assign lane_keep[lane] = keep;
+  // rounding, symmetric 6-bit saturation and NR bit order
+  logic [47:0] llr_next;
 
-    always_comb begin
-      logic signed [40:0] product;
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic signed [40:0] value;
       logic signed [40:0] biased;
       logic signed [16:0] rounded;
+      logic [5:0]         llr;
 
-      product = {lane_high[lane], 9'd0} + 41'(lane_low[lane]);
-      biased = product + 41'sd8388608 - {40'd0, product[40]};
+      case (b / 2)
+        0: value = scaled0[b % 2];
+        1: value = scaled1[b % 2];
+        2: value = scaled2[b % 2];
+        default: value = scaled3[b % 2];
+      endcase
+      biased = value + 41'sd8388608 - {40'd0, value[40]};
       rounded = 17'(biased >>> 24);
-      if (!lane_keep[lane]) lane_llr[lane] = 6'sd0;
-      else if (rounded > 17'sd31) lane_llr[lane] = 6'sd31;
-      else if (rounded < -17'sd31) lane_llr[lane] = -6'sd31;
-      else lane_llr[lane] = rounded[5:0];
+      if (rounded > 17'sd31) llr = 6'd31;
+      else if (rounded < -17'sd31) llr = 6'h21;
+      else llr = rounded[5:0];
+      llr_next[6 * b +: 6] = (b / 2 <= int'(out_tag.code)) ? llr : 6'd0;
     end
   end
 
-  // LLR fields land in cycles s5, s6, s7
-  for (genvar group = 0; group < 3; group++) begin : g_field
-    logic field_clk;
+  logic s9_tag_clk;
+  logic s11_clk;
 
-    mud_clock_gate u_gate_field (
-      .clk         (clk),
-      .enable      (advance & strobe[5 + group] & (group == 2 ? o_used : g_used)),
-      .test_enable (scan_en),
-      .gated_clk   (field_clk)
-    );
+  mud_clock_gate u_gate_s9_tag (.clk(clk), .enable(advance & strobe[9]), .test_enable(scan_en), .gated_clk(s9_tag_clk));
+  mud_clock_gate u_gate_s11 (.clk(clk), .enable(advance & stage_clock_enable(strobe[11], out_tag.used)), .test_enable(scan_en), .gated_clk(s11_clk));
 
-    for (genvar lane = 0; lane < 3; lane++) begin : g_slot
-      if (3 * group + lane < 8) begin : g_present
-        logic [5:0] value;
-
-        always_ff @(posedge field_clk) begin
-          value <= lane_llr[lane];
-        end
-
-        assign field[3 * group + lane] = value;
-      end
-    end
+  always_ff @(posedge s9_tag_clk) begin
+    out_tag <= chain_tag;
   end
 
-  // output tags
-  logic o_tag_clk;
-
-  mud_clock_gate u_gate_out_tag (.clk(clk), .enable(advance & strobe[6]), .test_enable(scan_en), .gated_clk(o_tag_clk));
-
-  always_ff @(posedge o_tag_clk) begin
-    o_used <= g_used;
-    llr_layer <= g_layer;
-    llr_modulation <= g_code;
-    llr_re_last <= g_re_last;
-    llr_prb_first_re <= g_first;
-    llr_prb_last_re <= g_last;
+  always_ff @(posedge s11_clk) begin
+    llr_data <= llr_next;
   end
 
-  assign llr_valid = strobe[8];
-  assign llr_used = o_used;
-
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_data
-    assign llr_data[6 * bit_index +: 6] = field[bit_index];
-  end
+  assign llr_valid = strobe[12];
+  assign llr_used = out_tag.used;
+  assign llr_layer = out_tag.layer;
+  assign llr_modulation = out_tag.code;
+  assign llr_re_last = out_tag.re_last;
+  assign llr_prb_first_re = out_tag.first;
+  assign llr_prb_last_re = out_tag.last;
 
 endmodule
