@@ -4,8 +4,11 @@
     "rtl/mud_pkg.sv",
     "rtl/mud_sync.sv",
     "rtl/mud_clock_gate.sv",
+    "rtl/mud_sram_64x256.sv",
+    "rtl/mud_sram_256x64.sv",
     "rtl/mud_ingest.sv",
     "rtl/mud_input_bank.sv",
+    "rtl/mud_cordic_engine.sv",
     "rtl/mud_rotation_array.sv",
     "rtl/mud_factor_bank.sv",
     "rtl/mud_backsub.sv",
@@ -17,16 +20,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9042, "target_ns": 0.9042},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mud_tb",
-    "files": ["tb/mud_tb.sv"],
+    "files": [
+      "tb/mud_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -44,9 +69,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mud_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mud_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_re", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mud_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_re",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
