@@ -75,9 +75,11 @@ module mud_backsub
     endcase
   endfunction
 
-  function automatic logic signed [17:0] round_scaled(input logic signed [33:0] product);
+  // the product has the sign of the real because every scale factor is positive
+  function automatic logic signed [17:0] round_scaled(input logic signed [25:0] high, input logic signed [25:0] low,
+                                                       input logic negative);
     logic signed [33:0] biased;
-    biased = product + 34'sd32768 - {33'd0, product[33]};
+    biased = {high, 8'd0} + 34'(low) + (negative ? 34'sd32767 : 34'sd32768);
     round_scaled = 18'(biased >>> 16);
   endfunction
 
@@ -131,6 +133,7 @@ module mud_backsub
   logic [3:0]         rb_subcarrier [2];
   logic               rb_parity [2];
   logic [7:0]         rb_perm [2];
+  logic [7:0]         rb_code [2];
   logic signed [17:0] rb_real [2][16];
 
   // observation buffers, double buffered by resource element
@@ -288,6 +291,7 @@ module mud_backsub
   logic [3:0] flight_word [2];
   logic       flight_buffer [2];
   logic [1:0] flight_symbol [2];
+  logic signed [6:0] flight_offset;
   logic       flight_end [2];
 
   logic arrive_r;
@@ -298,8 +302,7 @@ module mud_backsub
   assign arrive_z = flight_valid[1] & flight_z[1];
 
   // slot j of the observation buffer takes lane j + offset of the arriving word
-  assign arrive_offset = 7'($signed({3'b000, flight_symbol[1], 3'b000}) + 7'sd16
-                       - $signed({1'b0, flight_word[1], 2'b00}) + $signed({3'b000, flight_word[1]}));
+  assign arrive_offset = flight_offset;
 
   logic signed [17:0] arrive_z_value [8];
   logic               arrive_z_hit [8];
@@ -334,8 +337,6 @@ module mud_backsub
   logic               lane_valid [2];
   logic [3:0]         lane_index [2];
   logic               lane_buffer [2];
-  logic signed [25:0] lane_low [2];
-  logic signed [25:0] lane_high [2];
   logic signed [17:0] lane_result [2];
 
   logic [3:0] arrive_first_index;
@@ -366,11 +367,9 @@ module mud_backsub
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic [1:0] layer;
     logic [1:0] code;
 
-    assign layer = rb_perm[lane_in_buffer[lane]][2 * column_of(lane_in_index[lane]) +: 2];
-    assign code = table_modulation[rb_parity[lane_in_buffer[lane]]][2 * layer +: 2];
+    assign code = rb_code[lane_in_buffer[lane]][2 * column_of(lane_in_index[lane]) +: 2];
     assign lane_in_scale[lane] = scale_of(code);
     assign lane_enable[lane] = lane_in_valid[lane];
 
@@ -383,6 +382,7 @@ module mud_backsub
 
     logic [3:0]         index;
     logic               buffer;
+    logic               negative;
     logic signed [25:0] low;
     logic signed [25:0] high;
 
@@ -390,16 +390,15 @@ module mud_backsub
     always_ff @(posedge lane_clk[lane]) begin
       index <= lane_in_index[lane];
       buffer <= lane_in_buffer[lane];
+      negative <= lane_in_value[lane][17];
       low <= lane_in_value[lane] * $signed({1'b0, lane_in_scale[lane][7:0]});
       high <= lane_in_value[lane] * $signed({1'b0, lane_in_scale[lane][15:8]});
     end
 
     assign lane_index[lane] = index;
     assign lane_buffer[lane] = buffer;
-    assign lane_low[lane] = low;
-    assign lane_high[lane] = high;
 
-    assign lane_result[lane] = round_scaled({lane_high[lane], 8'd0} + 34'(lane_low[lane]));
+    assign lane_result[lane] = round_scaled(high, low, negative);
   end
 
   // slot timing: a step starts every 3 cycles, position p = slot
@@ -600,6 +599,8 @@ module mud_backsub
       flight_buffer[0] <= request_buffer;
       flight_symbol[0] <= request_symbol;
       flight_end[0] <= request_end;
+      flight_offset <= $signed({2'b00, flight_symbol[0], 3'b000}) + 7'sd16
+                     - $signed({2'b00, flight_word[0], 1'b0}) - $signed({3'b000, flight_word[0]});
       flight_valid[1] <= flight_valid[0];
       flight_z[1] <= flight_z[0];
       flight_word[1] <= flight_word[0];
@@ -648,10 +649,18 @@ module mud_backsub
       .gated_clk   (tag_clk)
     );
 
+    logic [7:0] code;
+    logic [7:0] start_perm;
+
+    assign start_perm = load_perm[8 * r_subcarrier +: 8];
+
     always_ff @(posedge tag_clk) begin
       subcarrier <= r_subcarrier;
       parity <= r_parity;
-      perm <= load_perm[8 * r_subcarrier +: 8];
+      perm <= start_perm;
+      for (int p = 0; p < 4; p++) begin
+        code[2 * p +: 2] <= table_modulation[r_parity][2 * start_perm[2 * p +: 2] +: 2];
+      end
     end
 
     for (genvar index = 0; index < 16; index++) begin : g_real
@@ -677,6 +686,7 @@ module mud_backsub
     assign rb_subcarrier[buffer] = subcarrier;
     assign rb_parity[buffer] = parity;
     assign rb_perm[buffer] = perm;
+    assign rb_code[buffer] = code;
   end
 
   // observation buffers
@@ -809,6 +819,8 @@ module mud_backsub
   logic [1:0]         slice2_code;
   logic [17:0]        slice0_u;
   logic [17:0]        slice1_u;
+  logic signed [24:0] slice0_t24;
+  logic signed [24:0] slice1_t6;
   logic signed [23:0] slice0_rest [2];
   logic signed [23:0] slice1_rest [2];
   logic [1:0]         slice_high [2];
@@ -834,26 +846,33 @@ module mud_backsub
     );
   end
 
+  // two restoring steps per cycle, the three candidate remainders formed side by side
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      logic signed [23:0] rest;
-      logic signed [23:0] threshold;
+      logic signed [24:0] rest;
+      logic signed [24:0] minus_low;
+      logic signed [24:0] minus_high;
+      logic signed [24:0] minus_both;
 
-      rest = slice0_rest[d];
-      threshold = $signed({2'b00, slice0_u, 4'b0000});
-      step1_bits[d][1] = rest >= threshold;
-      if (step1_bits[d][1]) rest = rest - threshold;
-      threshold = $signed({3'b000, slice0_u, 3'b000});
-      step1_bits[d][0] = rest >= threshold;
-      if (step1_bits[d][0]) rest = rest - threshold;
-      step1_rest[d] = rest;
+      rest = 25'(slice0_rest[d]);
+      minus_low = rest - $signed({4'b0000, slice0_u, 3'b000});
+      minus_high = rest - $signed({3'b000, slice0_u, 4'b0000});
+      minus_both = rest - slice0_t24;
+      step1_bits[d][1] = ~minus_high[24];
+      step1_bits[d][0] = step1_bits[d][1] ? ~minus_both[24] : ~minus_low[24];
+      case (step1_bits[d])
+        2'b11:   step1_rest[d] = 24'(minus_both);
+        2'b10:   step1_rest[d] = 24'(minus_high);
+        2'b01:   step1_rest[d] = 24'(minus_low);
+        default: step1_rest[d] = 24'(rest);
+      endcase
 
-      rest = slice1_rest[d];
-      threshold = $signed({4'b0000, slice1_u, 2'b00});
-      step2_count[d][1] = rest >= threshold;
-      if (step2_count[d][1]) rest = rest - threshold;
-      threshold = $signed({5'b00000, slice1_u, 1'b0});
-      step2_count[d][0] = rest >= threshold;
+      rest = 25'(slice1_rest[d]);
+      minus_low = rest - $signed({6'b000000, slice1_u, 1'b0});
+      minus_high = rest - $signed({5'b00000, slice1_u, 2'b00});
+      minus_both = rest - slice1_t6;
+      step2_count[d][1] = ~minus_high[24];
+      step2_count[d][0] = step2_count[d][1] ? ~minus_both[24] : ~minus_low[24];
       step2_count[d][3:2] = slice_high[d];
     end
   end
@@ -874,6 +893,7 @@ module mud_backsub
   always_ff @(posedge slice_clk[0]) begin
     slice0_code <= c0_code;
     slice0_u <= c0_u;
+    slice0_t24 <= $signed({3'b000, c0_u, 4'b0000}) + $signed({4'b0000, c0_u, 3'b000});
     for (int d = 0; d < 2; d++) begin
       slice0_rest[d] <= 24'(c0_v[d]) + $signed({2'b00, c0_u, 4'b0000});
     end
@@ -882,6 +902,7 @@ module mud_backsub
   always_ff @(posedge slice_clk[1]) begin
     slice1_code <= slice0_code;
     slice1_u <= slice0_u;
+    slice1_t6 <= $signed({5'b00000, slice0_u, 2'b00}) + $signed({6'b000000, slice0_u, 1'b0});
     slice1_rest <= step1_rest;
     slice_high <= step1_bits;
   end
