@@ -589,6 +589,9 @@ module mud_tb;
   endfunction
 
   // output ready
+  int ready_low_cycles = 0;
+  int ready_drops = 0;
+  bit ready_previous = 1'b0;
   int ready_run = 0;
   bit ready_level = 1'b1;
   int sweep_left = 0;
@@ -633,6 +636,11 @@ module mud_tb;
     end else begin
       m_axis_tready = 1'b1;
     end
+    if (!m_axis_tready)
+      ready_low_cycles++;
+    if (!m_axis_tready && ready_previous)
+      ready_drops++;
+    ready_previous = m_axis_tready;
   end
 
   // ring model
@@ -1154,6 +1162,8 @@ module mud_tb;
     if (test_name == "symbols")
       report_symbol_figures();
     $display("bench: %0d PRBs completed, %0d taken from out_alt.hex", prbs_completed, count_alt());
+    if (random_ready)
+      $display("bench: m_axis_tready low in %0d of %0d cycles, in %0d drops", ready_low_cycles, run_cycles, ready_drops);
     finish_run();
   end
 
