@@ -371,7 +371,6 @@ module mud_backsub
 
     assign code = rb_code[lane_in_buffer[lane]][2 * column_of(lane_in_index[lane]) +: 2];
     assign lane_in_scale[lane] = scale_of(code);
-    assign lane_enable[lane] = lane_in_valid[lane];
 
     mud_clock_gate u_gate_lane (
       .clk         (clk),
@@ -380,19 +379,49 @@ module mud_backsub
       .gated_clk   (lane_clk[lane])
     );
 
+    logic               entry_valid;
+    logic               entry_clk;
+    logic [3:0]         entry_index;
+    logic               entry_buffer;
+    logic signed [17:0] entry_value;
+    logic [15:0]        entry_scale;
     logic [3:0]         index;
     logic               buffer;
     logic               negative;
     logic signed [25:0] low;
     logic signed [25:0] high;
 
+    mud_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (advance & lane_in_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_index <= lane_in_index[lane];
+      entry_buffer <= lane_in_buffer[lane];
+      entry_value <= lane_in_value[lane];
+      entry_scale <= lane_in_scale[lane];
+    end
+
+    always_ff @(posedge control_clk) begin
+      if (core_reset) begin
+        entry_valid <= 1'b0;
+      end else begin
+        entry_valid <= lane_in_valid[lane];
+      end
+    end
+
+    assign lane_enable[lane] = entry_valid;
+
     // split product keeps each stage near half a multiplier deep
     always_ff @(posedge lane_clk[lane]) begin
-      index <= lane_in_index[lane];
-      buffer <= lane_in_buffer[lane];
-      negative <= lane_in_value[lane][17];
-      low <= lane_in_value[lane] * $signed({1'b0, lane_in_scale[lane][7:0]});
-      high <= lane_in_value[lane] * $signed({1'b0, lane_in_scale[lane][15:8]});
+      index <= entry_index;
+      buffer <= entry_buffer;
+      negative <= entry_value[17];
+      low <= entry_value * $signed({1'b0, entry_scale[7:0]});
+      high <= entry_value * $signed({1'b0, entry_scale[15:8]});
     end
 
     assign lane_index[lane] = index;
@@ -609,8 +638,8 @@ module mud_backsub
       flight_end[1] <= flight_end[0];
 
       hold_valid <= hold_enable;
-      lane_valid[0] <= lane_in_valid[0];
-      lane_valid[1] <= lane_in_valid[1];
+      lane_valid[0] <= lane_enable[0];
+      lane_valid[1] <= lane_enable[1];
 
       // buffer states
       if (arrive_z && flight_end[1]) begin
@@ -916,7 +945,7 @@ module mud_backsub
     slice_level <= step3_level;
   end
 
-  // cancellation: one (q, p) pair per cycle in c4..c6, q = p - 1 first
+  // cancellation: operands of one (q, p) pair per cycle in c4..c6, q = p - 1 first, written back in c6..c8
   logic               mac_in_valid;
   logic [1:0]         mac_in_position;
   logic [1:0]         mac_in_row;
@@ -975,6 +1004,29 @@ module mud_backsub
     endcase
   end
 
+  logic               operand_valid;
+  logic [1:0]         operand_position;
+  logic [1:0]         operand_row;
+  logic signed [17:0] operand_w [2];
+  logic signed [17:0] operand_z [2];
+  logic signed [4:0]  operand_level [2];
+  logic               operand_clk;
+
+  mud_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (advance & mac_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_position <= mac_in_position;
+    operand_row <= mac_in_row;
+    operand_w <= mac_in_w;
+    operand_z <= mac_in_z;
+    operand_level <= slice_level;
+  end
+
   logic               mac_valid;
   logic [1:0]         mac_position;
   logic [1:0]         mac_row;
@@ -982,17 +1034,17 @@ module mud_backsub
   logic signed [17:0] mac_z [2];
   logic signed [17:0] mac_result [2];
 
-  assign mac_enable = mac_in_valid;
+  assign mac_enable = operand_valid;
 
   // products w_re*m_I, w_im*m_Q, w_re*m_Q, w_im*m_I
   always_ff @(posedge mac_clk) begin
-    mac_position <= mac_in_position;
-    mac_row <= mac_in_row;
-    mac_product[0] <= mac_in_w[0] * slice_level[0];
-    mac_product[1] <= mac_in_w[1] * slice_level[1];
-    mac_product[2] <= mac_in_w[0] * slice_level[1];
-    mac_product[3] <= mac_in_w[1] * slice_level[0];
-    mac_z <= mac_in_z;
+    mac_position <= operand_position;
+    mac_row <= operand_row;
+    mac_product[0] <= operand_w[0] * operand_level[0];
+    mac_product[1] <= operand_w[1] * operand_level[1];
+    mac_product[2] <= operand_w[0] * operand_level[1];
+    mac_product[3] <= operand_w[1] * operand_level[0];
+    mac_z <= operand_z;
   end
 
   always_comb begin
@@ -1028,9 +1080,11 @@ module mud_backsub
 
   always_ff @(posedge control_clk) begin
     if (core_reset) begin
+      operand_valid <= 1'b0;
       mac_valid <= 1'b0;
     end else begin
-      mac_valid <= mac_in_valid;
+      operand_valid <= mac_in_valid;
+      mac_valid <= operand_valid;
     end
   end
 
