@@ -916,10 +916,13 @@ module mud_tb;
   // for another node is held in the node and cut on ring_out by a stalled next node.
   int ring_resets_done = 0;
 
-  task automatic ring_reset_cut(input logic [143:0] record);
+  task automatic ring_reset_cut(input int index);
+    logic [143:0] record;
     logic [23:0] frame;
     int number;
     int waited;
+    int next;
+    record = in_mem[index];
     ring_acquire();
     if (ring_resets_done % 2 == 1) begin
       ring_ready_hold = 1'b1;
@@ -962,6 +965,19 @@ module mud_tb;
     ring_dropped_from = ring_sent;
     ring_cut_allowed = 1'b1;
     shadow_defaults();
+
+    // With only shadow writes before the next first beat, that beat can be offered now, so its
+    // PRB waits for a snapshot through the ring reset and gets the defaults as the case expects.
+    next = index + 1;
+    while (next <= in_count && int'(in_mem[next][143:140]) == KIND_WRITE)
+      next++;
+    if (next <= in_count && int'(in_mem[next][143:140]) == KIND_BEAT && in_mem[next][128]) begin
+      early_index = next;
+      early_taken = 1'b0;
+      fork
+        offer_early(next);
+      join_none
+    end
     repeat (RESET_LATENCY) @(posedge ring_clk);
     #0.001;
     ring_in_valid = 1'b0;
@@ -977,6 +993,31 @@ module mud_tb;
   task automatic core_step();
     @(posedge clk);
     #0.001;
+  endtask
+
+  int early_index = 0;
+  bit early_taken = 1'b0;
+
+  task automatic note_first_beat(input logic [143:0] record);
+    input_sequence = int'(record[139:130]);
+    if (exp_beats[input_sequence] == 0)
+      expect_dropped = 1'b1;
+  endtask
+
+  task automatic offer_early(input int index);
+    core_step();
+    offer_beat(in_mem[index]);
+    forever begin
+      @(negedge clk);
+      if (s_axis_tready)
+        break;
+    end
+    note_first_beat(in_mem[index]);
+    $display("bench: first beat of PRB %0d taken %s", input_sequence,
+             ring_rst_n ? "after the ring reset" : "during the ring reset");
+    core_step();
+    s_axis_tvalid = 1'b0;
+    early_taken = 1'b1;
   endtask
 
   task automatic offer_beat(input logic [143:0] record);
@@ -1001,11 +1042,8 @@ module mud_tb;
       if (s_axis_tready)
         break;
     end
-    if (record[128]) begin
-      input_sequence = int'(record[139:130]);
-      if (exp_beats[input_sequence] == 0)
-        expect_dropped = 1'b1;
-    end
+    if (record[128])
+      note_first_beat(record);
     core_step();
     s_axis_tvalid = 1'b0;
   endtask
@@ -1086,11 +1124,20 @@ module mud_tb;
           if (ring_reset_at[r] == record_index)
             is_ring_reset = 1'b1;
         if (is_ring_reset) begin
-          ring_reset_cut(record);
+          ring_reset_cut(record_index);
           core_step();
           record_index++;
           continue;
         end
+      end
+
+      // first beat already offered during a ring reset
+      if (record_index == early_index) begin
+        while (!early_taken)
+          core_step();
+        early_index = 0;
+        record_index++;
+        continue;
       end
 
       case (int'(record[143:140]))
