@@ -472,7 +472,6 @@ module mud_tb;
   logic [72:0] held_beat = '0;
   bit held_pending = 1'b0;
   bit rst_n_previous = 1'b0;
-  int core_transfers = 0;
   int progress_cycles = 0;
 
   always @(negedge clk) begin
@@ -507,12 +506,9 @@ module mud_tb;
       held_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
       rst_n_previous = rst_n;
 
-      if (core_reset_acted && s_axis_tvalid && s_axis_tready) begin
-        core_transfers++;
+      if (core_reset_acted && s_axis_tvalid && s_axis_tready)
         progress_cycles = 0;
-      end
       if (core_reset_acted && m_axis_tvalid && m_axis_tready) begin
-        core_transfers++;
         progress_cycles = 0;
         check_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
       end
@@ -524,25 +520,23 @@ module mud_tb;
   bit stall_active = 1'b0;
   bit pause_request = 1'b0;
   bit stall_done = 1'b0;
-  int stall_sequence = -1;
 
   function automatic real cycles_between(input realtime start, input realtime stop);
     return (stop - start) / clk_period;
   endfunction
 
   function automatic void prb_finished(input int prb);
-    int res;
+    int elements;
     real cycles;
     if (test_name == "workload" && prb_total >= 5 && prb == prb_order[prb_total - 2]) begin
-      res = 0;
+      elements = 0;
       for (int k = 2; k <= prb_total - 2; k++)
-        res += 12 * prb_symbols[prb_order[k]];
+        elements += 12 * prb_symbols[prb_order[k]];
       cycles = cycles_between(first_time[prb_order[2]], last_time[prb]) + 1.0;
       $display("FIGURE full_start_ns %0.3f", first_time[prb_order[2]]);
       $display("FIGURE full_end_ns %0.3f", last_time[prb]);
-      $display("FIGURE cycles_per_re %0.3f", cycles / res);
-      $display("bench: steady window of %0d PRBs, %0d REs in %0.0f cycles", prb_total - 3, res, cycles);
-      stall_sequence = prb;
+      $display("FIGURE cycles_per_re %0.3f", cycles / elements);
+      $display("bench: steady window of %0d PRBs, %0d REs in %0.0f cycles", prb_total - 3, elements, cycles);
       stall_request = 1'b1;
     end
   endfunction
@@ -925,6 +919,11 @@ module mud_tb;
     record = in_mem[index];
     ring_acquire();
     if (ring_resets_done % 2 == 1) begin
+      // the node must be empty before the next node stalls, or the frame below never gets in
+      if (ring_sent > 0)
+        ring_wait(ring_sent - 1);
+      @(posedge ring_clk);
+      #0.001;
       ring_ready_hold = 1'b1;
       frame = {2'b00, 1'b0, 1'b0, 4'd1, 8'h5a, 8'ha5};
       ring_send(frame, forwarded(frame), 24'hffffff, number);
