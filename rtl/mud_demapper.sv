@@ -63,10 +63,6 @@ module mud_demapper
     end
   end
 
-  function automatic logic stage_clock_enable(input logic strobe_now, input logic used_now);
-    stage_clock_enable = strobe_now & used_now;
-  endfunction
-
   // input stage
   tag_t               in_tag;
   logic [17:0]        in_u;
@@ -102,8 +98,8 @@ module mud_demapper
   logic s1_clk;
   logic s2_clk;
 
-  mud_clock_gate u_gate_s1 (.clk(clk), .enable(advance & stage_clock_enable(strobe[1], in_tag.used)), .test_enable(scan_en), .gated_clk(s1_clk));
-  mud_clock_gate u_gate_s2 (.clk(clk), .enable(advance & stage_clock_enable(strobe[2], in_tag.used)), .test_enable(scan_en), .gated_clk(s2_clk));
+  mud_clock_gate u_gate_s1 (.clk(clk), .enable(advance & strobe[1] & in_tag.used), .test_enable(scan_en), .gated_clk(s1_clk));
+  mud_clock_gate u_gate_s2 (.clk(clk), .enable(advance & strobe[2] & in_tag.used), .test_enable(scan_en), .gated_clk(s2_clk));
 
   always_ff @(posedge s1_clk) begin
     gain_low <= in_u * in_ws[11:0];
@@ -134,7 +130,7 @@ module mud_demapper
   logic s3_clk;
 
   mud_clock_gate u_gate_s3_tag (.clk(clk), .enable(advance & strobe[3]), .test_enable(scan_en), .gated_clk(s3_tag_clk));
-  mud_clock_gate u_gate_s3 (.clk(clk), .enable(advance & stage_clock_enable(strobe[3], in_tag.used)), .test_enable(scan_en), .gated_clk(s3_clk));
+  mud_clock_gate u_gate_s3 (.clk(clk), .enable(advance & strobe[3] & in_tag.used), .test_enable(scan_en), .gated_clk(s3_clk));
 
   always_ff @(posedge s3_tag_clk) begin
     g_tag <= in_tag;
@@ -220,9 +216,9 @@ module mud_demapper
   logic s10_clk;
 
   mud_clock_gate u_gate_s6_tag (.clk(clk), .enable(advance & strobe[6]), .test_enable(scan_en), .gated_clk(s6_tag_clk));
-  mud_clock_gate u_gate_s8 (.clk(clk), .enable(advance & stage_clock_enable(strobe[8], chain_tag.used)), .test_enable(scan_en), .gated_clk(s8_clk));
-  mud_clock_gate u_gate_s9 (.clk(clk), .enable(advance & stage_clock_enable(strobe[9], chain_tag.used)), .test_enable(scan_en), .gated_clk(s9_clk));
-  mud_clock_gate u_gate_s10 (.clk(clk), .enable(advance & stage_clock_enable(strobe[10], out_tag.used)), .test_enable(scan_en), .gated_clk(s10_clk));
+  mud_clock_gate u_gate_s8 (.clk(clk), .enable(advance & strobe[8] & chain_tag.used), .test_enable(scan_en), .gated_clk(s8_clk));
+  mud_clock_gate u_gate_s9 (.clk(clk), .enable(advance & strobe[9] & chain_tag.used), .test_enable(scan_en), .gated_clk(s9_clk));
+  mud_clock_gate u_gate_s10 (.clk(clk), .enable(advance & strobe[10] & out_tag.used), .test_enable(scan_en), .gated_clk(s10_clk));
 
   always_ff @(posedge s6_tag_clk) begin
     chain_tag <= g_tag;
@@ -276,7 +272,7 @@ module mud_demapper
   logic s11_clk;
 
   mud_clock_gate u_gate_s9_tag (.clk(clk), .enable(advance & strobe[9]), .test_enable(scan_en), .gated_clk(s9_tag_clk));
-  mud_clock_gate u_gate_s11 (.clk(clk), .enable(advance & stage_clock_enable(strobe[11], out_tag.used)), .test_enable(scan_en), .gated_clk(s11_clk));
+  mud_clock_gate u_gate_s11 (.clk(clk), .enable(advance & strobe[11] & out_tag.used), .test_enable(scan_en), .gated_clk(s11_clk));
 
   always_ff @(posedge s9_tag_clk) begin
     out_tag <= chain_tag;
