@@ -1,0 +1,115 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/mud/base
+NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
+
+# the platform's list plus DFFHQx4, which has no scan twin
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_THREADS ?= 4
+STAGE_THREADS ?= 4
+PLACE_THREADS ?= 8
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(SYNTH_THREADS)
+
+# openroad stage: $(call stage,threads,log name,script)
+stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) openroad -exit -no_init -threads $(1) \
+	-log $(BUILD)/logs/$(2).log $(3) > /dev/null
+
+.PHONY: ci ci-signoff ci-flow synth floorplan place early check-floorplan check-floorplan-fails image clean-flow FORCE
+
+ci: ci-signoff ci-flow
+
+ci-signoff:
+	signoff run signoff/mud.toml --only lock,design,bench
+
+# synthesis, floorplan, grid, scan and global placement, then the floorplan check and the early sign-off run
+ci-flow: check-floorplan-fails check-floorplan early
+
+# Each stage depends on a hash of its inputs, which is rewritten only when their content changes, so a
+# stage reruns after a real edit and not after a touch or a fresh checkout.
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+STAGE_SCRIPTS := flow/libraries.tcl constraints/mud_flow.sdc constraints/mud_func.sdc
+
+# synthesis
+SETTINGS_synth = $(DONT_USE_CELLS)
+$(BUILD)/synth.hash: $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/mud_flow.sdc
+
+synth: $(BUILD)/synth/mud.v
+
+$(NETLIST): $(BUILD)/synth.hash
+	$(ORFS) clean_synth
+	$(ORFS) $(NETLIST)
+
+$(BUILD)/synth/mud.v: $(NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	grep -A2 "Chip area" $(ORFS_WORK)/reports/asap7/mud/base/synth_stat.txt
+
+# floorplan, power grid and scan flops
+$(BUILD)/floorplan.hash: $(NETLIST) flow/floorplan.tcl $(STAGE_SCRIPTS)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.hash
+	$(call stage,$(STAGE_THREADS),2_1_floorplan,flow/floorplan.tcl)
+
+$(BUILD)/pdn.hash: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
+$(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.hash
+	$(call stage,$(STAGE_THREADS),2_2_pdn,flow/pdn.tcl)
+
+$(BUILD)/scan_swap.hash: $(BUILD)/2_2_pdn.odb flow/scan_swap.tcl $(STAGE_SCRIPTS)
+$(BUILD)/2_3_scan_swap.odb: $(BUILD)/scan_swap.hash
+	$(call stage,$(STAGE_THREADS),2_3_scan_swap,flow/scan_swap.tcl)
+
+floorplan: $(BUILD)/2_3_scan_swap.odb
+
+# placement
+$(BUILD)/scan_stitch.hash: $(BUILD)/2_3_scan_swap.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS)
+$(BUILD)/3_1_scan_stitch.odb: $(BUILD)/scan_stitch.hash
+	$(call stage,$(PLACE_THREADS),3_1_scan_stitch,flow/scan_stitch.tcl)
+
+$(BUILD)/global_place.hash: $(BUILD)/3_1_scan_stitch.odb flow/global_place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/3_2_place_gp.odb: $(BUILD)/global_place.hash
+	$(call stage,$(PLACE_THREADS),3_2_place_gp,flow/global_place.tcl)
+
+$(BUILD)/resize.hash: $(BUILD)/3_2_place_gp.odb flow/resize.tcl $(STAGE_SCRIPTS)
+$(BUILD)/3_3_resized.odb: $(BUILD)/resize.hash
+	$(call stage,$(PLACE_THREADS),3_3_resized,flow/resize.tcl)
+
+$(BUILD)/detail_place.hash: $(BUILD)/3_3_resized.odb flow/detail_place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/3_4_place_dp.odb: $(BUILD)/detail_place.hash
+	$(call stage,$(PLACE_THREADS),3_4_place_dp,flow/detail_place.tcl)
+
+place: $(BUILD)/3_4_place_dp.odb
+
+# floorplan and scan targets on the globally placed design
+CHECK = FLOORPLAN_ODB=$(BUILD)/2_1_floorplan.odb PLACED_ODB=$(1) openroad -exit -no_init flow/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_place_gp.odb
+	$(call CHECK,$(BUILD)/3_2_place_gp.odb) | tee $(BUILD)/reports/check_floorplan.txt | grep -E "^(PASS|FAIL|FLOORPLAN)"
+
+# the check must reject a copy with a rotated macro and a copy with a pin on the wrong edge
+check-floorplan-fails: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_place_gp.odb
+	mkdir -p $(BUILD)/check
+	for mutation in macro pin; do \
+	  MUTATION=$$mutation SOURCE_ODB=$(BUILD)/3_2_place_gp.odb TARGET_ODB=$(BUILD)/check/$$mutation.odb \
+	    openroad -exit -no_init flow/mutate_floorplan.tcl > $(BUILD)/check/$$mutation.log; \
+	  if $(call CHECK,$(BUILD)/check/$$mutation.odb) > $(BUILD)/check/$$mutation.txt; then \
+	    echo "the floorplan check passed a copy with a mutated $$mutation"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(BUILD)/check/$$mutation.txt; \
+	done
+
+early: $(BUILD)/3_2_place_gp.odb
+	signoff run signoff/mud.toml --early $(BUILD)/3_2_place_gp.odb
+
+clean-flow:
+	rm -rf $(BUILD)
