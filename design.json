@@ -9,6 +9,7 @@
     "rtl/mud_ingest.sv",
     "rtl/mud_input_bank.sv",
     "rtl/mud_cordic_engine.sv",
+    "rtl/mud_qr_schedule.sv",
     "rtl/mud_rotation_array.sv",
     "rtl/mud_factor_bank.sv",
     "rtl/mud_backsub.sv",
