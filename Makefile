@@ -39,11 +39,11 @@ $(BUILD)/%.hash: FORCE
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS_$*)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-STAGE_SCRIPTS := flow/libraries.tcl constraints/mud_flow.sdc constraints/mud_func.sdc
+CONSTRAINTS := constraints/mud_flow.sdc constraints/mud_func.sdc
 
 # synthesis
 SETTINGS_synth = $(DONT_USE_CELLS)
-$(BUILD)/synth.hash: $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/mud_flow.sdc
+$(BUILD)/synth.hash: $(sort $(wildcard rtl/*.sv)) flow/config.mk
 
 synth: $(BUILD)/synth/mud.v
 
@@ -57,34 +57,34 @@ $(BUILD)/synth/mud.v: $(NETLIST)
 	grep -A2 "Chip area" $(ORFS_WORK)/reports/asap7/mud/base/synth_stat.txt
 
 # floorplan, power grid and scan flops
-$(BUILD)/floorplan.hash: $(NETLIST) flow/floorplan.tcl $(STAGE_SCRIPTS)
+$(BUILD)/floorplan.hash: $(NETLIST) flow/floorplan.tcl flow/libraries.tcl
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.hash
 	$(call stage,$(STAGE_THREADS),2_1_floorplan,flow/floorplan.tcl)
 
-$(BUILD)/pdn.hash: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
+$(BUILD)/pdn.hash: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl flow/libraries.tcl
 $(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.hash
 	$(call stage,$(STAGE_THREADS),2_2_pdn,flow/pdn.tcl)
 
-$(BUILD)/scan_swap.hash: $(BUILD)/2_2_pdn.odb flow/scan_swap.tcl $(STAGE_SCRIPTS)
+$(BUILD)/scan_swap.hash: $(BUILD)/2_2_pdn.odb flow/scan_swap.tcl flow/libraries.tcl
 $(BUILD)/2_3_scan_swap.odb: $(BUILD)/scan_swap.hash
 	$(call stage,$(STAGE_THREADS),2_3_scan_swap,flow/scan_swap.tcl)
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 
 # placement
-$(BUILD)/scan_stitch.hash: $(BUILD)/2_3_scan_swap.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS)
+$(BUILD)/scan_stitch.hash: $(BUILD)/2_3_scan_swap.odb flow/scan_stitch.tcl flow/libraries.tcl $(CONSTRAINTS)
 $(BUILD)/3_1_scan_stitch.odb: $(BUILD)/scan_stitch.hash
 	$(call stage,$(PLACE_THREADS),3_1_scan_stitch,flow/scan_stitch.tcl)
 
-$(BUILD)/global_place.hash: $(BUILD)/3_1_scan_stitch.odb flow/global_place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/global_place.hash: $(BUILD)/3_1_scan_stitch.odb flow/global_place.tcl flow/libraries.tcl $(CONSTRAINTS)
 $(BUILD)/3_2_place_gp.odb: $(BUILD)/global_place.hash
 	$(call stage,$(PLACE_THREADS),3_2_place_gp,flow/global_place.tcl)
 
-$(BUILD)/resize.hash: $(BUILD)/3_2_place_gp.odb flow/resize.tcl $(STAGE_SCRIPTS)
+$(BUILD)/resize.hash: $(BUILD)/3_2_place_gp.odb flow/resize.tcl flow/libraries.tcl $(CONSTRAINTS)
 $(BUILD)/3_3_resized.odb: $(BUILD)/resize.hash
 	$(call stage,$(PLACE_THREADS),3_3_resized,flow/resize.tcl)
 
-$(BUILD)/detail_place.hash: $(BUILD)/3_3_resized.odb flow/detail_place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/detail_place.hash: $(BUILD)/3_3_resized.odb flow/detail_place.tcl flow/libraries.tcl $(CONSTRAINTS)
 $(BUILD)/3_4_place_dp.odb: $(BUILD)/detail_place.hash
 	$(call stage,$(PLACE_THREADS),3_4_place_dp,flow/detail_place.tcl)
 
@@ -107,6 +107,12 @@ check-floorplan-fails: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_place_gp.odb
 	  fi; \
 	  grep "^FAIL" $(BUILD)/check/$$mutation.txt; \
 	done
+
+# layout picture of the placed design
+image: $(BUILD)/3_4_place_dp.png
+
+$(BUILD)/3_4_place_dp.png: $(BUILD)/3_4_place_dp.odb flow/layout_image.py
+	ODB=$< IMAGE=$@ WIDTH=1600 openroad -python -exit flow/layout_image.py > /dev/null
 
 early: $(BUILD)/3_2_place_gp.odb
 	signoff run signoff/mud.toml --early $(BUILD)/3_2_place_gp.odb

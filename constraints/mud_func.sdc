@@ -75,7 +75,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # path groups
+# Synthesis names a register that drives a port after the port, so advance_q is found as u_output.advance.
 # the stall enable from the output skid to every pipeline register and clock gate, reported on its own
 group_path -name advance -from [get_cells -hierarchical {u_output.advance*}]
-# the direction bits from each vectoring stage to the matching stage of every engine, reported on their own
+# the direction bits of every vectoring stage, quadrant bits included, to the matching stage of every engine
 group_path -name direction -from [get_cells -hierarchical {u_array.*direction*}]

@@ -76,7 +76,7 @@ foreach inst $macros {
   lassign [$inst getLocation] x y
   result "grid $name" [expr {$x % $grid == 0 && $y % $grid == 0}] "origin ([microns $x], [microns $y]) um"
   set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
-  result "inside $name" [expr {$inside && [$inst isFixed]}] "[$inst getPlacementStatus] within the core"
+  result "inside $name" [expr {$inside && [$inst isFixed]}] "[$inst getPlacementStatus], inside the core $inside"
   if {$master eq "fakeram7_64x256"} {
     set edge [expr {[$box yMin] - [$core yMin] < [$row_height]}]
     result "place $name" [expr {$edge && $x0 >= 10.0 - 0.1 && $x1 <= 170.0 + 0.1}] [format "south edge, x %.2f to %.2f um" $x0 $x1]
@@ -105,7 +105,7 @@ foreach inst $macros {
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
     if {[$blockage isSoft] && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax] &&
-        abs(([$area xMin] + [$area xMax]) / 2 - $pin_x) < 5 * [$halo xMin] + [$area dx]} {
+        abs(([$area xMin] + [$area xMax]) / 2 - $pin_x) < 5 * [$halo xMin] + [$area getDX]} {
       set buffer_room 1
     }
   }

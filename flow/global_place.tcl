@@ -12,7 +12,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 global_connect
 
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 global_connect
 estimate_parasitics -placement
 
