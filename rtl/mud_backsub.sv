@@ -179,6 +179,7 @@ module mud_backsub
 
   // descriptor take
   logic have_desc;
+  logic r_parity;
 
   assign desc_take = desc_valid & ~have_desc & ~core_reset;
   assign take = desc_take;
@@ -243,7 +244,6 @@ module mud_backsub
   assign request_load = ~request_valid | accepted;
 
   // R loader
-  logic       r_parity;
   logic [3:0] r_subcarrier;
   logic [2:0] r_word;
   logic       r_buffer;
