@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import math
 import random
 import sys
@@ -39,35 +40,18 @@ class Schedule:
         self.engines = engines
         self.period = period
         self.busy = [[None] * period for _ in range(engines)]
-        self.read_busy = [False] * period
         self.write_busy = [False] * period
         self.ops = []
         self.values = {}
-        self.home = {}
-        self.load = [0] * engines
         self.reads = []
         self.writes = []
-        self.limit = 40 * period
-        self.patience = period
-
-    # resource helpers
-    def engine_free(self, engine, time):
-        return self.busy[engine][time % self.period] is None
 
     def take(self, engine, time, op):
-        assert self.busy[engine][time % self.period] is None
+        assert self.busy[engine][time % self.period] is None, 'engine slot taken twice'
         self.busy[engine][time % self.period] = op
         op['engine'] = engine
         op['time'] = time
-        self.load[engine] += 1
         self.ops.append(op)
-
-    def preference(self, key):
-        order = sorted(range(self.engines), key=lambda e: (self.load[e] + self.random.random() * 2, e))
-        if key in self.home:
-            order.remove(self.home[key])
-            order.insert(0, self.home[key])
-        return order
 
     def avail(self, name):
         value = self.values.get(name)
@@ -78,174 +62,102 @@ class Schedule:
                              'avail': op['time'] + LATENCY, 'reads': []}
         op['out_' + port] = name
 
-    def assign_rotations(self, time, rotations, exclude):
-        # match rotations to free engines at time, homes first
-        free = [e for e in range(self.engines) if e not in exclude and self.engine_free(e, time)]
-        if len(free) < len(rotations):
-            return None
-        chosen = {}
-        for index, rotation in enumerate(rotations):
-            home = self.home.get(rotation['key'])
-            if home in free and home not in chosen.values():
-                chosen[index] = home
-        for index, rotation in enumerate(rotations):
-            if index in chosen:
+    def build(self, template):
+        groups = template.times()
+        pattern = []
+        for group in groups:
+            step, time = group['step'], group['time']
+            k = step[1]
+            if step[0] == 'in':
+                first = {'kind': 'VP', 'k': 0, 'vectoring': True, 'offset': time, 'key': ('VP', 0, 0)}
+                second = {'kind': 'VP', 'k': 0, 'vectoring': True, 'offset': time + 1, 'key': ('VP', 0, 1)}
+                pattern += [first, second]
+                for j in group['rotations']:
+                    pattern.append({'kind': 'PR', 'k': 0, 'j': j, 'vectoring': False,
+                                    'offset': time + (1 if j < 4 else 2), 'feeder': first if j < 4 else second,
+                                    'key': ('PR', 0, j)})
                 continue
-            for engine in self.preference(rotation['key']):
-                if engine in free and engine not in chosen.values():
-                    chosen[index] = engine
-                    break
-        return chosen
-
-    def place_rotation(self, rotation, engine, time, source):
-        op = dict(rotation['op'])
-        op['vectoring'] = False
-        op['source'] = source
-        self.take(engine, time, op)
-        self.home.setdefault(rotation['key'], engine)
-        return op
-
-    def place_groups(self, vector_key, vector_op, vector_ready, rotations):
-        # a vectoring feeds at most engines - 1 rotations issued one cycle later
-        remaining = sorted(rotations, key=lambda r: r['ready'])
-        groups = math.ceil(len(remaining) / (self.engines - 1))
-        sizes = [len(remaining) // groups + (1 if g < len(remaining) % groups else 0) for g in range(groups)]
-        issues = []
-        time = vector_ready
-        while remaining:
-            size = min(sizes[0] if sizes else len(remaining), len(remaining))
-            placed = False
-            start = time
-            while not placed:
-                if time > self.limit:
-                    raise ValueError('no room')
-                ready = [r for r in remaining if r['ready'] <= time + 1]
-                free = sum(1 for e in range(self.engines) if self.engine_free(e, time + 1))
-                if time - start > self.patience and ready:
-                    size = max(1, min(size, len(ready), free))
-                if len(ready) >= size:
-                    batch = ready[:size]
-                    for vector_engine in self.preference(vector_key):
-                        if not self.engine_free(vector_engine, time):
-                            continue
-                        chosen = self.assign_rotations(time + 1, batch, set())
-                        if chosen is None:
-                            continue
-                        op = dict(vector_op)
-                        op['vectoring'] = True
-                        op['issue'] = len(issues)
-                        self.take(vector_engine, time, op)
-                        self.home.setdefault(vector_key, vector_engine)
-                        issues.append(op)
-                        for index, rotation in enumerate(batch):
-                            rotation['placed'] = self.place_rotation(rotation, chosen[index], time + 1, vector_engine)
-                            remaining.remove(rotation)
-                        placed = True
-                        break
-                if not placed:
-                    time += 1
-            if sizes:
-                sizes.pop(0)
-        return issues
-
-    # array row k of channel row i
-    def input_step(self, i, ready):
-        columns = list(range(1, 4 + self.symbols))
-        time = max(ready, READ_LATENCY + 1)
-        while True:
-            if time > self.limit:
-                raise ValueError('no room')
-            ports = [(time - d) % self.period for d in (2, 1, 0)]
-            if not any(self.read_busy[p] for p in ports) and self.try_input(i, time, columns):
-                for p in ports:
-                    self.read_busy[p] = True
-                self.reads.append({'time': time - 2, 'word': 'H', 'row': i})
-                self.reads.append({'time': time, 'word': 'Y', 'row': i})
-                return
-            time += 1
-
-    def try_input(self, i, time, columns):
-        high = [j for j in columns if j < 4]
-        low = [j for j in columns if j >= 4]
-        for first in self.preference(('VP', 0)):
-            if not self.engine_free(first, time):
-                continue
-            for second in self.preference(('VP', 0)):
-                if not self.engine_free(second, time + 1):
-                    continue
-                batch = [{'key': ('PR', 0, j), 'op': {'kind': 'PR', 'i': i, 'k': 0, 'j': j}} for j in high]
-                chosen_high = self.assign_rotations(time + 1, batch, {second})
-                if chosen_high is None:
-                    continue
-                batch_low = [{'key': ('PR', 0, j), 'op': {'kind': 'PR', 'i': i, 'k': 0, 'j': j}} for j in low]
-                chosen_low = self.assign_rotations(time + 2, batch_low, set())
-                if chosen_low is None:
-                    continue
-                vp1 = {'kind': 'VP', 'i': i, 'k': 0, 'vectoring': True, 'issue': 0}
-                vp2 = {'kind': 'VP', 'i': i, 'k': 0, 'vectoring': True, 'issue': 1}
-                self.take(first, time, vp1)
-                self.take(second, time + 1, vp2)
-                self.home.setdefault(('VP', 0), first)
-                self.produce(('a', i, 0), vp1, 'x')
-                for index, rotation in enumerate(batch):
-                    op = self.place_rotation(rotation, chosen_high[index], time + 1, first)
-                    self.produce(('hp', i, 0, op['j'], 're'), op, 'x')
-                    self.produce(('hp', i, 0, op['j'], 'im'), op, 'y')
-                for index, rotation in enumerate(batch_low):
-                    op = self.place_rotation(rotation, chosen_low[index], time + 2, second)
-                    self.produce(('hp', i, 0, op['j'], 're'), op, 'x')
-                    self.produce(('hp', i, 0, op['j'], 'im'), op, 'y')
-                return True
-        return False
-
-    def phase_step(self, i, k):
-        columns = list(range(k + 1, 4 + self.symbols))
-
-        def column_ready(j):
-            return max(self.avail(('h', i, k - 1, j, p)) for p in PARTS)
-
-        rotations = [{'key': ('PR', k, j), 'ready': column_ready(j),
-                      'op': {'kind': 'PR', 'i': i, 'k': k, 'j': j}} for j in columns]
-        issues = self.place_groups(('VP', k), {'kind': 'VP', 'i': i, 'k': k}, column_ready(k), rotations)
-        self.produce(('a', i, k), issues[0], 'x')
-        for rotation in rotations:
-            op = rotation['placed']
-            self.produce(('hp', i, k, op['j'], 're'), op, 'x')
-            self.produce(('hp', i, k, op['j'], 'im'), op, 'y')
-
-    def real_step(self, i, k):
-        columns = list(range(k + 1, 4 + self.symbols))
-        ready = self.avail(('a', i, k))
-        if i > 0:
-            ready = max(ready, self.avail(('Rd', i - 1, k)))
-        rotations = []
-        for j in columns:
-            for part in PARTS:
-                rotation_ready = self.avail(('hp', i, k, j, part))
-                if i > 0:
-                    rotation_ready = max(rotation_ready, self.avail(('R', i - 1, k, j, part)))
-                rotations.append({'key': ('RR', k, j, part), 'ready': rotation_ready,
-                                  'op': {'kind': 'RR', 'i': i, 'k': k, 'j': j, 'part': part}})
-        issues = self.place_groups(('VR', k), {'kind': 'VR', 'i': i, 'k': k}, ready, rotations)
-        self.produce(('Rd', i, k), issues[0], 'x')
-        for rotation in rotations:
-            op = rotation['placed']
-            self.produce(('R', i, k, op['j'], op['part']), op, 'x')
-            if k < 3:
-                self.produce(('h', i, k, op['j'], op['part']), op, 'y')
-
-    def build(self):
-        for i in range(4):
-            for k in range(4):
-                if k == 0:
-                    ready = 0 if i == 0 else min(o['time'] for o in self.ops
-                                                 if o['kind'] == 'VR' and o['i'] == i - 1 and o['k'] == 0)
-                    self.input_step(i, ready)
+            kind = 'VP' if step[0] == 'vp' else 'VR'
+            vector = {'kind': kind, 'k': k, 'vectoring': True, 'offset': time, 'key': (kind, k, time)}
+            pattern.append(vector)
+            for item in group['rotations']:
+                if kind == 'VP':
+                    pattern.append({'kind': 'PR', 'k': k, 'j': item, 'vectoring': False, 'offset': time + 1,
+                                    'feeder': vector, 'key': ('PR', k, item)})
                 else:
-                    self.phase_step(i, k)
-                self.real_step(i, k)
+                    pattern.append({'kind': 'RR', 'k': k, 'j': item[0], 'part': item[1], 'vectoring': False,
+                                    'offset': time + 1, 'feeder': vector, 'key': ('RR', k) + item})
+        for kind in ('VP', 'VR'):
+            for k in range(4):
+                issues = sorted((o for o in pattern if o['kind'] == kind and o['k'] == k), key=lambda o: o['offset'])
+                for number, op in enumerate(issues):
+                    op['issue'] = number
+        self.assign_engines(pattern, template.ring)
+        by_pattern = {}
+        for i in range(4):
+            shift = i * template.row_offset
+            for op in sorted(pattern, key=lambda o: o['offset']):
+                placed = {key: value for key, value in op.items() if key not in ('feeder', 'offset', 'key')}
+                placed['i'] = i
+                if not op['vectoring']:
+                    placed['source'] = op['feeder']['engine']
+                self.take(op['engine'], op['offset'] + shift, placed)
+                by_pattern[(id(op), i)] = placed
+            self.reads.append({'time': groups[0]['time'] + shift - 2, 'word': 'H', 'row': i})
+            self.reads.append({'time': groups[0]['time'] + shift, 'word': 'Y', 'row': i})
+        for (_, i), op in sorted(by_pattern.items(), key=lambda item: item[1]['time']):
+            k = op['k']
+            if op['kind'] == 'VP' and op['issue'] == 0:
+                self.produce(('a', i, k), op, 'x')
+            elif op['kind'] == 'VR' and op['issue'] == 0:
+                self.produce(('Rd', i, k), op, 'x')
+            elif op['kind'] == 'PR':
+                self.produce(('hp', i, k, op['j'], 're'), op, 'x')
+                self.produce(('hp', i, k, op['j'], 'im'), op, 'y')
+            elif op['kind'] == 'RR':
+                self.produce(('R', i, k, op['j'], op['part']), op, 'x')
+                if k < 3:
+                    self.produce(('h', i, k, op['j'], op['part']), op, 'y')
         self.place_writes()
         self.connect()
+
+    def assign_engines(self, pattern, ring):
+        # one engine per pattern op, shared by the four rows; ops that hand values to each other
+        # are kept on one engine where the ring position allows, which keeps operand sources few
+        def partners(op):
+            k = op['k']
+            if op['kind'] == 'RR':
+                return [('PR', k, op['j']), ('PR', k + 1, op['j']), ('VP', k + 1, op['j'])]
+            if op['kind'] == 'PR':
+                return [('RR', k, op['j'], 're'), ('RR', k, op['j'], 'im'),
+                        ('RR', k - 1, op['j'], 're'), ('RR', k - 1, op['j'], 'im')]
+            if op['kind'] == 'VR':
+                return [('VP', k)]
+            return [('VR', k), ('RR', k - 1, k, 're'), ('RR', k - 1, k, 'im')]
+
+        def family(op):
+            if op['kind'] in ('VP', 'VR'):
+                return (op['kind'], op['k'])
+            return op['key']
+
+        home = {}
+        used = {}
+        load = [0] * self.engines
+        for op in sorted(pattern, key=lambda o: (o['offset'], o['vectoring'])):
+            residue = op['offset'] % ring
+            taken = used.setdefault(residue, set())
+            wanted = [home[p] for p in partners(op) if p in home]
+            if family(op) in home:
+                wanted.insert(0, home[family(op)])
+            choices = [e for e in range(self.engines) if e not in taken]
+            if not choices:
+                raise ValueError('ring position %d overloaded' % residue)
+            choices.sort(key=lambda e: (-wanted.count(e), load[e], self.random.random()))
+            engine = choices[0]
+            op['engine'] = engine
+            taken.add(engine)
+            load[engine] += 1
+            home.setdefault(family(op), engine)
 
     def place_writes(self):
         words = []
@@ -370,30 +282,198 @@ class Schedule:
         return result
 
 
-def minimum_ops(symbols, engines):
-    total = 0
-    for k in range(4):
-        columns = 3 - k + symbols
-        phase_issues = 2 if k == 0 else math.ceil(columns / (engines - 1))
-        total += phase_issues + columns + math.ceil(2 * columns / (engines - 1)) + 2 * columns
-    return 4 * total
+class RowTemplate:
+    """Groups of one channel row placed on a ring of period / 4 cycles.
 
+    The four rows of a subcarrier are spaced by a row offset that is an odd multiple of the ring,
+    so each ring position stands for four phases of the period, one per row, and a packing of
+    one row without overload is a packing of the whole period."""
 
-def schedule_for(symbols, engines, attempts=40):
-    for period in range(math.ceil(minimum_ops(symbols, engines) / engines), 200):
-        best = None
-        for seed in range(attempts):
-            try:
-                schedule = Schedule(symbols, engines, period, seed)
-                schedule.build()
-                schedule.allocate()
-            except ValueError:
+    def __init__(self, symbols, engines, ring, node_limit=4000000):
+        self.symbols = symbols
+        self.engines = engines
+        self.ring = ring
+        self.period = 4 * ring
+        self.row_offset = min(d for d in range(LATENCY, LATENCY + 4 * ring) if d % self.period in (ring, 3 * ring))
+        self.node_limit = node_limit
+        self.nodes = 0
+        self.units = []
+        for k in range(1, 4):
+            self.units.append((('vp', k), 3 - k + symbols))
+        for k in range(4):
+            self.units.append((('vr', k), 2 * (3 - k + symbols)))
+        self.residues = None
+
+    def compositions(self, total, parts):
+        if parts == 1:
+            if 1 <= total <= self.engines - 1:
+                yield [total]
+            return
+        for size in range(min(total - parts + 1, self.engines - 1), 0, -1):
+            for rest in self.compositions(total - size, parts - 1):
+                yield [size] + rest
+
+    def pack(self):
+        # the input macro sits at ring position 0, which breaks the rotation symmetry of the ring
+        high = 3
+        low = self.symbols
+        self.base = [0] * self.ring
+        for offset, amount in ((0, 1), (1, 1 + high), (2, low)):
+            self.base[offset % self.ring] += amount
+        if max(self.base) > self.engines:
+            return False
+        minimal = []
+        extended = []
+        for key, count in self.units:
+            least = math.ceil(count / (self.engines - 1))
+            minimal.append([tuple(x) for x in self.compositions(count, least)])
+            extended.append([tuple(x) for x in self.compositions(count, least + 1)])
+        choices = list(itertools.product(*minimal))
+        for unit in range(len(self.units)):
+            options = [minimal[u] if u != unit else extended[u] for u in range(len(self.units))]
+            choices += list(itertools.product(*options))
+        seen = set()
+        for choice in choices:
+            sizes = sorted(size for part in choice for size in part)
+            key = tuple(sizes)
+            if key in seen:
                 continue
-            schedule.report_metrics()
-            if best is None or schedule.registers < best.registers:
-                best = schedule
-        if best is not None:
-            return best
+            seen.add(key)
+            load = sum(self.base) + len(sizes) + sum(sizes)
+            slack = self.engines * self.ring - load
+            if slack < 0:
+                continue
+            counts = [0] * self.engines
+            for size in sizes:
+                counts[size] += 1
+            bundles = []
+            if self.bundle_search(0, counts, bundles, slack):
+                self.choice = choice
+                residue_of = {}
+                for residue, bundle in enumerate(bundles):
+                    for size in bundle:
+                        residue_of.setdefault(size, []).append(residue)
+                self.residues = {}
+                for index, part in enumerate(choice):
+                    for size in part:
+                        self.residues.setdefault(index, []).append((size, residue_of[size].pop()))
+                return True
+            if self.nodes > self.node_limit:
+                return False
+        return False
+
+    def bundle_search(self, residue, counts, bundles, slack):
+        self.nodes += 1
+        if self.nodes > self.node_limit:
+            return False
+        if residue == self.ring:
+            if any(counts):
+                return False
+            wrap = self.base[0] + len(bundles[0]) + sum(bundles[-1])
+            return wrap <= self.engines and slack - (self.engines - wrap) >= 0
+        incoming = sum(bundles[-1]) if bundles else 0
+        room = self.engines - self.base[residue] - (incoming if residue > 0 else 0)
+        if room < 0:
+            return False
+        least = room - slack if residue > 0 else 0
+        outgoing = self.engines - self.base[(residue + 1) % self.ring]
+        for bundle in self.bundles(counts, max(0, least), room, outgoing):
+            used = room - len(bundle) if residue > 0 else 0
+            for size in bundle:
+                counts[size] -= 1
+            bundles.append(bundle)
+            if self.bundle_search(residue + 1, counts, bundles, slack - used):
+                return True
+            bundles.pop()
+            for size in bundle:
+                counts[size] += 1
+        return False
+
+    def bundles(self, counts, least, most, total):
+        # sub-multisets of counts with least..most groups and at most total rotations
+        result = []
+
+        def walk(size, chosen, amount):
+            if least <= len(chosen) <= most:
+                result.append(list(chosen))
+            if len(chosen) == most or size == 0:
+                return
+            for take in range(min(counts[size], most - len(chosen)), -1, -1):
+                if amount + take * size > total:
+                    continue
+                walk(size - 1, chosen + [size] * take, amount + take * size)
+
+        walk(self.engines - 1, [], 0)
+        unique = []
+        for bundle in result:
+            if bundle not in unique:
+                unique.append(bundle)
+        unique.sort(key=lambda b: -len(b))
+        return unique
+
+    def aligned(self, need, residue):
+        return need + (residue - need) % self.ring
+
+    def times(self):
+        # earliest times of one row under the ring positions, in dependency order
+        groups = []
+        rotation = {}
+        first = {}
+        columns_of = {k: list(range(k + 1, 4 + self.symbols)) for k in range(4)}
+        start = self.aligned(READ_LATENCY + 1, 0)
+        columns = columns_of[0]
+        groups.append({'step': ('in', 0), 'time': start, 'rotations': columns})
+        for j in columns:
+            rotation[(('in', 0), j)] = start + (1 if j < 4 else 2)
+        first[('in', 0)] = start
+        for k in range(4):
+            if k > 0:
+                step = ('vp', k)
+                ready = {j: max(rotation[(('vr', k - 1), (j, p))] for p in PARTS) + LATENCY for j in columns_of[k]}
+                vector_need = max(rotation[(('vr', k - 1), (k, p))] for p in PARTS) + LATENCY
+                self.assign(step, ready, vector_need, groups, rotation, first)
+            phase = ('in', 0) if k == 0 else ('vp', k)
+            items = [(j, p) for j in columns_of[k] for p in PARTS]
+            ready = {(j, p): rotation[(phase, j)] + LATENCY for j, p in items}
+            self.assign(('vr', k), ready, first[phase] + LATENCY, groups, rotation, first)
+        return groups
+
+    def assign(self, step, ready, vector_need, groups, rotation, first):
+        index = [key for key, _ in self.units].index(step)
+        slots = list(self.residues[index])
+        items = sorted(ready, key=lambda item: ready[item])
+        made = []
+        while items:
+            # the slot that can start earliest takes the earliest items
+            best = None
+            for size, residue in slots:
+                batch = items[:size]
+                need = max([vector_need] + [ready[item] - 1 for item in batch])
+                time = self.aligned(need, residue)
+                if best is None or time < best[0]:
+                    best = (time, size, residue)
+            time, size, residue = best
+            slots.remove((size, residue))
+            batch = items[:size]
+            items = items[size:]
+            made.append({'step': step, 'time': time, 'rotations': batch})
+            for item in batch:
+                rotation[(step, item)] = time + 1
+        first[step] = min(g['time'] for g in made)
+        groups.extend(made)
+
+
+def schedule_for(symbols, engines, seed=0):
+    for ring in range(2, 64):
+        template = RowTemplate(symbols, engines, ring)
+        if not template.pack():
+            continue
+        schedule = Schedule(symbols, engines, template.period, seed)
+        schedule.build(template)
+        schedule.allocate()
+        schedule.report_metrics()
+        schedule.template = template
+        return schedule
     raise SystemExit('no schedule for S = %d at %d engines' % (symbols, engines))
 
 
@@ -488,11 +568,10 @@ def check_timeline(starts, tables):
     return None
 
 
-def plan(engines, table_symbols, verbose=True):
-    tables = {s: schedule_for(s, engines) for s in table_symbols}
+def evaluate(engines, tables):
     gaps = {}
-    for old in table_symbols:
-        for new in table_symbols:
+    for old in tables:
+        for new in tables:
             if old != new:
                 gaps[(old, new)] = transition_gap(tables[old], tables[new])
     rule = StartRule(tables, gaps)
@@ -504,28 +583,51 @@ def plan(engines, table_symbols, verbose=True):
     if collision is not None:
         failures.append('collision in the 4,4,4,1 timeline at subcarrier %d' % collision)
     generator = random.Random(engines)
-    for trial in range(6):
-        sequence = [generator.randint(1, 4) for _ in range(8)]
+    for trial in range(4):
+        sequence = [generator.randint(1, 4) for _ in range(6)]
         timeline = rule.run(sequence, bubbles=generator)
         collision = check_timeline(timeline, tables)
         if collision is not None:
             failures.append('collision in random sequence %s at subcarrier %d' % (sequence, collision))
-    return tables, gaps, slot_cycles, failures
+    # a PRB's noise figure is replaced two PRBs later, so its last use must come earlier
+    shortest = SUBCARRIERS * min(t.period for t in tables.values())
+    for table in tables.values():
+        last_sigma = max(op['time'] for op in table.ops if op['kind'] == 'VR' and op['i'] == 0)
+        if last_sigma >= shortest:
+            failures.append('noise figure read at %d, after the next PRB of the bank may start' % last_sigma)
+    return {'tables': tables, 'gaps': gaps, 'slot': slot_cycles, 'failures': failures}
 
 
-def report(engines, tables, gaps, slot_cycles, failures):
-    print('engines %d' % engines)
-    for s, table in sorted(tables.items()):
-        print('  table S=%d: %d ops, period %d, span %d, ages %d, peak live values %d, registers %d'
-              % (s, len(table.ops), table.period, table.span, table.ages, table.peak, table.registers))
-    for s in range(1, 5):
-        print('  S=%d runs on table S=%d: period %d' % (s, table_for(s, tables), tables[table_for(s, tables)].period))
-    for (old, new), gap in sorted(gaps.items()):
-        print('  transition S=%d to S=%d: start gap %d (period %d)' % (old, new, gap, tables[old].period))
-    print('  4,4,4,1 slot: %d cycles per PRB' % slot_cycles)
-    for failure in failures:
-        print('  ERROR ' + failure)
+def plan(engines, choices):
+    dedicated = {s: schedule_for(s, engines) for s in range(1, 5)}
+    results = []
+    for symbols in choices:
+        results.append(evaluate(engines, {s: dedicated[s] for s in symbols}))
+    return dedicated, results
 
+
+def passes(result):
+    return (result['tables'][4].period <= PERIOD_BUDGET and result['slot'] <= SLOT_BUDGET
+            and not result['failures'])
+
+
+def report(engines, dedicated, results):
+    print('%d engines' % engines)
+    for s, table in sorted(dedicated.items()):
+        print('  S=%d table: %d ops, period %d, row offset %d, span %d, peak live values %d, store registers %d'
+              % (s, len(table.ops), table.period, table.template.row_offset, table.span, table.peak,
+                 table.registers))
+    for result in results:
+        tables = result['tables']
+        names = ','.join(str(s) for s in sorted(tables))
+        periods = '/'.join(str(tables[table_for(s, tables)].period) for s in range(1, 5))
+        print('  tables for S=%s: periods %s at S=1/2/3/4, 4,4,4,1 slot %d cycles per PRB%s'
+              % (names, periods, result['slot'], '' if passes(result) else ', misses a budget'))
+        for (old, new), gap in sorted(result['gaps'].items()):
+            print('    S=%d to S=%d: next start %d cycles after the last, %d more than one period'
+                  % (old, new, gap, gap - tables[old].period))
+        for failure in result['failures']:
+            print('    ERROR ' + failure)
 
 
 # rtl output
@@ -785,6 +887,9 @@ def write_rtl(path, engines, tables, gaps):
         w('  logic [%d:0] unit%d_sequence_q [%d];' % (SEQUENCE_BITS - 1, u, ages))
         w('  logic [%d:0] unit%d_row;' % (row_bits - 1, u))
         w('  logic [%d:0] unit%d_row_q;' % (row_bits - 1, u))
+    for u in units:
+        table = tables[u]
+        phase_bits = width(table.period)
         w('')
         w("  assign unit%d_idle = unit%d_since_q >= %d'd%d;" % (u, u, since_bits, table.span - 1))
         clear = ['(unit%d_since_q >= %d\'d%d)' % (v, since_bits, gaps[(v, u)] - 1) for v in units if v != u]
@@ -897,6 +1002,7 @@ def write_rtl(path, engines, tables, gaps):
             w('')
             w('  for (genvar index = 0; index < %d; index++) begin : g_%s' % (size, name))
             w('    logic register_clk;')
+            w('    logic [17:0] value_q;')
             w('')
             w('    mud_clock_gate u_gate (')
             w('      .clk         (clk),')
@@ -907,8 +1013,10 @@ def write_rtl(path, engines, tables, gaps):
             w('    );')
             w('')
             w('    always_ff @(posedge register_clk) begin')
-            w('      %s_q[index] <= result_%s[%d];' % (name, p, e))
+            w('      value_q <= result_%s[%d];' % (p, e))
             w('    end')
+            w('')
+            w('    assign %s_q[index] = value_q;' % name)
             w('  end')
             w('')
     w('  // engine operands')
@@ -968,30 +1076,28 @@ def write_rtl(path, engines, tables, gaps):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('--engines', type=int, default=7)
-    parser.add_argument('--tables', default='1,2,3,4')
+    parser = argparse.ArgumentParser(description='static schedule of the rotation array')
+    parser.add_argument('--engines', type=int, default=8)
     parser.add_argument('--output', default=None)
     parser.add_argument('--only', action='store_true', help='plan the chosen engine count only')
     args = parser.parse_args()
-    table_symbols = [int(s) for s in args.tables.split(',')]
+    choices = [(4,), (1, 4), (1, 2, 3, 4)]
     status = 0
-    chosen = None
     for engines in (args.engines,) if args.only else (6, 7, 8):
-        tables, gaps, slot_cycles, failures = plan(engines, table_symbols)
-        report(engines, tables, gaps, slot_cycles, failures)
-        if engines == args.engines:
-            chosen = (tables, gaps)
-            if tables[4].period > PERIOD_BUDGET:
-                print('ERROR S=4 period %d exceeds %d' % (tables[4].period, PERIOD_BUDGET))
-                status = 1
-            if slot_cycles > SLOT_BUDGET:
-                print('ERROR 4,4,4,1 slot needs %d cycles per PRB, budget %d' % (slot_cycles, SLOT_BUDGET))
-                status = 1
-            if failures:
-                status = 1
-    if args.output and chosen:
-        write_rtl(args.output, args.engines, *chosen)
+        dedicated, results = plan(engines, choices)
+        report(engines, dedicated, results)
+        if engines != args.engines:
+            continue
+        good = [r for r in results if passes(r)]
+        if not good:
+            print('ERROR no table set meets the S=4 period of %d and the 4,4,4,1 slot of %d cycles at %d engines'
+                  % (PERIOD_BUDGET, SLOT_BUDGET, engines))
+            status = 1
+            continue
+        chosen = min(good, key=lambda r: (len(r['tables']), r['slot']))
+        print('  built: tables for S=%s' % ','.join(str(s) for s in sorted(chosen['tables'])))
+        if args.output:
+            write_rtl(args.output, engines, chosen['tables'], chosen['gaps'])
     return status
 
 

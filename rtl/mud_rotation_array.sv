@@ -1,7 +1,7 @@
 module mud_rotation_array
   import mud_pkg::*;
 #(
-  parameter int unsigned NUM_ENGINES = 7,
+  parameter int unsigned NUM_ENGINES = 8,
   localparam int unsigned SOURCE_BITS = $clog2(NUM_ENGINES)
 ) (
   input  logic         clk,
