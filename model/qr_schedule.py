@@ -663,6 +663,8 @@ def source_expression(source, sequence, bank):
 
 def write_rtl(path, engines, tables, gaps):
     units = sorted(tables)
+    largest = max(v['group'] for t in tables.values() for v in t.values.values())
+    sequence_bits = max(1, int(math.log2(largest)))
     sources = {(e, p): [] for e in range(engines) for p in ('x', 'y')}
     lanes = [[('zero',)] for _ in range(3)]
     bank_size = {(e, p): 1 for e in range(engines) for p in ('x', 'y')}
@@ -715,7 +717,7 @@ def write_rtl(path, engines, tables, gaps):
             field('write%d_%s_active' % (e, p), 1)
             field('write%d_%s_age' % (e, p), age_bits)
             field('write%d_%s_index' % (e, p), index_bits[(e, p)])
-            field('write%d_%s_mask' % (e, p), SEQUENCE_BITS)
+            field('write%d_%s_mask' % (e, p), sequence_bits)
     field('read_active', 1)
     field('read_age', age_bits)
     field('read_word', 1)
@@ -819,6 +821,7 @@ def write_rtl(path, engines, tables, gaps):
     w('  output logic [%d:0]   issue_source [NUM_ENGINES],' % (source_bits - 1))
     w('  output logic [17:0]  issue_x [NUM_ENGINES],')
     w('  output logic [17:0]  issue_y [NUM_ENGINES],')
+    w('  input  logic         result_valid [NUM_ENGINES],')
     w('  input  logic [17:0]  result_x [NUM_ENGINES],')
     w('  input  logic [17:0]  result_y [NUM_ENGINES],')
     w('  output logic         ib_rd_en,')
@@ -849,7 +852,7 @@ def write_rtl(path, engines, tables, gaps):
     w('  );')
     w('')
     w('  // start rule')
-    w('  logic [%d:0] sequence_q;' % (SEQUENCE_BITS - 1))
+    w('  logic [%d:0] sequence_q;' % (sequence_bits - 1))
     for u in units:
         w('  logic unit%d_allowed;' % u)
     w('  logic start_allowed;')
@@ -884,7 +887,7 @@ def write_rtl(path, engines, tables, gaps):
         w('  logic unit%d_valid_q [%d];' % (u, ages))
         w('  logic unit%d_bank_q [%d];' % (u, ages))
         w('  logic [3:0] unit%d_subcarrier_q [%d];' % (u, ages))
-        w('  logic [%d:0] unit%d_sequence_q [%d];' % (SEQUENCE_BITS - 1, u, ages))
+        w('  logic [%d:0] unit%d_sequence_q [%d];' % (sequence_bits - 1, u, ages))
         w('  logic [%d:0] unit%d_row;' % (row_bits - 1, u))
         w('  logic [%d:0] unit%d_row_q;' % (row_bits - 1, u))
     for u in units:
@@ -952,42 +955,51 @@ def write_rtl(path, engines, tables, gaps):
         low, bits = offsets[name]
         return 'unit%d_row_q[%d:%d]' % (u, low + bits - 1, low)
 
-    def merge_group(label, active, age, names):
-        # label: signal prefix; names: list of (field, bits, merged_name)
+    def merge_group(label, active, age, names, context):
         w('  logic %s_valid;' % label)
-        w('  logic %s_bank;' % label)
-        w('  logic [3:0] %s_subcarrier;' % label)
-        w('  logic [%d:0] %s_sequence;' % (SEQUENCE_BITS - 1, label))
+        if 'bank' in context:
+            w('  logic %s_bank;' % label)
+        if 'subcarrier' in context:
+            w('  logic [3:0] %s_subcarrier;' % label)
+        if 'sequence' in context:
+            w('  logic [%d:0] %s_sequence;' % (sequence_bits - 1, label))
         for fname, bits, mname in names:
             w('  logic [%d:0] %s;' % (bits - 1, mname))
-        terms_valid = []
         for u in units:
-            qual = 'unit%d_%s_hit' % (u, label)
-            w('  logic %s;' % qual)
-            w('  assign %s = %s & unit%d_valid_q[%s];' % (qual, slice_of(u, active), u, slice_of(u, age)))
-            terms_valid.append(qual)
-        w('  assign %s_valid = %s;' % (label, ' | '.join(terms_valid)))
-        w('  assign %s_bank = %s;' % (label, ' | '.join('(unit%d_%s_hit & unit%d_bank_q[%s])' % (u, label, u, slice_of(u, age)) for u in units)))
-        w("  assign %s_subcarrier = %s;" % (label, ' | '.join('({4{unit%d_%s_hit}} & unit%d_subcarrier_q[%s])' % (u, label, u, slice_of(u, age)) for u in units)))
-        w("  assign %s_sequence = %s;" % (label, ' | '.join('({%d{unit%d_%s_hit}} & unit%d_sequence_q[%s])' % (SEQUENCE_BITS, u, label, u, slice_of(u, age)) for u in units)))
+            w('  logic unit%d_%s_hit;' % (u, label))
+            w('  assign unit%d_%s_hit = %s & unit%d_valid_q[%s];' % (u, label, slice_of(u, active), u, slice_of(u, age)))
+        w('  assign %s_valid = %s;' % (label, ' | '.join('unit%d_%s_hit' % (u, label) for u in units)))
+        if 'bank' in context:
+            w('  assign %s_bank = %s;' % (label, ' | '.join('(unit%d_%s_hit & unit%d_bank_q[%s])' % (u, label, u, slice_of(u, age)) for u in units)))
+        if 'subcarrier' in context:
+            w("  assign %s_subcarrier = %s;" % (label, ' | '.join('({4{unit%d_%s_hit}} & unit%d_subcarrier_q[%s])' % (u, label, u, slice_of(u, age)) for u in units)))
+        if 'sequence' in context:
+            w("  assign %s_sequence = %s;" % (label, ' | '.join('({%d{unit%d_%s_hit}} & unit%d_sequence_q[%s])' % (sequence_bits, u, label, u, slice_of(u, age)) for u in units)))
         for fname, bits, mname in names:
             w('  assign %s = %s;' % (mname, ' | '.join('({%d{unit%d_%s_hit}} & %s)' % (bits, u, label, slice_of(u, fname)) for u in units)))
         w('')
 
     for e in range(engines):
+        needs = []
+        if any(src[0] == 'sigma' for p in ('x', 'y') for src in sources[(e, p)]):
+            needs.append('bank')
+        if any(src[0] == 'reg' and src[4] > 1 for p in ('x', 'y') for src in sources[(e, p)]):
+            needs.append('sequence')
         merge_group('issue%d' % e, 'issue%d_active' % e, 'issue%d_age' % e, [
             ('issue%d_vectoring' % e, 1, 'issue%d_vectoring' % e),
             ('issue%d_source' % e, source_bits, 'issue%d_source' % e),
             ('issue%d_x' % e, select_bits[(e, 'x')], 'issue%d_x_select' % e),
-            ('issue%d_y' % e, select_bits[(e, 'y')], 'issue%d_y_select' % e)])
+            ('issue%d_y' % e, select_bits[(e, 'y')], 'issue%d_y_select' % e)], needs)
         for p in ('x', 'y'):
             merge_group('write%d_%s' % (e, p), 'write%d_%s_active' % (e, p), 'write%d_%s_age' % (e, p), [
                 ('write%d_%s_index' % (e, p), index_bits[(e, p)], 'write%d_%s_base' % (e, p)),
-                ('write%d_%s_mask' % (e, p), SEQUENCE_BITS, 'write%d_%s_mask' % (e, p))])
-    merge_group('read', 'read_active', 'read_age', [('read_word', 1, 'read_word'), ('read_last', 1, 'read_last')])
+                ('write%d_%s_mask' % (e, p), sequence_bits, 'write%d_%s_mask' % (e, p))], ['sequence'])
+    merge_group('read', 'read_active', 'read_age', [('read_word', 1, 'read_word'), ('read_last', 1, 'read_last')],
+                ['bank', 'subcarrier'])
     merge_group('store', 'store_active', 'store_age', [
         ('store_word', 4, 'store_word'), ('store_first', 1, 'store_first'), ('store_last', 1, 'store_last')] +
-        [('store_lane%d' % l, lane_bits[l], 'store_lane%d_select' % l) for l in range(3)])
+        [('store_lane%d' % l, lane_bits[l], 'store_lane%d_select' % l) for l in range(3)],
+        ['bank', 'subcarrier'] + (['sequence'] if any(src[0] == 'reg' and src[4] > 1 for lane in lanes for src in lane) else []))
 
     w('  // working store: every register is written by one engine port only')
     for e in range(engines):
@@ -1006,8 +1018,8 @@ def write_rtl(path, engines, tables, gaps):
             w('')
             w('    mud_clock_gate u_gate (')
             w('      .clk         (clk),')
-            w("      .enable      (advance & write%d_%s_valid & (write%d_%s_index == %d'(index))),"
-              % (e, p, e, p, bits))
+            w("      .enable      (advance & result_valid[%d] & write%d_%s_valid & (write%d_%s_index == %d'(index))),"
+              % (e, e, p, e, p, bits))
             w('      .test_enable (scan_en),')
             w('      .gated_clk   (register_clk)')
             w('    );')

@@ -219,14 +219,9 @@ module mud_cordic_engine #(
   end
 
   // rounding half away from zero: add 2^17, less one for a negative product
-  logic signed [37:0] product_x;
-  logic signed [37:0] product_y;
   logic               round_clk;
   logic signed [19:0] rounded_x_q;
   logic signed [19:0] rounded_y_q;
-
-  assign product_x = upper_x_q + lower_x_q + 38'sd131071 + 38'(!negative_x_q);
-  assign product_y = upper_y_q + lower_y_q + 38'sd131071 + 38'(!negative_y_q);
 
   mud_clock_gate u_round_gate (
     .clk         (clk),
@@ -236,8 +231,8 @@ module mud_cordic_engine #(
   );
 
   always_ff @(posedge round_clk) begin
-    rounded_x_q <= product_x[37:18];
-    rounded_y_q <= product_y[37:18];
+    rounded_x_q <= 20'((upper_x_q + lower_x_q + 38'sd131071 + 38'(!negative_x_q)) >>> 18);
+    rounded_y_q <= 20'((upper_y_q + lower_y_q + 38'sd131071 + 38'(!negative_y_q)) >>> 18);
   end
 
   // saturation

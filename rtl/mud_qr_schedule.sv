@@ -17,6 +17,7 @@ module mud_qr_schedule #(
   output logic [2:0]   issue_source [NUM_ENGINES],
   output logic [17:0]  issue_x [NUM_ENGINES],
   output logic [17:0]  issue_y [NUM_ENGINES],
+  input  logic         result_valid [NUM_ENGINES],
   input  logic [17:0]  result_x [NUM_ENGINES],
   input  logic [17:0]  result_y [NUM_ENGINES],
   output logic         ib_rd_en,
@@ -47,7 +48,7 @@ module mud_qr_schedule #(
   );
 
   // start rule
-  logic [2:0] sequence_q;
+  logic [1:0] sequence_q;
   logic unit4_allowed;
   logic start_allowed;
 
@@ -80,9 +81,9 @@ module mud_qr_schedule #(
   logic unit4_valid_q [9];
   logic unit4_bank_q [9];
   logic [3:0] unit4_subcarrier_q [9];
-  logic [2:0] unit4_sequence_q [9];
-  logic [368:0] unit4_row;
-  logic [368:0] unit4_row_q;
+  logic [1:0] unit4_sequence_q [9];
+  logic [352:0] unit4_row;
+  logic [352:0] unit4_row_q;
 
   assign unit4_idle = unit4_since_q >= 9'd299;
   assign unit4_allowed = (unit4_idle | (unit4_phase_q == 6'd39));
@@ -129,55 +130,52 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (unit4_phase_next)
-      6'd0: unit4_row = 369'h34882481c28001ad4a4521a43d220e14348a49038500043a0a230d21c92870a1a462421c286913490385;
-      6'd1: unit4_row = 369'ha8501a0013859d05618000006884e23421a64e2413853a0ac30000020a2304e127491862b4535a9c488d0c6b5189;
-      6'd2: unit4_row = 369'hca611a000285154ec384e1a73918609c24e9230c02842a9d8700085ce22d00a10553b0e09c39d24618270f3a4ac3;
-      6'd3: unit4_row = 369'hec715a000008ad2b668000004a45200041725b34000b5b22cd00095d18cd0001eb6a99a0006adec66800115b9ecd;
-      6'd4: unit4_row = 369'h2e819a004694358ac489a54d52b122b431ae562456866953890005285e2711a4cd627122343344ac48ad2a6a1789;
-      6'd5: unit4_row = 369'h110925a00128596886380a1a59358e01420b4831c12852c50c70000005e2704a125a218e01431670638050c2c8ec7;
-      6'd6: unit4_row = 369'h132a39a002286160f6384a1c56a18e09424b53b1c22862b9ec7000000822508a14583d8e09439687638250d2ce2c7;
-      6'd7: unit4_row = 369'h404872421628000008405a12435240b1404884842c5048748c4c50121892858a1245a461628000f3ad229;
-      6'd8: unit4_row = 369'h33851d70048001e911c4a11c2ced1824000c5d062d038439060900020b72f1a11c49d82048470e3b1409;
-      6'd9: unit4_row = 369'h8455892d84868002079b85202429231614458d59950d158a5b210d01210921f0a02c72e33868091048c585;
-      6'd10: unit4_row = 369'h43869eb1c480026b20c4e19c30eb8e24338739278900062800210ce1672c31219c51c2ec486710392589;
-      6'd11: unit4_row = 369'h28514006080000011c4a22c39660e1c02842800c1000000002100a1050018222c7aca1c384b1259c387;
-      6'd12: unit4_row = 369'h2487a542c284a1850018209428a0030424894a8585000b7b562b0921a950f0a09441400608250e2800c1;
-      6'd13: unit4_row = 369'h154b05e0000083dcb6580000020c4e00045ef5b2c000a7b16cb00097b98cb0001cf6a99600063dec658000f7b98cb;
-      6'd14: unit4_row = 369'h176c1de003588acc1c389628b2870e2ac3d670e1c558d59438700041c10251161cb3070e2ac6acc1c388b115a0387;
-      6'd15: unit4_row = 369'h198d29e0001850c27628061830998a00c20612b140184184ec500000410250061030998a00c30c25628030c184cc5;
-      6'd16: unit4_row = 369'h1bae31e0011858e0d628461a36b58a08c246b331411851b9ac5000005a6290461238358a08c38d46628230d19cec5;
-      6'd17: unit4_row = 369'h1dcf35e1423871e4f648000005ac5611c34f6532423883bdec903863de2c908e1878bd9211c59eaa64800135ad227;
-      6'd18: unit4_row = 369'h45862d6903800227108461ac416d401c000a4ae02b158859120700014f72f1632c72d880386b145b1407;
-      6'd19: unit4_row = 369'h1ff0bdf94348824c4858001e57244e01c28e3160c548b49950b04874ca10b00e14718b061a46262b858070e38c583;
-      6'd20: unit4_row = 369'h22869628c3800249a3c561142cab4e1c228729118700051d642508a1655a30e11449429c38450f291787;
-      6'd21: unit4_row = 369'h1860e7262800000108462243137762c01861c24c500000564250061439c58a224526f2c5889104dab8b;
-      6'd22: unit4_row = 369'h13879c62c18061c38c58a00c28737b14138938c583000a69822904e1a720f0600c40e4f628030e1c60c5;
-      6'd23: unit4_row = 369'h934e164800000a3c5600045a80b24000c69c2c9000969c4c90001ed385920007b50164800126a02c9;
-      6'd24: unit4_row = 369'h5488258bc5892269acf162a439388e2c648b4ce98b00303a4c231521c9bc3162a4625ecc58a9114b998b;
-      6'd25: unit4_row = 369'h33b01d266184ec070958609c20ea2b0c33843a4cc30000024c230ce1070958609c81c2561827603a8cc3;
-      6'd26: unit4_row = 369'h22148e0043921c476180ec871198619d80eb330c4390388ec30000045c2710ec071198619c91d46618676439cec3;
-      6'd27: unit4_row = 369'hc0285964f6380000030c5201424ac531c02852bdec702852adec700a1258bd8e0143956a638000d494625;
-      6'd28: unit4_row = 369'h248524a3028001a56c84e12429251814000a6ac629048649060500020d4071222442482028490e498805;
-      6'd29: unit4_row = 369'h8c668735a4848005094204a01420b16e1c668869950916886b150900a105acb0e0b45b5cb848050c2c1d87;
-      6'd30: unit4_row = 369'h54932488c28002077b8522a491223e14549249118500040bda231521092a30a2a432427c28a928491185;
-      6'd31: unit4_row = 369'h4220d200008505ec618000006c84e21c30e64e2400840b58c3000003da230021017b18611c51ca9c48870f39d789;
-      6'd32: unit4_row = 369'h12861593c3802181631860042030630c12862c8987000759aa2d04a145b4f0e0043060d618010c0bdac3;
-      6'd33: unit4_row = 369'h8aef5668000007b85200041799b34000c5d62cd00095e18cd0001ebc299a0006af1266800145baacd;
-      6'd34: unit4_row = 369'h33879d51c488e2272bf1219c34eb762433893ad78900062842210ce1a79431219c59d4ec4867103a1989;
-      6'd35: unit4_row = 369'h28694216084a1c50858209428a10b0402872842c1000000422100a1650858209441421608250d2842c1;
-      6'd36: unit4_row = 369'h228714416080a1e5105821142ca20b0422882882c10000028e2508a1851058201449441608450e2882c1;
-      6'd37: unit4_row = 369'h414852527628000003505a024992c331414844a4ec504844ad0c50524895998a224a256662800113d2629;
-      6'd38: unit4_row = 369'h6432120043851ed4048001836884a29c38e59024000d594627038539280900020bcaf1a11c31ed104887123d6809;
-      6'd39: unit4_row = 369'h8642d28455862cc48380024718c4600c20716e144586598907158a59490700610318b0a22c72ce3838030c1c1d85;
+      6'd0: unit4_row = 353'h692092070a001ad4a452348f4883851a4a4903850010e8288c691c92870a349890870a3493490385;
+      6'd1: unit4_row = 353'ha8501a002716741586000006884e468869938909c53a0ac3000008288c27127491865694d6a712468c6b5189;
+      6'd2: unit4_row = 353'hca611a000514553b0e271a73918613893a48c301442a9d8700217388b40510553b0e138e749186138f3a4ac3;
+      6'd3: unit4_row = 353'hec715a000022b4ad9a000004a45200105c96cd000b5b22cd0025746334001eb6a99a001ab7b19a00115b9ecd;
+      6'd4: unit4_row = 353'h2e819a008d50d62b124d54d52b12568c6b95892b466953890014a1789c8d4cd62712468cd12b1256aa6a1789;
+      6'd5: unit4_row = 353'h110925a0025165a218e051a59358e02882d20c709452c50c7000001789c25125a218e028c59c18e028c2c8ec7;
+      6'd6: unit4_row = 353'h132a39a004518583d8e251c56a18e12892d4ec711462b9ec700000208944514583d8e128e5a1d8e128d2ce2c7;
+      6'd7: unit4_row = 353'h4091c90858a000008405a248d4902c502484842c5091d231314091892858a249691858a000f3ad229;
+      6'd8: unit4_row = 353'h671475c012001e911c4a238b3b4609000c5d062d0710e418240020b72f1a2392760812238e3b1409;
+      6'd9: unit4_row = 353'h84ab24b6121a002079b852048a48c58522cd59950d2b296c84340910921f0a059cb8ce1a049048c585;
+      6'd10: unit4_row = 353'h871a7ac7120026b20c4e338c3ae38919c73927890018a00084671672c312339470bb123390392589;
+      6'd11: unit4_row = 353'h5145001820000011c4a458e59838701442800c100000000840510500182459eb2870e259259c387;
+      6'd12: unit4_row = 353'h491e950b0a2518500182128a2800c112494a8585002ded58ac491a950f0a1290500182128e2800c1;
+      6'd13: unit4_row = 353'h154b05e000020f72d960000020c4e00117bd6cb000a7b16cb0025ee632c001cf6a9960018f7b196000f7b98cb;
+      6'd14: unit4_row = 353'h176c1de006b22b3070e4b28b2870e558f59c3872acd59438700107040948b1cb3070e559ab3070e45915a0387;
+      6'd15: unit4_row = 353'h198d29e000314309d8a031830998a0188184ac500c4184ec50000104094031030998a018c30958a018c184cc5;
+      6'd16: unit4_row = 353'h1bae31e00231638358a231a36b58a11891accc508c51b9ac500001698a4231238358a118e35198a118d19cec5;
+      6'd17: unit4_row = 353'h1dcf35e14471c793d92000005ac56238d3d94c911c83bdec90718f78b24471878bd9223967aa99200135ad227;
+      6'd18: unit4_row = 353'h8b18b5a40e002271084635905b5007000a4ae02b2b2164481c0014f72f16659cb6200e35945b1407;
+      6'd19: unit4_row = 353'h1ff0bdf946920931216001e57244e038a38c5832a4b49950b091d32842c0714718b06349898ae16038e38c583;
+      6'd20: unit4_row = 353'h451a58a30e00249a3c56228b2ad38711472911870014759094451655a30e229250a70e228f291787;
+      6'd21: unit4_row = 353'h31839c98a0000010846448c4ddd8b00c61c24c50000159094031439c58a44949bcb1644904dab8b;
+      6'd22: unit4_row = 353'h271e718b06031c38c58a018a1cdec509c938c5830029a608a4271a720f060190393d8a018e1c60c5;
+      6'd23: unit4_row = 353'h24d3859200000a3c5600116a02c9000c69c2c90025a71324001ed38592001ed4059200126a02c9;
+      6'd24: unit4_row = 353'ha920962f1649269acf16548e4e238b324b4ce98b00c0e9308ca91c9bc316549897b31654914b998b;
+      6'd25: unit4_row = 353'h67c074998627c070958613883a8ac319c43a4cc3000009308c671070958613a070958613e03a8cc3;
+      6'd26: unit4_row = 353'h22148e008748711d8607c871198633e03accc321d0388ec3000011709c87c071198633a475198633e439cec3;
+      6'd27: unit4_row = 353'hc0516593d8e0000030c5202892b14c701452bdec70514ab7b1c051258bd8e028e55a98e000d494625;
+      6'd28: unit4_row = 353'h4914928c0a001a56c84e248a494605000a6ac62909192418140020d40712449092080a248e498805;
+      6'd29: unit4_row = 353'h8ccd1cd69212005094204a02882c5b8733486995092d21ac542405105acb0e1696d72e12028c2c1d87;
+      6'd30: unit4_row = 353'ha94c92230a002077b85254a4488f852a5249118500102f688ca91092a30a548c909f0a54a8491185;
+      6'd31: unit4_row = 353'h4220d200011417b186000006c84e438c39938900440b58c300000f688c011017b186239472a712438f39d789;
+      6'd32: unit4_row = 353'h2518564f0e011816318600880c18c309462c8987001d66a8b425145b4f0e008c183586008c0bdac3;
+      6'd33: unit4_row = 353'h22bbd59a000007b85200105e66cd000c5d62cd0025786334001ebc299a001abc499a00145baacd;
+      6'd34: unit4_row = 353'h671e754712472272bf12338d3add8919c93ad7890018a10884671a7943123396753b1233903a1989;
+      6'd35: unit4_row = 353'h51a508582251c508582128a2842c101472842c1000001088405165085821290508582128d2842c1;
+      6'd36: unit4_row = 353'h451c510582051e510582228b2882c111482882c100000a389445185105820292510582228e2882c1;
+      6'd37: unit4_row = 353'h42914949d8a000003505a04a64b0cc50a444a4ec509112b4314294895998a44a895998a00113d2629;
+      6'd38: unit4_row = 353'h6432120087147b5012001836884a538e396409000d5946270714e4a0240020bcaf1a238c7b441243923d6809;
+      6'd39: unit4_row = 353'h8642d284ab18b3120e0024718c4601881c5b8522c65989072b2965241c0310318b0a459cb38e0e018c1c1d85;
       default: unit4_row = '0;
     endcase
   end
 
   // fields of the current rows, qualified by the age valid bits
   logic issue0_valid;
-  logic issue0_bank;
-  logic [3:0] issue0_subcarrier;
-  logic [2:0] issue0_sequence;
   logic [0:0] issue0_vectoring;
   logic [2:0] issue0_source;
   logic [4:0] issue0_x_select;
@@ -185,406 +183,299 @@ module mud_qr_schedule #(
   logic unit4_issue0_hit;
   assign unit4_issue0_hit = unit4_row_q[0:0] & unit4_valid_q[unit4_row_q[4:1]];
   assign issue0_valid = unit4_issue0_hit;
-  assign issue0_bank = (unit4_issue0_hit & unit4_bank_q[unit4_row_q[4:1]]);
-  assign issue0_subcarrier = ({4{unit4_issue0_hit}} & unit4_subcarrier_q[unit4_row_q[4:1]]);
-  assign issue0_sequence = ({3{unit4_issue0_hit}} & unit4_sequence_q[unit4_row_q[4:1]]);
   assign issue0_vectoring = ({1{unit4_issue0_hit}} & unit4_row_q[5:5]);
   assign issue0_source = ({3{unit4_issue0_hit}} & unit4_row_q[8:6]);
   assign issue0_x_select = ({5{unit4_issue0_hit}} & unit4_row_q[13:9]);
   assign issue0_y_select = ({5{unit4_issue0_hit}} & unit4_row_q[18:14]);
 
   logic write0_x_valid;
-  logic write0_x_bank;
-  logic [3:0] write0_x_subcarrier;
-  logic [2:0] write0_x_sequence;
+  logic [1:0] write0_x_sequence;
   logic [4:0] write0_x_base;
-  logic [2:0] write0_x_mask;
+  logic [1:0] write0_x_mask;
   logic unit4_write0_x_hit;
   assign unit4_write0_x_hit = unit4_row_q[19:19] & unit4_valid_q[unit4_row_q[23:20]];
   assign write0_x_valid = unit4_write0_x_hit;
-  assign write0_x_bank = (unit4_write0_x_hit & unit4_bank_q[unit4_row_q[23:20]]);
-  assign write0_x_subcarrier = ({4{unit4_write0_x_hit}} & unit4_subcarrier_q[unit4_row_q[23:20]]);
-  assign write0_x_sequence = ({3{unit4_write0_x_hit}} & unit4_sequence_q[unit4_row_q[23:20]]);
+  assign write0_x_sequence = ({2{unit4_write0_x_hit}} & unit4_sequence_q[unit4_row_q[23:20]]);
   assign write0_x_base = ({5{unit4_write0_x_hit}} & unit4_row_q[28:24]);
-  assign write0_x_mask = ({3{unit4_write0_x_hit}} & unit4_row_q[31:29]);
+  assign write0_x_mask = ({2{unit4_write0_x_hit}} & unit4_row_q[30:29]);
 
   logic write0_y_valid;
-  logic write0_y_bank;
-  logic [3:0] write0_y_subcarrier;
-  logic [2:0] write0_y_sequence;
+  logic [1:0] write0_y_sequence;
   logic [2:0] write0_y_base;
-  logic [2:0] write0_y_mask;
+  logic [1:0] write0_y_mask;
   logic unit4_write0_y_hit;
-  assign unit4_write0_y_hit = unit4_row_q[32:32] & unit4_valid_q[unit4_row_q[36:33]];
+  assign unit4_write0_y_hit = unit4_row_q[31:31] & unit4_valid_q[unit4_row_q[35:32]];
   assign write0_y_valid = unit4_write0_y_hit;
-  assign write0_y_bank = (unit4_write0_y_hit & unit4_bank_q[unit4_row_q[36:33]]);
-  assign write0_y_subcarrier = ({4{unit4_write0_y_hit}} & unit4_subcarrier_q[unit4_row_q[36:33]]);
-  assign write0_y_sequence = ({3{unit4_write0_y_hit}} & unit4_sequence_q[unit4_row_q[36:33]]);
-  assign write0_y_base = ({3{unit4_write0_y_hit}} & unit4_row_q[39:37]);
-  assign write0_y_mask = ({3{unit4_write0_y_hit}} & unit4_row_q[42:40]);
+  assign write0_y_sequence = ({2{unit4_write0_y_hit}} & unit4_sequence_q[unit4_row_q[35:32]]);
+  assign write0_y_base = ({3{unit4_write0_y_hit}} & unit4_row_q[38:36]);
+  assign write0_y_mask = ({2{unit4_write0_y_hit}} & unit4_row_q[40:39]);
 
   logic issue1_valid;
-  logic issue1_bank;
-  logic [3:0] issue1_subcarrier;
-  logic [2:0] issue1_sequence;
   logic [0:0] issue1_vectoring;
   logic [2:0] issue1_source;
   logic [4:0] issue1_x_select;
   logic [4:0] issue1_y_select;
   logic unit4_issue1_hit;
-  assign unit4_issue1_hit = unit4_row_q[43:43] & unit4_valid_q[unit4_row_q[47:44]];
+  assign unit4_issue1_hit = unit4_row_q[41:41] & unit4_valid_q[unit4_row_q[45:42]];
   assign issue1_valid = unit4_issue1_hit;
-  assign issue1_bank = (unit4_issue1_hit & unit4_bank_q[unit4_row_q[47:44]]);
-  assign issue1_subcarrier = ({4{unit4_issue1_hit}} & unit4_subcarrier_q[unit4_row_q[47:44]]);
-  assign issue1_sequence = ({3{unit4_issue1_hit}} & unit4_sequence_q[unit4_row_q[47:44]]);
-  assign issue1_vectoring = ({1{unit4_issue1_hit}} & unit4_row_q[48:48]);
-  assign issue1_source = ({3{unit4_issue1_hit}} & unit4_row_q[51:49]);
-  assign issue1_x_select = ({5{unit4_issue1_hit}} & unit4_row_q[56:52]);
-  assign issue1_y_select = ({5{unit4_issue1_hit}} & unit4_row_q[61:57]);
+  assign issue1_vectoring = ({1{unit4_issue1_hit}} & unit4_row_q[46:46]);
+  assign issue1_source = ({3{unit4_issue1_hit}} & unit4_row_q[49:47]);
+  assign issue1_x_select = ({5{unit4_issue1_hit}} & unit4_row_q[54:50]);
+  assign issue1_y_select = ({5{unit4_issue1_hit}} & unit4_row_q[59:55]);
 
   logic write1_x_valid;
-  logic write1_x_bank;
-  logic [3:0] write1_x_subcarrier;
-  logic [2:0] write1_x_sequence;
+  logic [1:0] write1_x_sequence;
   logic [3:0] write1_x_base;
-  logic [2:0] write1_x_mask;
+  logic [1:0] write1_x_mask;
   logic unit4_write1_x_hit;
-  assign unit4_write1_x_hit = unit4_row_q[62:62] & unit4_valid_q[unit4_row_q[66:63]];
+  assign unit4_write1_x_hit = unit4_row_q[60:60] & unit4_valid_q[unit4_row_q[64:61]];
   assign write1_x_valid = unit4_write1_x_hit;
-  assign write1_x_bank = (unit4_write1_x_hit & unit4_bank_q[unit4_row_q[66:63]]);
-  assign write1_x_subcarrier = ({4{unit4_write1_x_hit}} & unit4_subcarrier_q[unit4_row_q[66:63]]);
-  assign write1_x_sequence = ({3{unit4_write1_x_hit}} & unit4_sequence_q[unit4_row_q[66:63]]);
-  assign write1_x_base = ({4{unit4_write1_x_hit}} & unit4_row_q[70:67]);
-  assign write1_x_mask = ({3{unit4_write1_x_hit}} & unit4_row_q[73:71]);
+  assign write1_x_sequence = ({2{unit4_write1_x_hit}} & unit4_sequence_q[unit4_row_q[64:61]]);
+  assign write1_x_base = ({4{unit4_write1_x_hit}} & unit4_row_q[68:65]);
+  assign write1_x_mask = ({2{unit4_write1_x_hit}} & unit4_row_q[70:69]);
 
   logic write1_y_valid;
-  logic write1_y_bank;
-  logic [3:0] write1_y_subcarrier;
-  logic [2:0] write1_y_sequence;
+  logic [1:0] write1_y_sequence;
   logic [2:0] write1_y_base;
-  logic [2:0] write1_y_mask;
+  logic [1:0] write1_y_mask;
   logic unit4_write1_y_hit;
-  assign unit4_write1_y_hit = unit4_row_q[74:74] & unit4_valid_q[unit4_row_q[78:75]];
+  assign unit4_write1_y_hit = unit4_row_q[71:71] & unit4_valid_q[unit4_row_q[75:72]];
   assign write1_y_valid = unit4_write1_y_hit;
-  assign write1_y_bank = (unit4_write1_y_hit & unit4_bank_q[unit4_row_q[78:75]]);
-  assign write1_y_subcarrier = ({4{unit4_write1_y_hit}} & unit4_subcarrier_q[unit4_row_q[78:75]]);
-  assign write1_y_sequence = ({3{unit4_write1_y_hit}} & unit4_sequence_q[unit4_row_q[78:75]]);
-  assign write1_y_base = ({3{unit4_write1_y_hit}} & unit4_row_q[81:79]);
-  assign write1_y_mask = ({3{unit4_write1_y_hit}} & unit4_row_q[84:82]);
+  assign write1_y_sequence = ({2{unit4_write1_y_hit}} & unit4_sequence_q[unit4_row_q[75:72]]);
+  assign write1_y_base = ({3{unit4_write1_y_hit}} & unit4_row_q[78:76]);
+  assign write1_y_mask = ({2{unit4_write1_y_hit}} & unit4_row_q[80:79]);
 
   logic issue2_valid;
-  logic issue2_bank;
-  logic [3:0] issue2_subcarrier;
-  logic [2:0] issue2_sequence;
   logic [0:0] issue2_vectoring;
   logic [2:0] issue2_source;
   logic [4:0] issue2_x_select;
   logic [4:0] issue2_y_select;
   logic unit4_issue2_hit;
-  assign unit4_issue2_hit = unit4_row_q[85:85] & unit4_valid_q[unit4_row_q[89:86]];
+  assign unit4_issue2_hit = unit4_row_q[81:81] & unit4_valid_q[unit4_row_q[85:82]];
   assign issue2_valid = unit4_issue2_hit;
-  assign issue2_bank = (unit4_issue2_hit & unit4_bank_q[unit4_row_q[89:86]]);
-  assign issue2_subcarrier = ({4{unit4_issue2_hit}} & unit4_subcarrier_q[unit4_row_q[89:86]]);
-  assign issue2_sequence = ({3{unit4_issue2_hit}} & unit4_sequence_q[unit4_row_q[89:86]]);
-  assign issue2_vectoring = ({1{unit4_issue2_hit}} & unit4_row_q[90:90]);
-  assign issue2_source = ({3{unit4_issue2_hit}} & unit4_row_q[93:91]);
-  assign issue2_x_select = ({5{unit4_issue2_hit}} & unit4_row_q[98:94]);
-  assign issue2_y_select = ({5{unit4_issue2_hit}} & unit4_row_q[103:99]);
+  assign issue2_vectoring = ({1{unit4_issue2_hit}} & unit4_row_q[86:86]);
+  assign issue2_source = ({3{unit4_issue2_hit}} & unit4_row_q[89:87]);
+  assign issue2_x_select = ({5{unit4_issue2_hit}} & unit4_row_q[94:90]);
+  assign issue2_y_select = ({5{unit4_issue2_hit}} & unit4_row_q[99:95]);
 
   logic write2_x_valid;
-  logic write2_x_bank;
-  logic [3:0] write2_x_subcarrier;
-  logic [2:0] write2_x_sequence;
+  logic [1:0] write2_x_sequence;
   logic [4:0] write2_x_base;
-  logic [2:0] write2_x_mask;
+  logic [1:0] write2_x_mask;
   logic unit4_write2_x_hit;
-  assign unit4_write2_x_hit = unit4_row_q[104:104] & unit4_valid_q[unit4_row_q[108:105]];
+  assign unit4_write2_x_hit = unit4_row_q[100:100] & unit4_valid_q[unit4_row_q[104:101]];
   assign write2_x_valid = unit4_write2_x_hit;
-  assign write2_x_bank = (unit4_write2_x_hit & unit4_bank_q[unit4_row_q[108:105]]);
-  assign write2_x_subcarrier = ({4{unit4_write2_x_hit}} & unit4_subcarrier_q[unit4_row_q[108:105]]);
-  assign write2_x_sequence = ({3{unit4_write2_x_hit}} & unit4_sequence_q[unit4_row_q[108:105]]);
-  assign write2_x_base = ({5{unit4_write2_x_hit}} & unit4_row_q[113:109]);
-  assign write2_x_mask = ({3{unit4_write2_x_hit}} & unit4_row_q[116:114]);
+  assign write2_x_sequence = ({2{unit4_write2_x_hit}} & unit4_sequence_q[unit4_row_q[104:101]]);
+  assign write2_x_base = ({5{unit4_write2_x_hit}} & unit4_row_q[109:105]);
+  assign write2_x_mask = ({2{unit4_write2_x_hit}} & unit4_row_q[111:110]);
 
   logic write2_y_valid;
-  logic write2_y_bank;
-  logic [3:0] write2_y_subcarrier;
-  logic [2:0] write2_y_sequence;
+  logic [1:0] write2_y_sequence;
   logic [2:0] write2_y_base;
-  logic [2:0] write2_y_mask;
+  logic [1:0] write2_y_mask;
   logic unit4_write2_y_hit;
-  assign unit4_write2_y_hit = unit4_row_q[117:117] & unit4_valid_q[unit4_row_q[121:118]];
+  assign unit4_write2_y_hit = unit4_row_q[112:112] & unit4_valid_q[unit4_row_q[116:113]];
   assign write2_y_valid = unit4_write2_y_hit;
-  assign write2_y_bank = (unit4_write2_y_hit & unit4_bank_q[unit4_row_q[121:118]]);
-  assign write2_y_subcarrier = ({4{unit4_write2_y_hit}} & unit4_subcarrier_q[unit4_row_q[121:118]]);
-  assign write2_y_sequence = ({3{unit4_write2_y_hit}} & unit4_sequence_q[unit4_row_q[121:118]]);
-  assign write2_y_base = ({3{unit4_write2_y_hit}} & unit4_row_q[124:122]);
-  assign write2_y_mask = ({3{unit4_write2_y_hit}} & unit4_row_q[127:125]);
+  assign write2_y_sequence = ({2{unit4_write2_y_hit}} & unit4_sequence_q[unit4_row_q[116:113]]);
+  assign write2_y_base = ({3{unit4_write2_y_hit}} & unit4_row_q[119:117]);
+  assign write2_y_mask = ({2{unit4_write2_y_hit}} & unit4_row_q[121:120]);
 
   logic issue3_valid;
   logic issue3_bank;
-  logic [3:0] issue3_subcarrier;
-  logic [2:0] issue3_sequence;
   logic [0:0] issue3_vectoring;
   logic [2:0] issue3_source;
   logic [4:0] issue3_x_select;
   logic [4:0] issue3_y_select;
   logic unit4_issue3_hit;
-  assign unit4_issue3_hit = unit4_row_q[128:128] & unit4_valid_q[unit4_row_q[132:129]];
+  assign unit4_issue3_hit = unit4_row_q[122:122] & unit4_valid_q[unit4_row_q[126:123]];
   assign issue3_valid = unit4_issue3_hit;
-  assign issue3_bank = (unit4_issue3_hit & unit4_bank_q[unit4_row_q[132:129]]);
-  assign issue3_subcarrier = ({4{unit4_issue3_hit}} & unit4_subcarrier_q[unit4_row_q[132:129]]);
-  assign issue3_sequence = ({3{unit4_issue3_hit}} & unit4_sequence_q[unit4_row_q[132:129]]);
-  assign issue3_vectoring = ({1{unit4_issue3_hit}} & unit4_row_q[133:133]);
-  assign issue3_source = ({3{unit4_issue3_hit}} & unit4_row_q[136:134]);
-  assign issue3_x_select = ({5{unit4_issue3_hit}} & unit4_row_q[141:137]);
-  assign issue3_y_select = ({5{unit4_issue3_hit}} & unit4_row_q[146:142]);
+  assign issue3_bank = (unit4_issue3_hit & unit4_bank_q[unit4_row_q[126:123]]);
+  assign issue3_vectoring = ({1{unit4_issue3_hit}} & unit4_row_q[127:127]);
+  assign issue3_source = ({3{unit4_issue3_hit}} & unit4_row_q[130:128]);
+  assign issue3_x_select = ({5{unit4_issue3_hit}} & unit4_row_q[135:131]);
+  assign issue3_y_select = ({5{unit4_issue3_hit}} & unit4_row_q[140:136]);
 
   logic write3_x_valid;
-  logic write3_x_bank;
-  logic [3:0] write3_x_subcarrier;
-  logic [2:0] write3_x_sequence;
+  logic [1:0] write3_x_sequence;
   logic [3:0] write3_x_base;
-  logic [2:0] write3_x_mask;
+  logic [1:0] write3_x_mask;
   logic unit4_write3_x_hit;
-  assign unit4_write3_x_hit = unit4_row_q[147:147] & unit4_valid_q[unit4_row_q[151:148]];
+  assign unit4_write3_x_hit = unit4_row_q[141:141] & unit4_valid_q[unit4_row_q[145:142]];
   assign write3_x_valid = unit4_write3_x_hit;
-  assign write3_x_bank = (unit4_write3_x_hit & unit4_bank_q[unit4_row_q[151:148]]);
-  assign write3_x_subcarrier = ({4{unit4_write3_x_hit}} & unit4_subcarrier_q[unit4_row_q[151:148]]);
-  assign write3_x_sequence = ({3{unit4_write3_x_hit}} & unit4_sequence_q[unit4_row_q[151:148]]);
-  assign write3_x_base = ({4{unit4_write3_x_hit}} & unit4_row_q[155:152]);
-  assign write3_x_mask = ({3{unit4_write3_x_hit}} & unit4_row_q[158:156]);
+  assign write3_x_sequence = ({2{unit4_write3_x_hit}} & unit4_sequence_q[unit4_row_q[145:142]]);
+  assign write3_x_base = ({4{unit4_write3_x_hit}} & unit4_row_q[149:146]);
+  assign write3_x_mask = ({2{unit4_write3_x_hit}} & unit4_row_q[151:150]);
 
   logic write3_y_valid;
-  logic write3_y_bank;
-  logic [3:0] write3_y_subcarrier;
-  logic [2:0] write3_y_sequence;
+  logic [1:0] write3_y_sequence;
   logic [0:0] write3_y_base;
-  logic [2:0] write3_y_mask;
+  logic [1:0] write3_y_mask;
   logic unit4_write3_y_hit;
-  assign unit4_write3_y_hit = unit4_row_q[159:159] & unit4_valid_q[unit4_row_q[163:160]];
+  assign unit4_write3_y_hit = unit4_row_q[152:152] & unit4_valid_q[unit4_row_q[156:153]];
   assign write3_y_valid = unit4_write3_y_hit;
-  assign write3_y_bank = (unit4_write3_y_hit & unit4_bank_q[unit4_row_q[163:160]]);
-  assign write3_y_subcarrier = ({4{unit4_write3_y_hit}} & unit4_subcarrier_q[unit4_row_q[163:160]]);
-  assign write3_y_sequence = ({3{unit4_write3_y_hit}} & unit4_sequence_q[unit4_row_q[163:160]]);
-  assign write3_y_base = ({1{unit4_write3_y_hit}} & unit4_row_q[164:164]);
-  assign write3_y_mask = ({3{unit4_write3_y_hit}} & unit4_row_q[167:165]);
+  assign write3_y_sequence = ({2{unit4_write3_y_hit}} & unit4_sequence_q[unit4_row_q[156:153]]);
+  assign write3_y_base = ({1{unit4_write3_y_hit}} & unit4_row_q[157:157]);
+  assign write3_y_mask = ({2{unit4_write3_y_hit}} & unit4_row_q[159:158]);
 
   logic issue4_valid;
-  logic issue4_bank;
-  logic [3:0] issue4_subcarrier;
-  logic [2:0] issue4_sequence;
   logic [0:0] issue4_vectoring;
   logic [2:0] issue4_source;
   logic [4:0] issue4_x_select;
   logic [4:0] issue4_y_select;
   logic unit4_issue4_hit;
-  assign unit4_issue4_hit = unit4_row_q[168:168] & unit4_valid_q[unit4_row_q[172:169]];
+  assign unit4_issue4_hit = unit4_row_q[160:160] & unit4_valid_q[unit4_row_q[164:161]];
   assign issue4_valid = unit4_issue4_hit;
-  assign issue4_bank = (unit4_issue4_hit & unit4_bank_q[unit4_row_q[172:169]]);
-  assign issue4_subcarrier = ({4{unit4_issue4_hit}} & unit4_subcarrier_q[unit4_row_q[172:169]]);
-  assign issue4_sequence = ({3{unit4_issue4_hit}} & unit4_sequence_q[unit4_row_q[172:169]]);
-  assign issue4_vectoring = ({1{unit4_issue4_hit}} & unit4_row_q[173:173]);
-  assign issue4_source = ({3{unit4_issue4_hit}} & unit4_row_q[176:174]);
-  assign issue4_x_select = ({5{unit4_issue4_hit}} & unit4_row_q[181:177]);
-  assign issue4_y_select = ({5{unit4_issue4_hit}} & unit4_row_q[186:182]);
+  assign issue4_vectoring = ({1{unit4_issue4_hit}} & unit4_row_q[165:165]);
+  assign issue4_source = ({3{unit4_issue4_hit}} & unit4_row_q[168:166]);
+  assign issue4_x_select = ({5{unit4_issue4_hit}} & unit4_row_q[173:169]);
+  assign issue4_y_select = ({5{unit4_issue4_hit}} & unit4_row_q[178:174]);
 
   logic write4_x_valid;
-  logic write4_x_bank;
-  logic [3:0] write4_x_subcarrier;
-  logic [2:0] write4_x_sequence;
+  logic [1:0] write4_x_sequence;
   logic [3:0] write4_x_base;
-  logic [2:0] write4_x_mask;
+  logic [1:0] write4_x_mask;
   logic unit4_write4_x_hit;
-  assign unit4_write4_x_hit = unit4_row_q[187:187] & unit4_valid_q[unit4_row_q[191:188]];
+  assign unit4_write4_x_hit = unit4_row_q[179:179] & unit4_valid_q[unit4_row_q[183:180]];
   assign write4_x_valid = unit4_write4_x_hit;
-  assign write4_x_bank = (unit4_write4_x_hit & unit4_bank_q[unit4_row_q[191:188]]);
-  assign write4_x_subcarrier = ({4{unit4_write4_x_hit}} & unit4_subcarrier_q[unit4_row_q[191:188]]);
-  assign write4_x_sequence = ({3{unit4_write4_x_hit}} & unit4_sequence_q[unit4_row_q[191:188]]);
-  assign write4_x_base = ({4{unit4_write4_x_hit}} & unit4_row_q[195:192]);
-  assign write4_x_mask = ({3{unit4_write4_x_hit}} & unit4_row_q[198:196]);
+  assign write4_x_sequence = ({2{unit4_write4_x_hit}} & unit4_sequence_q[unit4_row_q[183:180]]);
+  assign write4_x_base = ({4{unit4_write4_x_hit}} & unit4_row_q[187:184]);
+  assign write4_x_mask = ({2{unit4_write4_x_hit}} & unit4_row_q[189:188]);
 
   logic write4_y_valid;
-  logic write4_y_bank;
-  logic [3:0] write4_y_subcarrier;
-  logic [2:0] write4_y_sequence;
+  logic [1:0] write4_y_sequence;
   logic [2:0] write4_y_base;
-  logic [2:0] write4_y_mask;
+  logic [1:0] write4_y_mask;
   logic unit4_write4_y_hit;
-  assign unit4_write4_y_hit = unit4_row_q[199:199] & unit4_valid_q[unit4_row_q[203:200]];
+  assign unit4_write4_y_hit = unit4_row_q[190:190] & unit4_valid_q[unit4_row_q[194:191]];
   assign write4_y_valid = unit4_write4_y_hit;
-  assign write4_y_bank = (unit4_write4_y_hit & unit4_bank_q[unit4_row_q[203:200]]);
-  assign write4_y_subcarrier = ({4{unit4_write4_y_hit}} & unit4_subcarrier_q[unit4_row_q[203:200]]);
-  assign write4_y_sequence = ({3{unit4_write4_y_hit}} & unit4_sequence_q[unit4_row_q[203:200]]);
-  assign write4_y_base = ({3{unit4_write4_y_hit}} & unit4_row_q[206:204]);
-  assign write4_y_mask = ({3{unit4_write4_y_hit}} & unit4_row_q[209:207]);
+  assign write4_y_sequence = ({2{unit4_write4_y_hit}} & unit4_sequence_q[unit4_row_q[194:191]]);
+  assign write4_y_base = ({3{unit4_write4_y_hit}} & unit4_row_q[197:195]);
+  assign write4_y_mask = ({2{unit4_write4_y_hit}} & unit4_row_q[199:198]);
 
   logic issue5_valid;
-  logic issue5_bank;
-  logic [3:0] issue5_subcarrier;
-  logic [2:0] issue5_sequence;
   logic [0:0] issue5_vectoring;
   logic [2:0] issue5_source;
   logic [4:0] issue5_x_select;
   logic [4:0] issue5_y_select;
   logic unit4_issue5_hit;
-  assign unit4_issue5_hit = unit4_row_q[210:210] & unit4_valid_q[unit4_row_q[214:211]];
+  assign unit4_issue5_hit = unit4_row_q[200:200] & unit4_valid_q[unit4_row_q[204:201]];
   assign issue5_valid = unit4_issue5_hit;
-  assign issue5_bank = (unit4_issue5_hit & unit4_bank_q[unit4_row_q[214:211]]);
-  assign issue5_subcarrier = ({4{unit4_issue5_hit}} & unit4_subcarrier_q[unit4_row_q[214:211]]);
-  assign issue5_sequence = ({3{unit4_issue5_hit}} & unit4_sequence_q[unit4_row_q[214:211]]);
-  assign issue5_vectoring = ({1{unit4_issue5_hit}} & unit4_row_q[215:215]);
-  assign issue5_source = ({3{unit4_issue5_hit}} & unit4_row_q[218:216]);
-  assign issue5_x_select = ({5{unit4_issue5_hit}} & unit4_row_q[223:219]);
-  assign issue5_y_select = ({5{unit4_issue5_hit}} & unit4_row_q[228:224]);
+  assign issue5_vectoring = ({1{unit4_issue5_hit}} & unit4_row_q[205:205]);
+  assign issue5_source = ({3{unit4_issue5_hit}} & unit4_row_q[208:206]);
+  assign issue5_x_select = ({5{unit4_issue5_hit}} & unit4_row_q[213:209]);
+  assign issue5_y_select = ({5{unit4_issue5_hit}} & unit4_row_q[218:214]);
 
   logic write5_x_valid;
-  logic write5_x_bank;
-  logic [3:0] write5_x_subcarrier;
-  logic [2:0] write5_x_sequence;
+  logic [1:0] write5_x_sequence;
   logic [4:0] write5_x_base;
-  logic [2:0] write5_x_mask;
+  logic [1:0] write5_x_mask;
   logic unit4_write5_x_hit;
-  assign unit4_write5_x_hit = unit4_row_q[229:229] & unit4_valid_q[unit4_row_q[233:230]];
+  assign unit4_write5_x_hit = unit4_row_q[219:219] & unit4_valid_q[unit4_row_q[223:220]];
   assign write5_x_valid = unit4_write5_x_hit;
-  assign write5_x_bank = (unit4_write5_x_hit & unit4_bank_q[unit4_row_q[233:230]]);
-  assign write5_x_subcarrier = ({4{unit4_write5_x_hit}} & unit4_subcarrier_q[unit4_row_q[233:230]]);
-  assign write5_x_sequence = ({3{unit4_write5_x_hit}} & unit4_sequence_q[unit4_row_q[233:230]]);
-  assign write5_x_base = ({5{unit4_write5_x_hit}} & unit4_row_q[238:234]);
-  assign write5_x_mask = ({3{unit4_write5_x_hit}} & unit4_row_q[241:239]);
+  assign write5_x_sequence = ({2{unit4_write5_x_hit}} & unit4_sequence_q[unit4_row_q[223:220]]);
+  assign write5_x_base = ({5{unit4_write5_x_hit}} & unit4_row_q[228:224]);
+  assign write5_x_mask = ({2{unit4_write5_x_hit}} & unit4_row_q[230:229]);
 
   logic write5_y_valid;
-  logic write5_y_bank;
-  logic [3:0] write5_y_subcarrier;
-  logic [2:0] write5_y_sequence;
+  logic [1:0] write5_y_sequence;
   logic [2:0] write5_y_base;
-  logic [2:0] write5_y_mask;
+  logic [1:0] write5_y_mask;
   logic unit4_write5_y_hit;
-  assign unit4_write5_y_hit = unit4_row_q[242:242] & unit4_valid_q[unit4_row_q[246:243]];
+  assign unit4_write5_y_hit = unit4_row_q[231:231] & unit4_valid_q[unit4_row_q[235:232]];
   assign write5_y_valid = unit4_write5_y_hit;
-  assign write5_y_bank = (unit4_write5_y_hit & unit4_bank_q[unit4_row_q[246:243]]);
-  assign write5_y_subcarrier = ({4{unit4_write5_y_hit}} & unit4_subcarrier_q[unit4_row_q[246:243]]);
-  assign write5_y_sequence = ({3{unit4_write5_y_hit}} & unit4_sequence_q[unit4_row_q[246:243]]);
-  assign write5_y_base = ({3{unit4_write5_y_hit}} & unit4_row_q[249:247]);
-  assign write5_y_mask = ({3{unit4_write5_y_hit}} & unit4_row_q[252:250]);
+  assign write5_y_sequence = ({2{unit4_write5_y_hit}} & unit4_sequence_q[unit4_row_q[235:232]]);
+  assign write5_y_base = ({3{unit4_write5_y_hit}} & unit4_row_q[238:236]);
+  assign write5_y_mask = ({2{unit4_write5_y_hit}} & unit4_row_q[240:239]);
 
   logic issue6_valid;
   logic issue6_bank;
-  logic [3:0] issue6_subcarrier;
-  logic [2:0] issue6_sequence;
   logic [0:0] issue6_vectoring;
   logic [2:0] issue6_source;
   logic [4:0] issue6_x_select;
   logic [4:0] issue6_y_select;
   logic unit4_issue6_hit;
-  assign unit4_issue6_hit = unit4_row_q[253:253] & unit4_valid_q[unit4_row_q[257:254]];
+  assign unit4_issue6_hit = unit4_row_q[241:241] & unit4_valid_q[unit4_row_q[245:242]];
   assign issue6_valid = unit4_issue6_hit;
-  assign issue6_bank = (unit4_issue6_hit & unit4_bank_q[unit4_row_q[257:254]]);
-  assign issue6_subcarrier = ({4{unit4_issue6_hit}} & unit4_subcarrier_q[unit4_row_q[257:254]]);
-  assign issue6_sequence = ({3{unit4_issue6_hit}} & unit4_sequence_q[unit4_row_q[257:254]]);
-  assign issue6_vectoring = ({1{unit4_issue6_hit}} & unit4_row_q[258:258]);
-  assign issue6_source = ({3{unit4_issue6_hit}} & unit4_row_q[261:259]);
-  assign issue6_x_select = ({5{unit4_issue6_hit}} & unit4_row_q[266:262]);
-  assign issue6_y_select = ({5{unit4_issue6_hit}} & unit4_row_q[271:267]);
+  assign issue6_bank = (unit4_issue6_hit & unit4_bank_q[unit4_row_q[245:242]]);
+  assign issue6_vectoring = ({1{unit4_issue6_hit}} & unit4_row_q[246:246]);
+  assign issue6_source = ({3{unit4_issue6_hit}} & unit4_row_q[249:247]);
+  assign issue6_x_select = ({5{unit4_issue6_hit}} & unit4_row_q[254:250]);
+  assign issue6_y_select = ({5{unit4_issue6_hit}} & unit4_row_q[259:255]);
 
   logic write6_x_valid;
-  logic write6_x_bank;
-  logic [3:0] write6_x_subcarrier;
-  logic [2:0] write6_x_sequence;
+  logic [1:0] write6_x_sequence;
   logic [4:0] write6_x_base;
-  logic [2:0] write6_x_mask;
+  logic [1:0] write6_x_mask;
   logic unit4_write6_x_hit;
-  assign unit4_write6_x_hit = unit4_row_q[272:272] & unit4_valid_q[unit4_row_q[276:273]];
+  assign unit4_write6_x_hit = unit4_row_q[260:260] & unit4_valid_q[unit4_row_q[264:261]];
   assign write6_x_valid = unit4_write6_x_hit;
-  assign write6_x_bank = (unit4_write6_x_hit & unit4_bank_q[unit4_row_q[276:273]]);
-  assign write6_x_subcarrier = ({4{unit4_write6_x_hit}} & unit4_subcarrier_q[unit4_row_q[276:273]]);
-  assign write6_x_sequence = ({3{unit4_write6_x_hit}} & unit4_sequence_q[unit4_row_q[276:273]]);
-  assign write6_x_base = ({5{unit4_write6_x_hit}} & unit4_row_q[281:277]);
-  assign write6_x_mask = ({3{unit4_write6_x_hit}} & unit4_row_q[284:282]);
+  assign write6_x_sequence = ({2{unit4_write6_x_hit}} & unit4_sequence_q[unit4_row_q[264:261]]);
+  assign write6_x_base = ({5{unit4_write6_x_hit}} & unit4_row_q[269:265]);
+  assign write6_x_mask = ({2{unit4_write6_x_hit}} & unit4_row_q[271:270]);
 
   logic write6_y_valid;
-  logic write6_y_bank;
-  logic [3:0] write6_y_subcarrier;
-  logic [2:0] write6_y_sequence;
+  logic [1:0] write6_y_sequence;
   logic [1:0] write6_y_base;
-  logic [2:0] write6_y_mask;
+  logic [1:0] write6_y_mask;
   logic unit4_write6_y_hit;
-  assign unit4_write6_y_hit = unit4_row_q[285:285] & unit4_valid_q[unit4_row_q[289:286]];
+  assign unit4_write6_y_hit = unit4_row_q[272:272] & unit4_valid_q[unit4_row_q[276:273]];
   assign write6_y_valid = unit4_write6_y_hit;
-  assign write6_y_bank = (unit4_write6_y_hit & unit4_bank_q[unit4_row_q[289:286]]);
-  assign write6_y_subcarrier = ({4{unit4_write6_y_hit}} & unit4_subcarrier_q[unit4_row_q[289:286]]);
-  assign write6_y_sequence = ({3{unit4_write6_y_hit}} & unit4_sequence_q[unit4_row_q[289:286]]);
-  assign write6_y_base = ({2{unit4_write6_y_hit}} & unit4_row_q[291:290]);
-  assign write6_y_mask = ({3{unit4_write6_y_hit}} & unit4_row_q[294:292]);
+  assign write6_y_sequence = ({2{unit4_write6_y_hit}} & unit4_sequence_q[unit4_row_q[276:273]]);
+  assign write6_y_base = ({2{unit4_write6_y_hit}} & unit4_row_q[278:277]);
+  assign write6_y_mask = ({2{unit4_write6_y_hit}} & unit4_row_q[280:279]);
 
   logic issue7_valid;
-  logic issue7_bank;
-  logic [3:0] issue7_subcarrier;
-  logic [2:0] issue7_sequence;
   logic [0:0] issue7_vectoring;
   logic [2:0] issue7_source;
   logic [4:0] issue7_x_select;
   logic [4:0] issue7_y_select;
   logic unit4_issue7_hit;
-  assign unit4_issue7_hit = unit4_row_q[295:295] & unit4_valid_q[unit4_row_q[299:296]];
+  assign unit4_issue7_hit = unit4_row_q[281:281] & unit4_valid_q[unit4_row_q[285:282]];
   assign issue7_valid = unit4_issue7_hit;
-  assign issue7_bank = (unit4_issue7_hit & unit4_bank_q[unit4_row_q[299:296]]);
-  assign issue7_subcarrier = ({4{unit4_issue7_hit}} & unit4_subcarrier_q[unit4_row_q[299:296]]);
-  assign issue7_sequence = ({3{unit4_issue7_hit}} & unit4_sequence_q[unit4_row_q[299:296]]);
-  assign issue7_vectoring = ({1{unit4_issue7_hit}} & unit4_row_q[300:300]);
-  assign issue7_source = ({3{unit4_issue7_hit}} & unit4_row_q[303:301]);
-  assign issue7_x_select = ({5{unit4_issue7_hit}} & unit4_row_q[308:304]);
-  assign issue7_y_select = ({5{unit4_issue7_hit}} & unit4_row_q[313:309]);
+  assign issue7_vectoring = ({1{unit4_issue7_hit}} & unit4_row_q[286:286]);
+  assign issue7_source = ({3{unit4_issue7_hit}} & unit4_row_q[289:287]);
+  assign issue7_x_select = ({5{unit4_issue7_hit}} & unit4_row_q[294:290]);
+  assign issue7_y_select = ({5{unit4_issue7_hit}} & unit4_row_q[299:295]);
 
   logic write7_x_valid;
-  logic write7_x_bank;
-  logic [3:0] write7_x_subcarrier;
-  logic [2:0] write7_x_sequence;
+  logic [1:0] write7_x_sequence;
   logic [4:0] write7_x_base;
-  logic [2:0] write7_x_mask;
+  logic [1:0] write7_x_mask;
   logic unit4_write7_x_hit;
-  assign unit4_write7_x_hit = unit4_row_q[314:314] & unit4_valid_q[unit4_row_q[318:315]];
+  assign unit4_write7_x_hit = unit4_row_q[300:300] & unit4_valid_q[unit4_row_q[304:301]];
   assign write7_x_valid = unit4_write7_x_hit;
-  assign write7_x_bank = (unit4_write7_x_hit & unit4_bank_q[unit4_row_q[318:315]]);
-  assign write7_x_subcarrier = ({4{unit4_write7_x_hit}} & unit4_subcarrier_q[unit4_row_q[318:315]]);
-  assign write7_x_sequence = ({3{unit4_write7_x_hit}} & unit4_sequence_q[unit4_row_q[318:315]]);
-  assign write7_x_base = ({5{unit4_write7_x_hit}} & unit4_row_q[323:319]);
-  assign write7_x_mask = ({3{unit4_write7_x_hit}} & unit4_row_q[326:324]);
+  assign write7_x_sequence = ({2{unit4_write7_x_hit}} & unit4_sequence_q[unit4_row_q[304:301]]);
+  assign write7_x_base = ({5{unit4_write7_x_hit}} & unit4_row_q[309:305]);
+  assign write7_x_mask = ({2{unit4_write7_x_hit}} & unit4_row_q[311:310]);
 
   logic write7_y_valid;
-  logic write7_y_bank;
-  logic [3:0] write7_y_subcarrier;
-  logic [2:0] write7_y_sequence;
+  logic [1:0] write7_y_sequence;
   logic [2:0] write7_y_base;
-  logic [2:0] write7_y_mask;
+  logic [1:0] write7_y_mask;
   logic unit4_write7_y_hit;
-  assign unit4_write7_y_hit = unit4_row_q[327:327] & unit4_valid_q[unit4_row_q[331:328]];
+  assign unit4_write7_y_hit = unit4_row_q[312:312] & unit4_valid_q[unit4_row_q[316:313]];
   assign write7_y_valid = unit4_write7_y_hit;
-  assign write7_y_bank = (unit4_write7_y_hit & unit4_bank_q[unit4_row_q[331:328]]);
-  assign write7_y_subcarrier = ({4{unit4_write7_y_hit}} & unit4_subcarrier_q[unit4_row_q[331:328]]);
-  assign write7_y_sequence = ({3{unit4_write7_y_hit}} & unit4_sequence_q[unit4_row_q[331:328]]);
-  assign write7_y_base = ({3{unit4_write7_y_hit}} & unit4_row_q[334:332]);
-  assign write7_y_mask = ({3{unit4_write7_y_hit}} & unit4_row_q[337:335]);
+  assign write7_y_sequence = ({2{unit4_write7_y_hit}} & unit4_sequence_q[unit4_row_q[316:313]]);
+  assign write7_y_base = ({3{unit4_write7_y_hit}} & unit4_row_q[319:317]);
+  assign write7_y_mask = ({2{unit4_write7_y_hit}} & unit4_row_q[321:320]);
 
   logic read_valid;
   logic read_bank;
   logic [3:0] read_subcarrier;
-  logic [2:0] read_sequence;
   logic [0:0] read_word;
   logic [0:0] read_last;
   logic unit4_read_hit;
-  assign unit4_read_hit = unit4_row_q[338:338] & unit4_valid_q[unit4_row_q[342:339]];
+  assign unit4_read_hit = unit4_row_q[322:322] & unit4_valid_q[unit4_row_q[326:323]];
   assign read_valid = unit4_read_hit;
-  assign read_bank = (unit4_read_hit & unit4_bank_q[unit4_row_q[342:339]]);
-  assign read_subcarrier = ({4{unit4_read_hit}} & unit4_subcarrier_q[unit4_row_q[342:339]]);
-  assign read_sequence = ({3{unit4_read_hit}} & unit4_sequence_q[unit4_row_q[342:339]]);
-  assign read_word = ({1{unit4_read_hit}} & unit4_row_q[343:343]);
-  assign read_last = ({1{unit4_read_hit}} & unit4_row_q[344:344]);
+  assign read_bank = (unit4_read_hit & unit4_bank_q[unit4_row_q[326:323]]);
+  assign read_subcarrier = ({4{unit4_read_hit}} & unit4_subcarrier_q[unit4_row_q[326:323]]);
+  assign read_word = ({1{unit4_read_hit}} & unit4_row_q[327:327]);
+  assign read_last = ({1{unit4_read_hit}} & unit4_row_q[328:328]);
 
   logic store_valid;
   logic store_bank;
   logic [3:0] store_subcarrier;
-  logic [2:0] store_sequence;
+  logic [1:0] store_sequence;
   logic [3:0] store_word;
   logic [0:0] store_first;
   logic [0:0] store_last;
@@ -592,17 +483,17 @@ module mud_qr_schedule #(
   logic [3:0] store_lane1_select;
   logic [3:0] store_lane2_select;
   logic unit4_store_hit;
-  assign unit4_store_hit = unit4_row_q[345:345] & unit4_valid_q[unit4_row_q[349:346]];
+  assign unit4_store_hit = unit4_row_q[329:329] & unit4_valid_q[unit4_row_q[333:330]];
   assign store_valid = unit4_store_hit;
-  assign store_bank = (unit4_store_hit & unit4_bank_q[unit4_row_q[349:346]]);
-  assign store_subcarrier = ({4{unit4_store_hit}} & unit4_subcarrier_q[unit4_row_q[349:346]]);
-  assign store_sequence = ({3{unit4_store_hit}} & unit4_sequence_q[unit4_row_q[349:346]]);
-  assign store_word = ({4{unit4_store_hit}} & unit4_row_q[353:350]);
-  assign store_first = ({1{unit4_store_hit}} & unit4_row_q[354:354]);
-  assign store_last = ({1{unit4_store_hit}} & unit4_row_q[355:355]);
-  assign store_lane0_select = ({5{unit4_store_hit}} & unit4_row_q[360:356]);
-  assign store_lane1_select = ({4{unit4_store_hit}} & unit4_row_q[364:361]);
-  assign store_lane2_select = ({4{unit4_store_hit}} & unit4_row_q[368:365]);
+  assign store_bank = (unit4_store_hit & unit4_bank_q[unit4_row_q[333:330]]);
+  assign store_subcarrier = ({4{unit4_store_hit}} & unit4_subcarrier_q[unit4_row_q[333:330]]);
+  assign store_sequence = ({2{unit4_store_hit}} & unit4_sequence_q[unit4_row_q[333:330]]);
+  assign store_word = ({4{unit4_store_hit}} & unit4_row_q[337:334]);
+  assign store_first = ({1{unit4_store_hit}} & unit4_row_q[338:338]);
+  assign store_last = ({1{unit4_store_hit}} & unit4_row_q[339:339]);
+  assign store_lane0_select = ({5{unit4_store_hit}} & unit4_row_q[344:340]);
+  assign store_lane1_select = ({4{unit4_store_hit}} & unit4_row_q[348:345]);
+  assign store_lane2_select = ({4{unit4_store_hit}} & unit4_row_q[352:349]);
 
   // working store: every register is written by one engine port only
   logic [17:0] store0_x_q [21];
@@ -615,7 +506,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write0_x_valid & (write0_x_index == 5'(index))),
+      .enable      (advance & result_valid[0] & write0_x_valid & (write0_x_index == 5'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -637,7 +528,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write0_y_valid & (write0_y_index == 3'(index))),
+      .enable      (advance & result_valid[0] & write0_y_valid & (write0_y_index == 3'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -659,7 +550,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write1_x_valid & (write1_x_index == 4'(index))),
+      .enable      (advance & result_valid[1] & write1_x_valid & (write1_x_index == 4'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -681,7 +572,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write1_y_valid & (write1_y_index == 3'(index))),
+      .enable      (advance & result_valid[1] & write1_y_valid & (write1_y_index == 3'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -703,7 +594,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write2_x_valid & (write2_x_index == 5'(index))),
+      .enable      (advance & result_valid[2] & write2_x_valid & (write2_x_index == 5'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -725,7 +616,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write2_y_valid & (write2_y_index == 3'(index))),
+      .enable      (advance & result_valid[2] & write2_y_valid & (write2_y_index == 3'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -747,7 +638,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write3_x_valid & (write3_x_index == 4'(index))),
+      .enable      (advance & result_valid[3] & write3_x_valid & (write3_x_index == 4'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -769,7 +660,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write3_y_valid & (write3_y_index == 1'(index))),
+      .enable      (advance & result_valid[3] & write3_y_valid & (write3_y_index == 1'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -791,7 +682,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write4_x_valid & (write4_x_index == 4'(index))),
+      .enable      (advance & result_valid[4] & write4_x_valid & (write4_x_index == 4'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -813,7 +704,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write4_y_valid & (write4_y_index == 3'(index))),
+      .enable      (advance & result_valid[4] & write4_y_valid & (write4_y_index == 3'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -835,7 +726,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write5_x_valid & (write5_x_index == 5'(index))),
+      .enable      (advance & result_valid[5] & write5_x_valid & (write5_x_index == 5'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -857,7 +748,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write5_y_valid & (write5_y_index == 3'(index))),
+      .enable      (advance & result_valid[5] & write5_y_valid & (write5_y_index == 3'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -879,7 +770,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write6_x_valid & (write6_x_index == 5'(index))),
+      .enable      (advance & result_valid[6] & write6_x_valid & (write6_x_index == 5'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -901,7 +792,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write6_y_valid & (write6_y_index == 2'(index))),
+      .enable      (advance & result_valid[6] & write6_y_valid & (write6_y_index == 2'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -923,7 +814,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write7_x_valid & (write7_x_index == 5'(index))),
+      .enable      (advance & result_valid[7] & write7_x_valid & (write7_x_index == 5'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -945,7 +836,7 @@ module mud_qr_schedule #(
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & write7_y_valid & (write7_y_index == 3'(index))),
+      .enable      (advance & result_valid[7] & write7_y_valid & (write7_y_index == 3'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );

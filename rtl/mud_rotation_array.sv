@@ -133,6 +133,7 @@ module mud_rotation_array
     .issue_source     (issue_source),
     .issue_x          (issue_x),
     .issue_y          (issue_y),
+    .result_valid     (result_valid),
     .result_x         (result_x),
     .result_y         (result_y),
     .ib_rd_en         (ib_rd_en),
