@@ -94,6 +94,8 @@ class Schedule:
                     op['issue'] = number
         self.assign_engines(pattern, template.ring)
         by_pattern = {}
+        for index, op in enumerate(pattern):
+            op['pattern'] = index
         for i in range(4):
             shift = i * template.row_offset
             for op in sorted(pattern, key=lambda o: o['offset']):
@@ -218,36 +220,40 @@ class Schedule:
 
     # register allocation per producing engine port
     def allocate(self):
+        # registers are shared only among values with the same producing port and the same readers,
+        # so every reading port sees few distinct registers
         banks = {}
         for value in self.values.values():
             key = (value['op']['engine'], value['port'])
-            banks.setdefault(key, []).append(value)
+            readers = tuple(sorted({reader for _, reader in value['reads']}))
+            banks.setdefault(key, {}).setdefault(readers, []).append(value)
         self.bank_size = {}
-        for key, values in banks.items():
-            groups = [v for v in values if v['last'] - v['avail'] + 1 > self.period]
-            singles = [v for v in values if v['last'] - v['avail'] + 1 <= self.period]
+        for key, buckets in banks.items():
             index = 0
-            for value in sorted(groups, key=lambda v: v['avail']):
-                length = value['last'] - value['avail'] + 1
-                size = 1 << math.ceil(math.log2(math.ceil(length / self.period)))
-                if size > (1 << SEQUENCE_BITS):
-                    raise ValueError('lifetime too long')
-                value['register'] = index
-                value['group'] = size
-                index += size
-            occupied = []
-            for value in sorted(singles, key=lambda v: (v['avail'], v['last'])):
-                phases = {t % self.period for t in range(value['avail'], value['last'] + 1)}
-                for register, used in enumerate(occupied):
-                    if not (used & phases):
-                        used |= phases
-                        value['register'] = index + register
-                        break
-                else:
-                    occupied.append(set(phases))
-                    value['register'] = index + len(occupied) - 1
-                value['group'] = 1
-            self.bank_size[key] = index + len(occupied)
+            for _, values in sorted(buckets.items(), key=lambda item: repr(item[0])):
+                occupied = []
+                for value in sorted(values, key=lambda v: (v['avail'], v['last'])):
+                    length = value['last'] - value['avail'] + 1
+                    if length > self.period:
+                        size = 1 << math.ceil(math.log2(math.ceil(length / self.period)))
+                        if size > (1 << SEQUENCE_BITS):
+                            raise ValueError('lifetime too long')
+                        value['register'] = index
+                        value['group'] = size
+                        index += size
+                        continue
+                    phases = {t % self.period for t in range(value['avail'], value['last'] + 1)}
+                    value['group'] = 1
+                    for register, used in occupied:
+                        if not (used & phases):
+                            used |= phases
+                            value['register'] = register
+                            break
+                    else:
+                        occupied.append((index, set(phases)))
+                        value['register'] = index
+                        index += 1
+            self.bank_size[key] = index
 
     def report_metrics(self):
         ends = [op['time'] + LATENCY for op in self.ops] + [w['time'] + 1 for w in self.writes]

@@ -82,8 +82,8 @@ module mud_qr_schedule #(
   logic unit4_bank_q [9];
   logic [3:0] unit4_subcarrier_q [9];
   logic [1:0] unit4_sequence_q [9];
-  logic [352:0] unit4_row;
-  logic [352:0] unit4_row_q;
+  logic [341:0] unit4_row;
+  logic [341:0] unit4_row_q;
 
   assign unit4_idle = unit4_since_q >= 9'd299;
   assign unit4_allowed = (unit4_idle | (unit4_phase_q == 6'd39));
@@ -130,46 +130,46 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (unit4_phase_next)
-      6'd0: unit4_row = 353'h692092070a001ad4a452348f4883851a4a4903850010e8288c691c92870a349890870a3493490385;
-      6'd1: unit4_row = 353'ha8501a002716741586000006884e468869938909c53a0ac3000008288c27127491865694d6a712468c6b5189;
-      6'd2: unit4_row = 353'hca611a000514553b0e271a73918613893a48c301442a9d8700217388b40510553b0e138e749186138f3a4ac3;
-      6'd3: unit4_row = 353'hec715a000022b4ad9a000004a45200105c96cd000b5b22cd0025746334001eb6a99a001ab7b19a00115b9ecd;
-      6'd4: unit4_row = 353'h2e819a008d50d62b124d54d52b12568c6b95892b466953890014a1789c8d4cd62712468cd12b1256aa6a1789;
-      6'd5: unit4_row = 353'h110925a0025165a218e051a59358e02882d20c709452c50c7000001789c25125a218e028c59c18e028c2c8ec7;
-      6'd6: unit4_row = 353'h132a39a004518583d8e251c56a18e12892d4ec711462b9ec700000208944514583d8e128e5a1d8e128d2ce2c7;
-      6'd7: unit4_row = 353'h4091c90858a000008405a248d4902c502484842c5091d231314091892858a249691858a000f3ad229;
-      6'd8: unit4_row = 353'h671475c012001e911c4a238b3b4609000c5d062d0710e418240020b72f1a2392760812238e3b1409;
-      6'd9: unit4_row = 353'h84ab24b6121a002079b852048a48c58522cd59950d2b296c84340910921f0a059cb8ce1a049048c585;
-      6'd10: unit4_row = 353'h871a7ac7120026b20c4e338c3ae38919c73927890018a00084671672c312339470bb123390392589;
-      6'd11: unit4_row = 353'h5145001820000011c4a458e59838701442800c100000000840510500182459eb2870e259259c387;
-      6'd12: unit4_row = 353'h491e950b0a2518500182128a2800c112494a8585002ded58ac491a950f0a1290500182128e2800c1;
-      6'd13: unit4_row = 353'h154b05e000020f72d960000020c4e00117bd6cb000a7b16cb0025ee632c001cf6a9960018f7b196000f7b98cb;
-      6'd14: unit4_row = 353'h176c1de006b22b3070e4b28b2870e558f59c3872acd59438700107040948b1cb3070e559ab3070e45915a0387;
-      6'd15: unit4_row = 353'h198d29e000314309d8a031830998a0188184ac500c4184ec50000104094031030998a018c30958a018c184cc5;
-      6'd16: unit4_row = 353'h1bae31e00231638358a231a36b58a11891accc508c51b9ac500001698a4231238358a118e35198a118d19cec5;
-      6'd17: unit4_row = 353'h1dcf35e14471c793d92000005ac56238d3d94c911c83bdec90718f78b24471878bd9223967aa99200135ad227;
-      6'd18: unit4_row = 353'h8b18b5a40e002271084635905b5007000a4ae02b2b2164481c0014f72f16659cb6200e35945b1407;
-      6'd19: unit4_row = 353'h1ff0bdf946920931216001e57244e038a38c5832a4b49950b091d32842c0714718b06349898ae16038e38c583;
-      6'd20: unit4_row = 353'h451a58a30e00249a3c56228b2ad38711472911870014759094451655a30e229250a70e228f291787;
-      6'd21: unit4_row = 353'h31839c98a0000010846448c4ddd8b00c61c24c50000159094031439c58a44949bcb1644904dab8b;
-      6'd22: unit4_row = 353'h271e718b06031c38c58a018a1cdec509c938c5830029a608a4271a720f060190393d8a018e1c60c5;
-      6'd23: unit4_row = 353'h24d3859200000a3c5600116a02c9000c69c2c90025a71324001ed38592001ed4059200126a02c9;
-      6'd24: unit4_row = 353'ha920962f1649269acf16548e4e238b324b4ce98b00c0e9308ca91c9bc316549897b31654914b998b;
-      6'd25: unit4_row = 353'h67c074998627c070958613883a8ac319c43a4cc3000009308c671070958613a070958613e03a8cc3;
-      6'd26: unit4_row = 353'h22148e008748711d8607c871198633e03accc321d0388ec3000011709c87c071198633a475198633e439cec3;
-      6'd27: unit4_row = 353'hc0516593d8e0000030c5202892b14c701452bdec70514ab7b1c051258bd8e028e55a98e000d494625;
-      6'd28: unit4_row = 353'h4914928c0a001a56c84e248a494605000a6ac62909192418140020d40712449092080a248e498805;
-      6'd29: unit4_row = 353'h8ccd1cd69212005094204a02882c5b8733486995092d21ac542405105acb0e1696d72e12028c2c1d87;
-      6'd30: unit4_row = 353'ha94c92230a002077b85254a4488f852a5249118500102f688ca91092a30a548c909f0a54a8491185;
-      6'd31: unit4_row = 353'h4220d200011417b186000006c84e438c39938900440b58c300000f688c011017b186239472a712438f39d789;
-      6'd32: unit4_row = 353'h2518564f0e011816318600880c18c309462c8987001d66a8b425145b4f0e008c183586008c0bdac3;
-      6'd33: unit4_row = 353'h22bbd59a000007b85200105e66cd000c5d62cd0025786334001ebc299a001abc499a00145baacd;
-      6'd34: unit4_row = 353'h671e754712472272bf12338d3add8919c93ad7890018a10884671a7943123396753b1233903a1989;
-      6'd35: unit4_row = 353'h51a508582251c508582128a2842c101472842c1000001088405165085821290508582128d2842c1;
-      6'd36: unit4_row = 353'h451c510582051e510582228b2882c111482882c100000a389445185105820292510582228e2882c1;
-      6'd37: unit4_row = 353'h42914949d8a000003505a04a64b0cc50a444a4ec509112b4314294895998a44a895998a00113d2629;
-      6'd38: unit4_row = 353'h6432120087147b5012001836884a538e396409000d5946270714e4a0240020bcaf1a238c7b441243923d6809;
-      6'd39: unit4_row = 353'h8642d284ab18b3120e0024718c4601881c5b8522c65989072b2965241c0310318b0a459cb38e0e018c1c1d85;
+      6'd0: unit4_row = 342'h1524528385000c6a40a4048f490e14e918941c2800d3c288c091c951c28091c911c28524928385;
+      6'd1: unit4_row = 342'h1514068010e50f0ac3000004909c86856b4624471e78561800004288c2724794618ad0cd58c499a35a5189;
+      6'd2: unit4_row = 342'h1958468004a4ca6587338d3ba30c43913ca30ca51c532c380085b60b4c522543c3907207846190e50f0ac3;
+      6'd3: unit4_row = 342'h1d9c5680000496f4cd00000240a400105c5334001ab7a66800a5bd334001eb79668001eb9a668004d734cd;
+      6'd4: unit4_row = 342'h5e0668021a89b538916a06ace2436856bce240d0cd59c4800b28f09c8d44d68c482d0ed69c495aadaf389;
+      6'd5: unit4_row = 342'h222496800ca34b2ec7229128ab1c528a28b31c251059763800000f09c4514516638c5125166380a38a2cc7;
+      6'd6: unit4_row = 342'h668e68018a38a50c702922cb31c228b293b1cc5125286380000108946516527638e514527638ca3ca4ec7;
+      6'd7: unit4_row = 342'h101241222c500000370b4648d4a0b14891691162924c499314a91a95162849189316280054ea629;
+      6'd8: unit4_row = 342'h1ce30ea609001049109473923a9824000ebb31681c73a18240020b8ac6887227420488e50ec809;
+      6'd9: unit4_row = 342'h21096557490d000f39b8a414914996146b20b64868ace5aa4342922932c286b24b73869d25926585;
+      6'd10: unit4_row = 342'h14e3ce998900135a189c038c396624e71474cc4800d280084071875cc48071671cc484e40e9989;
+      6'd11: unit4_row = 342'h10a4ca00c10000011094858e5b0e1c451c5006080000000842524500608ab1ab51c39964564387;
+      6'd12: unit4_row = 342'h525126585328d2803044291280304a91e932c280047b40acc922943c2905205006090a50a00c1;
+      6'd13: unit4_row = 342'h26ac178000029ef4cb000002189c00047c532c000cf7a6580057bb32c0012f79658000cf9a6580001f34cb;
+      6'd14: unit4_row = 342'h2af077801d6456c38715955a8e1c358f5b8e1c0b18b51c3800a18d0948b1cb61c382b1cb61c3956496e387;
+      6'd15: unit4_row = 342'h2f1ca7800c63462cc5219118ab14518a18ab14231031662800000d0944314315628c312315628063862cc5;
+      6'd16: unit4_row = 342'h2374c7801863864ec501921cb314218b193314c3123276280000138a46316326628e314326628c63c64ec5;
+      6'd17: unit4_row = 342'h33b8d78500e40f32c900000350ac638d3a432487167996491cb39f324a71a758648471873864800556a627;
+      6'd18: unit4_row = 342'h216316a607001039108c75925a981c000e9b3158ac75a181c0012f8ac58ab24b4203896516c807;
+      6'd19: unit4_row = 342'h2bfef7e5092552c90b000e29e09c139139960c692096485824e4aa42c2722732c186922973859ce58e6583;
+      6'd20: unit4_row = 342'h14a3ca918700144a40ac028c293e1ce514548c3800d1d68940518557c380516517c384a40a9187;
+      6'd21: unit4_row = 342'h1064c79ac5000001108c848e4b4e2c431c3cd62800005689423243bd628891a959c5992452538b;
+      6'd22: unit4_row = 342'h4e50e6583218d1d7b1441911deb14a71e732c180086b08a4c722743c1903203bd629065077ac5;
+      6'd23: unit4_row = 342'h49ae2c900000240ac00106c0b24001ad7164800c6b9324001ed71648001ed61648004dae2c9;
+      6'd24: unit4_row = 342'h1d2453598b14954aee2c348f4be62c09189bcc5803038b08c891c96cc58291c99cc5952493398b;
+      6'd25: unit4_row = 342'hcf90e2cc333e438ab0c538538ab0c270071661800000b08c4708715618c7407156180f84e2cc3;
+      6'd26: unit4_row = 342'h445238018ea0e4ec303e839330c23e639330cc74272761800001589c67ca726618e744726618cf94e4ec3;
+      6'd27: unit4_row = 342'h300a34b32c700000318a4628a2a431c851059963914a29d31ca514558638451253863800552a625;
+      6'd28: unit4_row = 342'h212312a60500102c909c74924a9814000ed531482474a18140020d81c48a92294202892512c805;
+      6'd29: unit4_row = 342'h2309a55ac909002249b894129129961c6d20d64848b4e6aa4242522532c386d24d73849ca58a6587;
+      6'd30: unit4_row = 342'h152812918500133a48a404a0493e14e946948c2800d0cc88c0908957c280910917c2852a529185;
+      6'd31: unit4_row = 342'h84834801024c376c3000004909c838d3b4e24411c1ab61800004c88c21241ab6188718759c498e40e5389;
+      6'd32: unit4_row = 342'h4a50a6587208d0c5b0c40910d5b0ca51e532c380095b40b4c522543c3901201ab6190250356c3;
+      6'd33: unit4_row = 342'h496f4cd00000248a400105c5334001ab7a66800b5bf334001eb79668001eb9a668004d734cd;
+      6'd34: unit4_row = 342'h1ce40f598913943aee24338e3be62407167bcc4800c288884871a76cc48271a76cc494e44ef989;
+      6'd35: unit4_row = 342'hca38a22c13291288b04528b288b0425125116080000088844516511608c5145116080a38a22c1;
+      6'd36: unit4_row = 342'h18a3ca42c10292290b04228c290b04c5145216080000138946518521608e516521608ca3ca42c1;
+      6'd37: unit4_row = 342'h10122d32cc500000350b464a24a2b14890a99662924649b314a94095562849489356280054ea629;
+      6'd38: unit4_row = 342'hc8c848020e30ea60900101c909473923a9824000eb531381c73a18240020b8ac6887227420488e50ec809;
+      6'd39: unit4_row = 342'h10d0b4a1096556c907000e39988c11911996146b20b64838ace5aa41c2322332c286b24b73839c65866585;
       default: unit4_row = '0;
     endcase
   end
@@ -178,286 +178,286 @@ module mud_qr_schedule #(
   logic issue0_valid;
   logic [0:0] issue0_vectoring;
   logic [2:0] issue0_source;
-  logic [4:0] issue0_x_select;
-  logic [4:0] issue0_y_select;
+  logic [3:0] issue0_x_select;
+  logic [3:0] issue0_y_select;
   logic unit4_issue0_hit;
   assign unit4_issue0_hit = unit4_row_q[0:0] & unit4_valid_q[unit4_row_q[4:1]];
   assign issue0_valid = unit4_issue0_hit;
   assign issue0_vectoring = ({1{unit4_issue0_hit}} & unit4_row_q[5:5]);
   assign issue0_source = ({3{unit4_issue0_hit}} & unit4_row_q[8:6]);
-  assign issue0_x_select = ({5{unit4_issue0_hit}} & unit4_row_q[13:9]);
-  assign issue0_y_select = ({5{unit4_issue0_hit}} & unit4_row_q[18:14]);
+  assign issue0_x_select = ({4{unit4_issue0_hit}} & unit4_row_q[12:9]);
+  assign issue0_y_select = ({4{unit4_issue0_hit}} & unit4_row_q[16:13]);
 
   logic write0_x_valid;
   logic [1:0] write0_x_sequence;
   logic [4:0] write0_x_base;
   logic [1:0] write0_x_mask;
   logic unit4_write0_x_hit;
-  assign unit4_write0_x_hit = unit4_row_q[19:19] & unit4_valid_q[unit4_row_q[23:20]];
+  assign unit4_write0_x_hit = unit4_row_q[17:17] & unit4_valid_q[unit4_row_q[21:18]];
   assign write0_x_valid = unit4_write0_x_hit;
-  assign write0_x_sequence = ({2{unit4_write0_x_hit}} & unit4_sequence_q[unit4_row_q[23:20]]);
-  assign write0_x_base = ({5{unit4_write0_x_hit}} & unit4_row_q[28:24]);
-  assign write0_x_mask = ({2{unit4_write0_x_hit}} & unit4_row_q[30:29]);
+  assign write0_x_sequence = ({2{unit4_write0_x_hit}} & unit4_sequence_q[unit4_row_q[21:18]]);
+  assign write0_x_base = ({5{unit4_write0_x_hit}} & unit4_row_q[26:22]);
+  assign write0_x_mask = ({2{unit4_write0_x_hit}} & unit4_row_q[28:27]);
 
   logic write0_y_valid;
   logic [1:0] write0_y_sequence;
   logic [2:0] write0_y_base;
   logic [1:0] write0_y_mask;
   logic unit4_write0_y_hit;
-  assign unit4_write0_y_hit = unit4_row_q[31:31] & unit4_valid_q[unit4_row_q[35:32]];
+  assign unit4_write0_y_hit = unit4_row_q[29:29] & unit4_valid_q[unit4_row_q[33:30]];
   assign write0_y_valid = unit4_write0_y_hit;
-  assign write0_y_sequence = ({2{unit4_write0_y_hit}} & unit4_sequence_q[unit4_row_q[35:32]]);
-  assign write0_y_base = ({3{unit4_write0_y_hit}} & unit4_row_q[38:36]);
-  assign write0_y_mask = ({2{unit4_write0_y_hit}} & unit4_row_q[40:39]);
+  assign write0_y_sequence = ({2{unit4_write0_y_hit}} & unit4_sequence_q[unit4_row_q[33:30]]);
+  assign write0_y_base = ({3{unit4_write0_y_hit}} & unit4_row_q[36:34]);
+  assign write0_y_mask = ({2{unit4_write0_y_hit}} & unit4_row_q[38:37]);
 
   logic issue1_valid;
   logic [0:0] issue1_vectoring;
   logic [2:0] issue1_source;
-  logic [4:0] issue1_x_select;
-  logic [4:0] issue1_y_select;
+  logic [3:0] issue1_x_select;
+  logic [3:0] issue1_y_select;
   logic unit4_issue1_hit;
-  assign unit4_issue1_hit = unit4_row_q[41:41] & unit4_valid_q[unit4_row_q[45:42]];
+  assign unit4_issue1_hit = unit4_row_q[39:39] & unit4_valid_q[unit4_row_q[43:40]];
   assign issue1_valid = unit4_issue1_hit;
-  assign issue1_vectoring = ({1{unit4_issue1_hit}} & unit4_row_q[46:46]);
-  assign issue1_source = ({3{unit4_issue1_hit}} & unit4_row_q[49:47]);
-  assign issue1_x_select = ({5{unit4_issue1_hit}} & unit4_row_q[54:50]);
-  assign issue1_y_select = ({5{unit4_issue1_hit}} & unit4_row_q[59:55]);
+  assign issue1_vectoring = ({1{unit4_issue1_hit}} & unit4_row_q[44:44]);
+  assign issue1_source = ({3{unit4_issue1_hit}} & unit4_row_q[47:45]);
+  assign issue1_x_select = ({4{unit4_issue1_hit}} & unit4_row_q[51:48]);
+  assign issue1_y_select = ({4{unit4_issue1_hit}} & unit4_row_q[55:52]);
 
   logic write1_x_valid;
   logic [1:0] write1_x_sequence;
-  logic [3:0] write1_x_base;
+  logic [4:0] write1_x_base;
   logic [1:0] write1_x_mask;
   logic unit4_write1_x_hit;
-  assign unit4_write1_x_hit = unit4_row_q[60:60] & unit4_valid_q[unit4_row_q[64:61]];
+  assign unit4_write1_x_hit = unit4_row_q[56:56] & unit4_valid_q[unit4_row_q[60:57]];
   assign write1_x_valid = unit4_write1_x_hit;
-  assign write1_x_sequence = ({2{unit4_write1_x_hit}} & unit4_sequence_q[unit4_row_q[64:61]]);
-  assign write1_x_base = ({4{unit4_write1_x_hit}} & unit4_row_q[68:65]);
-  assign write1_x_mask = ({2{unit4_write1_x_hit}} & unit4_row_q[70:69]);
+  assign write1_x_sequence = ({2{unit4_write1_x_hit}} & unit4_sequence_q[unit4_row_q[60:57]]);
+  assign write1_x_base = ({5{unit4_write1_x_hit}} & unit4_row_q[65:61]);
+  assign write1_x_mask = ({2{unit4_write1_x_hit}} & unit4_row_q[67:66]);
 
   logic write1_y_valid;
   logic [1:0] write1_y_sequence;
-  logic [2:0] write1_y_base;
+  logic [3:0] write1_y_base;
   logic [1:0] write1_y_mask;
   logic unit4_write1_y_hit;
-  assign unit4_write1_y_hit = unit4_row_q[71:71] & unit4_valid_q[unit4_row_q[75:72]];
+  assign unit4_write1_y_hit = unit4_row_q[68:68] & unit4_valid_q[unit4_row_q[72:69]];
   assign write1_y_valid = unit4_write1_y_hit;
-  assign write1_y_sequence = ({2{unit4_write1_y_hit}} & unit4_sequence_q[unit4_row_q[75:72]]);
-  assign write1_y_base = ({3{unit4_write1_y_hit}} & unit4_row_q[78:76]);
-  assign write1_y_mask = ({2{unit4_write1_y_hit}} & unit4_row_q[80:79]);
+  assign write1_y_sequence = ({2{unit4_write1_y_hit}} & unit4_sequence_q[unit4_row_q[72:69]]);
+  assign write1_y_base = ({4{unit4_write1_y_hit}} & unit4_row_q[76:73]);
+  assign write1_y_mask = ({2{unit4_write1_y_hit}} & unit4_row_q[78:77]);
 
   logic issue2_valid;
   logic [0:0] issue2_vectoring;
   logic [2:0] issue2_source;
-  logic [4:0] issue2_x_select;
-  logic [4:0] issue2_y_select;
+  logic [3:0] issue2_x_select;
+  logic [3:0] issue2_y_select;
   logic unit4_issue2_hit;
-  assign unit4_issue2_hit = unit4_row_q[81:81] & unit4_valid_q[unit4_row_q[85:82]];
+  assign unit4_issue2_hit = unit4_row_q[79:79] & unit4_valid_q[unit4_row_q[83:80]];
   assign issue2_valid = unit4_issue2_hit;
-  assign issue2_vectoring = ({1{unit4_issue2_hit}} & unit4_row_q[86:86]);
-  assign issue2_source = ({3{unit4_issue2_hit}} & unit4_row_q[89:87]);
-  assign issue2_x_select = ({5{unit4_issue2_hit}} & unit4_row_q[94:90]);
-  assign issue2_y_select = ({5{unit4_issue2_hit}} & unit4_row_q[99:95]);
+  assign issue2_vectoring = ({1{unit4_issue2_hit}} & unit4_row_q[84:84]);
+  assign issue2_source = ({3{unit4_issue2_hit}} & unit4_row_q[87:85]);
+  assign issue2_x_select = ({4{unit4_issue2_hit}} & unit4_row_q[91:88]);
+  assign issue2_y_select = ({4{unit4_issue2_hit}} & unit4_row_q[95:92]);
 
   logic write2_x_valid;
   logic [1:0] write2_x_sequence;
   logic [4:0] write2_x_base;
   logic [1:0] write2_x_mask;
   logic unit4_write2_x_hit;
-  assign unit4_write2_x_hit = unit4_row_q[100:100] & unit4_valid_q[unit4_row_q[104:101]];
+  assign unit4_write2_x_hit = unit4_row_q[96:96] & unit4_valid_q[unit4_row_q[100:97]];
   assign write2_x_valid = unit4_write2_x_hit;
-  assign write2_x_sequence = ({2{unit4_write2_x_hit}} & unit4_sequence_q[unit4_row_q[104:101]]);
-  assign write2_x_base = ({5{unit4_write2_x_hit}} & unit4_row_q[109:105]);
-  assign write2_x_mask = ({2{unit4_write2_x_hit}} & unit4_row_q[111:110]);
+  assign write2_x_sequence = ({2{unit4_write2_x_hit}} & unit4_sequence_q[unit4_row_q[100:97]]);
+  assign write2_x_base = ({5{unit4_write2_x_hit}} & unit4_row_q[105:101]);
+  assign write2_x_mask = ({2{unit4_write2_x_hit}} & unit4_row_q[107:106]);
 
   logic write2_y_valid;
   logic [1:0] write2_y_sequence;
   logic [2:0] write2_y_base;
   logic [1:0] write2_y_mask;
   logic unit4_write2_y_hit;
-  assign unit4_write2_y_hit = unit4_row_q[112:112] & unit4_valid_q[unit4_row_q[116:113]];
+  assign unit4_write2_y_hit = unit4_row_q[108:108] & unit4_valid_q[unit4_row_q[112:109]];
   assign write2_y_valid = unit4_write2_y_hit;
-  assign write2_y_sequence = ({2{unit4_write2_y_hit}} & unit4_sequence_q[unit4_row_q[116:113]]);
-  assign write2_y_base = ({3{unit4_write2_y_hit}} & unit4_row_q[119:117]);
-  assign write2_y_mask = ({2{unit4_write2_y_hit}} & unit4_row_q[121:120]);
+  assign write2_y_sequence = ({2{unit4_write2_y_hit}} & unit4_sequence_q[unit4_row_q[112:109]]);
+  assign write2_y_base = ({3{unit4_write2_y_hit}} & unit4_row_q[115:113]);
+  assign write2_y_mask = ({2{unit4_write2_y_hit}} & unit4_row_q[117:116]);
 
   logic issue3_valid;
   logic issue3_bank;
   logic [0:0] issue3_vectoring;
   logic [2:0] issue3_source;
-  logic [4:0] issue3_x_select;
-  logic [4:0] issue3_y_select;
+  logic [3:0] issue3_x_select;
+  logic [3:0] issue3_y_select;
   logic unit4_issue3_hit;
-  assign unit4_issue3_hit = unit4_row_q[122:122] & unit4_valid_q[unit4_row_q[126:123]];
+  assign unit4_issue3_hit = unit4_row_q[118:118] & unit4_valid_q[unit4_row_q[122:119]];
   assign issue3_valid = unit4_issue3_hit;
-  assign issue3_bank = (unit4_issue3_hit & unit4_bank_q[unit4_row_q[126:123]]);
-  assign issue3_vectoring = ({1{unit4_issue3_hit}} & unit4_row_q[127:127]);
-  assign issue3_source = ({3{unit4_issue3_hit}} & unit4_row_q[130:128]);
-  assign issue3_x_select = ({5{unit4_issue3_hit}} & unit4_row_q[135:131]);
-  assign issue3_y_select = ({5{unit4_issue3_hit}} & unit4_row_q[140:136]);
+  assign issue3_bank = (unit4_issue3_hit & unit4_bank_q[unit4_row_q[122:119]]);
+  assign issue3_vectoring = ({1{unit4_issue3_hit}} & unit4_row_q[123:123]);
+  assign issue3_source = ({3{unit4_issue3_hit}} & unit4_row_q[126:124]);
+  assign issue3_x_select = ({4{unit4_issue3_hit}} & unit4_row_q[130:127]);
+  assign issue3_y_select = ({4{unit4_issue3_hit}} & unit4_row_q[134:131]);
 
   logic write3_x_valid;
   logic [1:0] write3_x_sequence;
   logic [3:0] write3_x_base;
   logic [1:0] write3_x_mask;
   logic unit4_write3_x_hit;
-  assign unit4_write3_x_hit = unit4_row_q[141:141] & unit4_valid_q[unit4_row_q[145:142]];
+  assign unit4_write3_x_hit = unit4_row_q[135:135] & unit4_valid_q[unit4_row_q[139:136]];
   assign write3_x_valid = unit4_write3_x_hit;
-  assign write3_x_sequence = ({2{unit4_write3_x_hit}} & unit4_sequence_q[unit4_row_q[145:142]]);
-  assign write3_x_base = ({4{unit4_write3_x_hit}} & unit4_row_q[149:146]);
-  assign write3_x_mask = ({2{unit4_write3_x_hit}} & unit4_row_q[151:150]);
+  assign write3_x_sequence = ({2{unit4_write3_x_hit}} & unit4_sequence_q[unit4_row_q[139:136]]);
+  assign write3_x_base = ({4{unit4_write3_x_hit}} & unit4_row_q[143:140]);
+  assign write3_x_mask = ({2{unit4_write3_x_hit}} & unit4_row_q[145:144]);
 
   logic write3_y_valid;
   logic [1:0] write3_y_sequence;
-  logic [0:0] write3_y_base;
+  logic [1:0] write3_y_base;
   logic [1:0] write3_y_mask;
   logic unit4_write3_y_hit;
-  assign unit4_write3_y_hit = unit4_row_q[152:152] & unit4_valid_q[unit4_row_q[156:153]];
+  assign unit4_write3_y_hit = unit4_row_q[146:146] & unit4_valid_q[unit4_row_q[150:147]];
   assign write3_y_valid = unit4_write3_y_hit;
-  assign write3_y_sequence = ({2{unit4_write3_y_hit}} & unit4_sequence_q[unit4_row_q[156:153]]);
-  assign write3_y_base = ({1{unit4_write3_y_hit}} & unit4_row_q[157:157]);
-  assign write3_y_mask = ({2{unit4_write3_y_hit}} & unit4_row_q[159:158]);
+  assign write3_y_sequence = ({2{unit4_write3_y_hit}} & unit4_sequence_q[unit4_row_q[150:147]]);
+  assign write3_y_base = ({2{unit4_write3_y_hit}} & unit4_row_q[152:151]);
+  assign write3_y_mask = ({2{unit4_write3_y_hit}} & unit4_row_q[154:153]);
 
   logic issue4_valid;
   logic [0:0] issue4_vectoring;
   logic [2:0] issue4_source;
-  logic [4:0] issue4_x_select;
-  logic [4:0] issue4_y_select;
+  logic [3:0] issue4_x_select;
+  logic [3:0] issue4_y_select;
   logic unit4_issue4_hit;
-  assign unit4_issue4_hit = unit4_row_q[160:160] & unit4_valid_q[unit4_row_q[164:161]];
+  assign unit4_issue4_hit = unit4_row_q[155:155] & unit4_valid_q[unit4_row_q[159:156]];
   assign issue4_valid = unit4_issue4_hit;
-  assign issue4_vectoring = ({1{unit4_issue4_hit}} & unit4_row_q[165:165]);
-  assign issue4_source = ({3{unit4_issue4_hit}} & unit4_row_q[168:166]);
-  assign issue4_x_select = ({5{unit4_issue4_hit}} & unit4_row_q[173:169]);
-  assign issue4_y_select = ({5{unit4_issue4_hit}} & unit4_row_q[178:174]);
+  assign issue4_vectoring = ({1{unit4_issue4_hit}} & unit4_row_q[160:160]);
+  assign issue4_source = ({3{unit4_issue4_hit}} & unit4_row_q[163:161]);
+  assign issue4_x_select = ({4{unit4_issue4_hit}} & unit4_row_q[167:164]);
+  assign issue4_y_select = ({4{unit4_issue4_hit}} & unit4_row_q[171:168]);
 
   logic write4_x_valid;
   logic [1:0] write4_x_sequence;
-  logic [3:0] write4_x_base;
+  logic [4:0] write4_x_base;
   logic [1:0] write4_x_mask;
   logic unit4_write4_x_hit;
-  assign unit4_write4_x_hit = unit4_row_q[179:179] & unit4_valid_q[unit4_row_q[183:180]];
+  assign unit4_write4_x_hit = unit4_row_q[172:172] & unit4_valid_q[unit4_row_q[176:173]];
   assign write4_x_valid = unit4_write4_x_hit;
-  assign write4_x_sequence = ({2{unit4_write4_x_hit}} & unit4_sequence_q[unit4_row_q[183:180]]);
-  assign write4_x_base = ({4{unit4_write4_x_hit}} & unit4_row_q[187:184]);
-  assign write4_x_mask = ({2{unit4_write4_x_hit}} & unit4_row_q[189:188]);
+  assign write4_x_sequence = ({2{unit4_write4_x_hit}} & unit4_sequence_q[unit4_row_q[176:173]]);
+  assign write4_x_base = ({5{unit4_write4_x_hit}} & unit4_row_q[181:177]);
+  assign write4_x_mask = ({2{unit4_write4_x_hit}} & unit4_row_q[183:182]);
 
   logic write4_y_valid;
   logic [1:0] write4_y_sequence;
   logic [2:0] write4_y_base;
   logic [1:0] write4_y_mask;
   logic unit4_write4_y_hit;
-  assign unit4_write4_y_hit = unit4_row_q[190:190] & unit4_valid_q[unit4_row_q[194:191]];
+  assign unit4_write4_y_hit = unit4_row_q[184:184] & unit4_valid_q[unit4_row_q[188:185]];
   assign write4_y_valid = unit4_write4_y_hit;
-  assign write4_y_sequence = ({2{unit4_write4_y_hit}} & unit4_sequence_q[unit4_row_q[194:191]]);
-  assign write4_y_base = ({3{unit4_write4_y_hit}} & unit4_row_q[197:195]);
-  assign write4_y_mask = ({2{unit4_write4_y_hit}} & unit4_row_q[199:198]);
+  assign write4_y_sequence = ({2{unit4_write4_y_hit}} & unit4_sequence_q[unit4_row_q[188:185]]);
+  assign write4_y_base = ({3{unit4_write4_y_hit}} & unit4_row_q[191:189]);
+  assign write4_y_mask = ({2{unit4_write4_y_hit}} & unit4_row_q[193:192]);
 
   logic issue5_valid;
   logic [0:0] issue5_vectoring;
   logic [2:0] issue5_source;
-  logic [4:0] issue5_x_select;
-  logic [4:0] issue5_y_select;
+  logic [3:0] issue5_x_select;
+  logic [3:0] issue5_y_select;
   logic unit4_issue5_hit;
-  assign unit4_issue5_hit = unit4_row_q[200:200] & unit4_valid_q[unit4_row_q[204:201]];
+  assign unit4_issue5_hit = unit4_row_q[194:194] & unit4_valid_q[unit4_row_q[198:195]];
   assign issue5_valid = unit4_issue5_hit;
-  assign issue5_vectoring = ({1{unit4_issue5_hit}} & unit4_row_q[205:205]);
-  assign issue5_source = ({3{unit4_issue5_hit}} & unit4_row_q[208:206]);
-  assign issue5_x_select = ({5{unit4_issue5_hit}} & unit4_row_q[213:209]);
-  assign issue5_y_select = ({5{unit4_issue5_hit}} & unit4_row_q[218:214]);
+  assign issue5_vectoring = ({1{unit4_issue5_hit}} & unit4_row_q[199:199]);
+  assign issue5_source = ({3{unit4_issue5_hit}} & unit4_row_q[202:200]);
+  assign issue5_x_select = ({4{unit4_issue5_hit}} & unit4_row_q[206:203]);
+  assign issue5_y_select = ({4{unit4_issue5_hit}} & unit4_row_q[210:207]);
 
   logic write5_x_valid;
   logic [1:0] write5_x_sequence;
   logic [4:0] write5_x_base;
   logic [1:0] write5_x_mask;
   logic unit4_write5_x_hit;
-  assign unit4_write5_x_hit = unit4_row_q[219:219] & unit4_valid_q[unit4_row_q[223:220]];
+  assign unit4_write5_x_hit = unit4_row_q[211:211] & unit4_valid_q[unit4_row_q[215:212]];
   assign write5_x_valid = unit4_write5_x_hit;
-  assign write5_x_sequence = ({2{unit4_write5_x_hit}} & unit4_sequence_q[unit4_row_q[223:220]]);
-  assign write5_x_base = ({5{unit4_write5_x_hit}} & unit4_row_q[228:224]);
-  assign write5_x_mask = ({2{unit4_write5_x_hit}} & unit4_row_q[230:229]);
+  assign write5_x_sequence = ({2{unit4_write5_x_hit}} & unit4_sequence_q[unit4_row_q[215:212]]);
+  assign write5_x_base = ({5{unit4_write5_x_hit}} & unit4_row_q[220:216]);
+  assign write5_x_mask = ({2{unit4_write5_x_hit}} & unit4_row_q[222:221]);
 
   logic write5_y_valid;
   logic [1:0] write5_y_sequence;
-  logic [2:0] write5_y_base;
+  logic [3:0] write5_y_base;
   logic [1:0] write5_y_mask;
   logic unit4_write5_y_hit;
-  assign unit4_write5_y_hit = unit4_row_q[231:231] & unit4_valid_q[unit4_row_q[235:232]];
+  assign unit4_write5_y_hit = unit4_row_q[223:223] & unit4_valid_q[unit4_row_q[227:224]];
   assign write5_y_valid = unit4_write5_y_hit;
-  assign write5_y_sequence = ({2{unit4_write5_y_hit}} & unit4_sequence_q[unit4_row_q[235:232]]);
-  assign write5_y_base = ({3{unit4_write5_y_hit}} & unit4_row_q[238:236]);
-  assign write5_y_mask = ({2{unit4_write5_y_hit}} & unit4_row_q[240:239]);
+  assign write5_y_sequence = ({2{unit4_write5_y_hit}} & unit4_sequence_q[unit4_row_q[227:224]]);
+  assign write5_y_base = ({4{unit4_write5_y_hit}} & unit4_row_q[231:228]);
+  assign write5_y_mask = ({2{unit4_write5_y_hit}} & unit4_row_q[233:232]);
 
   logic issue6_valid;
   logic issue6_bank;
   logic [0:0] issue6_vectoring;
   logic [2:0] issue6_source;
-  logic [4:0] issue6_x_select;
-  logic [4:0] issue6_y_select;
+  logic [3:0] issue6_x_select;
+  logic [3:0] issue6_y_select;
   logic unit4_issue6_hit;
-  assign unit4_issue6_hit = unit4_row_q[241:241] & unit4_valid_q[unit4_row_q[245:242]];
+  assign unit4_issue6_hit = unit4_row_q[234:234] & unit4_valid_q[unit4_row_q[238:235]];
   assign issue6_valid = unit4_issue6_hit;
-  assign issue6_bank = (unit4_issue6_hit & unit4_bank_q[unit4_row_q[245:242]]);
-  assign issue6_vectoring = ({1{unit4_issue6_hit}} & unit4_row_q[246:246]);
-  assign issue6_source = ({3{unit4_issue6_hit}} & unit4_row_q[249:247]);
-  assign issue6_x_select = ({5{unit4_issue6_hit}} & unit4_row_q[254:250]);
-  assign issue6_y_select = ({5{unit4_issue6_hit}} & unit4_row_q[259:255]);
+  assign issue6_bank = (unit4_issue6_hit & unit4_bank_q[unit4_row_q[238:235]]);
+  assign issue6_vectoring = ({1{unit4_issue6_hit}} & unit4_row_q[239:239]);
+  assign issue6_source = ({3{unit4_issue6_hit}} & unit4_row_q[242:240]);
+  assign issue6_x_select = ({4{unit4_issue6_hit}} & unit4_row_q[246:243]);
+  assign issue6_y_select = ({4{unit4_issue6_hit}} & unit4_row_q[250:247]);
 
   logic write6_x_valid;
   logic [1:0] write6_x_sequence;
   logic [4:0] write6_x_base;
   logic [1:0] write6_x_mask;
   logic unit4_write6_x_hit;
-  assign unit4_write6_x_hit = unit4_row_q[260:260] & unit4_valid_q[unit4_row_q[264:261]];
+  assign unit4_write6_x_hit = unit4_row_q[251:251] & unit4_valid_q[unit4_row_q[255:252]];
   assign write6_x_valid = unit4_write6_x_hit;
-  assign write6_x_sequence = ({2{unit4_write6_x_hit}} & unit4_sequence_q[unit4_row_q[264:261]]);
-  assign write6_x_base = ({5{unit4_write6_x_hit}} & unit4_row_q[269:265]);
-  assign write6_x_mask = ({2{unit4_write6_x_hit}} & unit4_row_q[271:270]);
+  assign write6_x_sequence = ({2{unit4_write6_x_hit}} & unit4_sequence_q[unit4_row_q[255:252]]);
+  assign write6_x_base = ({5{unit4_write6_x_hit}} & unit4_row_q[260:256]);
+  assign write6_x_mask = ({2{unit4_write6_x_hit}} & unit4_row_q[262:261]);
 
   logic write6_y_valid;
   logic [1:0] write6_y_sequence;
   logic [1:0] write6_y_base;
   logic [1:0] write6_y_mask;
   logic unit4_write6_y_hit;
-  assign unit4_write6_y_hit = unit4_row_q[272:272] & unit4_valid_q[unit4_row_q[276:273]];
+  assign unit4_write6_y_hit = unit4_row_q[263:263] & unit4_valid_q[unit4_row_q[267:264]];
   assign write6_y_valid = unit4_write6_y_hit;
-  assign write6_y_sequence = ({2{unit4_write6_y_hit}} & unit4_sequence_q[unit4_row_q[276:273]]);
-  assign write6_y_base = ({2{unit4_write6_y_hit}} & unit4_row_q[278:277]);
-  assign write6_y_mask = ({2{unit4_write6_y_hit}} & unit4_row_q[280:279]);
+  assign write6_y_sequence = ({2{unit4_write6_y_hit}} & unit4_sequence_q[unit4_row_q[267:264]]);
+  assign write6_y_base = ({2{unit4_write6_y_hit}} & unit4_row_q[269:268]);
+  assign write6_y_mask = ({2{unit4_write6_y_hit}} & unit4_row_q[271:270]);
 
   logic issue7_valid;
   logic [0:0] issue7_vectoring;
   logic [2:0] issue7_source;
-  logic [4:0] issue7_x_select;
-  logic [4:0] issue7_y_select;
+  logic [3:0] issue7_x_select;
+  logic [3:0] issue7_y_select;
   logic unit4_issue7_hit;
-  assign unit4_issue7_hit = unit4_row_q[281:281] & unit4_valid_q[unit4_row_q[285:282]];
+  assign unit4_issue7_hit = unit4_row_q[272:272] & unit4_valid_q[unit4_row_q[276:273]];
   assign issue7_valid = unit4_issue7_hit;
-  assign issue7_vectoring = ({1{unit4_issue7_hit}} & unit4_row_q[286:286]);
-  assign issue7_source = ({3{unit4_issue7_hit}} & unit4_row_q[289:287]);
-  assign issue7_x_select = ({5{unit4_issue7_hit}} & unit4_row_q[294:290]);
-  assign issue7_y_select = ({5{unit4_issue7_hit}} & unit4_row_q[299:295]);
+  assign issue7_vectoring = ({1{unit4_issue7_hit}} & unit4_row_q[277:277]);
+  assign issue7_source = ({3{unit4_issue7_hit}} & unit4_row_q[280:278]);
+  assign issue7_x_select = ({4{unit4_issue7_hit}} & unit4_row_q[284:281]);
+  assign issue7_y_select = ({4{unit4_issue7_hit}} & unit4_row_q[288:285]);
 
   logic write7_x_valid;
   logic [1:0] write7_x_sequence;
   logic [4:0] write7_x_base;
   logic [1:0] write7_x_mask;
   logic unit4_write7_x_hit;
-  assign unit4_write7_x_hit = unit4_row_q[300:300] & unit4_valid_q[unit4_row_q[304:301]];
+  assign unit4_write7_x_hit = unit4_row_q[289:289] & unit4_valid_q[unit4_row_q[293:290]];
   assign write7_x_valid = unit4_write7_x_hit;
-  assign write7_x_sequence = ({2{unit4_write7_x_hit}} & unit4_sequence_q[unit4_row_q[304:301]]);
-  assign write7_x_base = ({5{unit4_write7_x_hit}} & unit4_row_q[309:305]);
-  assign write7_x_mask = ({2{unit4_write7_x_hit}} & unit4_row_q[311:310]);
+  assign write7_x_sequence = ({2{unit4_write7_x_hit}} & unit4_sequence_q[unit4_row_q[293:290]]);
+  assign write7_x_base = ({5{unit4_write7_x_hit}} & unit4_row_q[298:294]);
+  assign write7_x_mask = ({2{unit4_write7_x_hit}} & unit4_row_q[300:299]);
 
   logic write7_y_valid;
   logic [1:0] write7_y_sequence;
-  logic [2:0] write7_y_base;
+  logic [3:0] write7_y_base;
   logic [1:0] write7_y_mask;
   logic unit4_write7_y_hit;
-  assign unit4_write7_y_hit = unit4_row_q[312:312] & unit4_valid_q[unit4_row_q[316:313]];
+  assign unit4_write7_y_hit = unit4_row_q[301:301] & unit4_valid_q[unit4_row_q[305:302]];
   assign write7_y_valid = unit4_write7_y_hit;
-  assign write7_y_sequence = ({2{unit4_write7_y_hit}} & unit4_sequence_q[unit4_row_q[316:313]]);
-  assign write7_y_base = ({3{unit4_write7_y_hit}} & unit4_row_q[319:317]);
-  assign write7_y_mask = ({2{unit4_write7_y_hit}} & unit4_row_q[321:320]);
+  assign write7_y_sequence = ({2{unit4_write7_y_hit}} & unit4_sequence_q[unit4_row_q[305:302]]);
+  assign write7_y_base = ({4{unit4_write7_y_hit}} & unit4_row_q[309:306]);
+  assign write7_y_mask = ({2{unit4_write7_y_hit}} & unit4_row_q[311:310]);
 
   logic read_valid;
   logic read_bank;
@@ -465,12 +465,12 @@ module mud_qr_schedule #(
   logic [0:0] read_word;
   logic [0:0] read_last;
   logic unit4_read_hit;
-  assign unit4_read_hit = unit4_row_q[322:322] & unit4_valid_q[unit4_row_q[326:323]];
+  assign unit4_read_hit = unit4_row_q[312:312] & unit4_valid_q[unit4_row_q[316:313]];
   assign read_valid = unit4_read_hit;
-  assign read_bank = (unit4_read_hit & unit4_bank_q[unit4_row_q[326:323]]);
-  assign read_subcarrier = ({4{unit4_read_hit}} & unit4_subcarrier_q[unit4_row_q[326:323]]);
-  assign read_word = ({1{unit4_read_hit}} & unit4_row_q[327:327]);
-  assign read_last = ({1{unit4_read_hit}} & unit4_row_q[328:328]);
+  assign read_bank = (unit4_read_hit & unit4_bank_q[unit4_row_q[316:313]]);
+  assign read_subcarrier = ({4{unit4_read_hit}} & unit4_subcarrier_q[unit4_row_q[316:313]]);
+  assign read_word = ({1{unit4_read_hit}} & unit4_row_q[317:317]);
+  assign read_last = ({1{unit4_read_hit}} & unit4_row_q[318:318]);
 
   logic store_valid;
   logic store_bank;
@@ -479,28 +479,28 @@ module mud_qr_schedule #(
   logic [3:0] store_word;
   logic [0:0] store_first;
   logic [0:0] store_last;
-  logic [4:0] store_lane0_select;
+  logic [3:0] store_lane0_select;
   logic [3:0] store_lane1_select;
   logic [3:0] store_lane2_select;
   logic unit4_store_hit;
-  assign unit4_store_hit = unit4_row_q[329:329] & unit4_valid_q[unit4_row_q[333:330]];
+  assign unit4_store_hit = unit4_row_q[319:319] & unit4_valid_q[unit4_row_q[323:320]];
   assign store_valid = unit4_store_hit;
-  assign store_bank = (unit4_store_hit & unit4_bank_q[unit4_row_q[333:330]]);
-  assign store_subcarrier = ({4{unit4_store_hit}} & unit4_subcarrier_q[unit4_row_q[333:330]]);
-  assign store_sequence = ({2{unit4_store_hit}} & unit4_sequence_q[unit4_row_q[333:330]]);
-  assign store_word = ({4{unit4_store_hit}} & unit4_row_q[337:334]);
-  assign store_first = ({1{unit4_store_hit}} & unit4_row_q[338:338]);
-  assign store_last = ({1{unit4_store_hit}} & unit4_row_q[339:339]);
-  assign store_lane0_select = ({5{unit4_store_hit}} & unit4_row_q[344:340]);
-  assign store_lane1_select = ({4{unit4_store_hit}} & unit4_row_q[348:345]);
-  assign store_lane2_select = ({4{unit4_store_hit}} & unit4_row_q[352:349]);
+  assign store_bank = (unit4_store_hit & unit4_bank_q[unit4_row_q[323:320]]);
+  assign store_subcarrier = ({4{unit4_store_hit}} & unit4_subcarrier_q[unit4_row_q[323:320]]);
+  assign store_sequence = ({2{unit4_store_hit}} & unit4_sequence_q[unit4_row_q[323:320]]);
+  assign store_word = ({4{unit4_store_hit}} & unit4_row_q[327:324]);
+  assign store_first = ({1{unit4_store_hit}} & unit4_row_q[328:328]);
+  assign store_last = ({1{unit4_store_hit}} & unit4_row_q[329:329]);
+  assign store_lane0_select = ({4{unit4_store_hit}} & unit4_row_q[333:330]);
+  assign store_lane1_select = ({4{unit4_store_hit}} & unit4_row_q[337:334]);
+  assign store_lane2_select = ({4{unit4_store_hit}} & unit4_row_q[341:338]);
 
   // working store: every register is written by one engine port only
-  logic [17:0] store0_x_q [21];
+  logic [17:0] store0_x_q [23];
   logic [4:0] write0_x_index;
   assign write0_x_index = write0_x_base + 5'(write0_x_sequence & write0_x_mask);
 
-  for (genvar index = 0; index < 21; index++) begin : g_store0_x
+  for (genvar index = 0; index < 23; index++) begin : g_store0_x
     logic register_clk;
     logic [17:0] value_q;
 
@@ -518,11 +518,11 @@ module mud_qr_schedule #(
     assign store0_x_q[index] = value_q;
   end
 
-  logic [17:0] store0_y_q [6];
+  logic [17:0] store0_y_q [8];
   logic [2:0] write0_y_index;
   assign write0_y_index = write0_y_base + 3'(write0_y_sequence & write0_y_mask);
 
-  for (genvar index = 0; index < 6; index++) begin : g_store0_y
+  for (genvar index = 0; index < 8; index++) begin : g_store0_y
     logic register_clk;
     logic [17:0] value_q;
 
@@ -540,17 +540,17 @@ module mud_qr_schedule #(
     assign store0_y_q[index] = value_q;
   end
 
-  logic [17:0] store1_x_q [16];
-  logic [3:0] write1_x_index;
-  assign write1_x_index = write1_x_base + 4'(write1_x_sequence & write1_x_mask);
+  logic [17:0] store1_x_q [19];
+  logic [4:0] write1_x_index;
+  assign write1_x_index = write1_x_base + 5'(write1_x_sequence & write1_x_mask);
 
-  for (genvar index = 0; index < 16; index++) begin : g_store1_x
+  for (genvar index = 0; index < 19; index++) begin : g_store1_x
     logic register_clk;
     logic [17:0] value_q;
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & result_valid[1] & write1_x_valid & (write1_x_index == 4'(index))),
+      .enable      (advance & result_valid[1] & write1_x_valid & (write1_x_index == 5'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -562,17 +562,17 @@ module mud_qr_schedule #(
     assign store1_x_q[index] = value_q;
   end
 
-  logic [17:0] store1_y_q [7];
-  logic [2:0] write1_y_index;
-  assign write1_y_index = write1_y_base + 3'(write1_y_sequence & write1_y_mask);
+  logic [17:0] store1_y_q [9];
+  logic [3:0] write1_y_index;
+  assign write1_y_index = write1_y_base + 4'(write1_y_sequence & write1_y_mask);
 
-  for (genvar index = 0; index < 7; index++) begin : g_store1_y
+  for (genvar index = 0; index < 9; index++) begin : g_store1_y
     logic register_clk;
     logic [17:0] value_q;
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & result_valid[1] & write1_y_valid & (write1_y_index == 3'(index))),
+      .enable      (advance & result_valid[1] & write1_y_valid & (write1_y_index == 4'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -584,11 +584,11 @@ module mud_qr_schedule #(
     assign store1_y_q[index] = value_q;
   end
 
-  logic [17:0] store2_x_q [17];
+  logic [17:0] store2_x_q [19];
   logic [4:0] write2_x_index;
   assign write2_x_index = write2_x_base + 5'(write2_x_sequence & write2_x_mask);
 
-  for (genvar index = 0; index < 17; index++) begin : g_store2_x
+  for (genvar index = 0; index < 19; index++) begin : g_store2_x
     logic register_clk;
     logic [17:0] value_q;
 
@@ -606,11 +606,11 @@ module mud_qr_schedule #(
     assign store2_x_q[index] = value_q;
   end
 
-  logic [17:0] store2_y_q [6];
+  logic [17:0] store2_y_q [7];
   logic [2:0] write2_y_index;
   assign write2_y_index = write2_y_base + 3'(write2_y_sequence & write2_y_mask);
 
-  for (genvar index = 0; index < 6; index++) begin : g_store2_y
+  for (genvar index = 0; index < 7; index++) begin : g_store2_y
     logic register_clk;
     logic [17:0] value_q;
 
@@ -628,11 +628,11 @@ module mud_qr_schedule #(
     assign store2_y_q[index] = value_q;
   end
 
-  logic [17:0] store3_x_q [12];
+  logic [17:0] store3_x_q [15];
   logic [3:0] write3_x_index;
   assign write3_x_index = write3_x_base + 4'(write3_x_sequence & write3_x_mask);
 
-  for (genvar index = 0; index < 12; index++) begin : g_store3_x
+  for (genvar index = 0; index < 15; index++) begin : g_store3_x
     logic register_clk;
     logic [17:0] value_q;
 
@@ -650,17 +650,17 @@ module mud_qr_schedule #(
     assign store3_x_q[index] = value_q;
   end
 
-  logic [17:0] store3_y_q [2];
-  logic [0:0] write3_y_index;
-  assign write3_y_index = write3_y_base + 1'(write3_y_sequence & write3_y_mask);
+  logic [17:0] store3_y_q [3];
+  logic [1:0] write3_y_index;
+  assign write3_y_index = write3_y_base + 2'(write3_y_sequence & write3_y_mask);
 
-  for (genvar index = 0; index < 2; index++) begin : g_store3_y
+  for (genvar index = 0; index < 3; index++) begin : g_store3_y
     logic register_clk;
     logic [17:0] value_q;
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & result_valid[3] & write3_y_valid & (write3_y_index == 1'(index))),
+      .enable      (advance & result_valid[3] & write3_y_valid & (write3_y_index == 2'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -672,17 +672,17 @@ module mud_qr_schedule #(
     assign store3_y_q[index] = value_q;
   end
 
-  logic [17:0] store4_x_q [14];
-  logic [3:0] write4_x_index;
-  assign write4_x_index = write4_x_base + 4'(write4_x_sequence & write4_x_mask);
+  logic [17:0] store4_x_q [17];
+  logic [4:0] write4_x_index;
+  assign write4_x_index = write4_x_base + 5'(write4_x_sequence & write4_x_mask);
 
-  for (genvar index = 0; index < 14; index++) begin : g_store4_x
+  for (genvar index = 0; index < 17; index++) begin : g_store4_x
     logic register_clk;
     logic [17:0] value_q;
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & result_valid[4] & write4_x_valid & (write4_x_index == 4'(index))),
+      .enable      (advance & result_valid[4] & write4_x_valid & (write4_x_index == 5'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -694,11 +694,11 @@ module mud_qr_schedule #(
     assign store4_x_q[index] = value_q;
   end
 
-  logic [17:0] store4_y_q [7];
+  logic [17:0] store4_y_q [8];
   logic [2:0] write4_y_index;
   assign write4_y_index = write4_y_base + 3'(write4_y_sequence & write4_y_mask);
 
-  for (genvar index = 0; index < 7; index++) begin : g_store4_y
+  for (genvar index = 0; index < 8; index++) begin : g_store4_y
     logic register_clk;
     logic [17:0] value_q;
 
@@ -716,11 +716,11 @@ module mud_qr_schedule #(
     assign store4_y_q[index] = value_q;
   end
 
-  logic [17:0] store5_x_q [18];
+  logic [17:0] store5_x_q [19];
   logic [4:0] write5_x_index;
   assign write5_x_index = write5_x_base + 5'(write5_x_sequence & write5_x_mask);
 
-  for (genvar index = 0; index < 18; index++) begin : g_store5_x
+  for (genvar index = 0; index < 19; index++) begin : g_store5_x
     logic register_clk;
     logic [17:0] value_q;
 
@@ -738,17 +738,17 @@ module mud_qr_schedule #(
     assign store5_x_q[index] = value_q;
   end
 
-  logic [17:0] store5_y_q [6];
-  logic [2:0] write5_y_index;
-  assign write5_y_index = write5_y_base + 3'(write5_y_sequence & write5_y_mask);
+  logic [17:0] store5_y_q [9];
+  logic [3:0] write5_y_index;
+  assign write5_y_index = write5_y_base + 4'(write5_y_sequence & write5_y_mask);
 
-  for (genvar index = 0; index < 6; index++) begin : g_store5_y
+  for (genvar index = 0; index < 9; index++) begin : g_store5_y
     logic register_clk;
     logic [17:0] value_q;
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & result_valid[5] & write5_y_valid & (write5_y_index == 3'(index))),
+      .enable      (advance & result_valid[5] & write5_y_valid & (write5_y_index == 4'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -760,11 +760,11 @@ module mud_qr_schedule #(
     assign store5_y_q[index] = value_q;
   end
 
-  logic [17:0] store6_x_q [21];
+  logic [17:0] store6_x_q [22];
   logic [4:0] write6_x_index;
   assign write6_x_index = write6_x_base + 5'(write6_x_sequence & write6_x_mask);
 
-  for (genvar index = 0; index < 21; index++) begin : g_store6_x
+  for (genvar index = 0; index < 22; index++) begin : g_store6_x
     logic register_clk;
     logic [17:0] value_q;
 
@@ -782,11 +782,11 @@ module mud_qr_schedule #(
     assign store6_x_q[index] = value_q;
   end
 
-  logic [17:0] store6_y_q [3];
+  logic [17:0] store6_y_q [4];
   logic [1:0] write6_y_index;
   assign write6_y_index = write6_y_base + 2'(write6_y_sequence & write6_y_mask);
 
-  for (genvar index = 0; index < 3; index++) begin : g_store6_y
+  for (genvar index = 0; index < 4; index++) begin : g_store6_y
     logic register_clk;
     logic [17:0] value_q;
 
@@ -804,11 +804,11 @@ module mud_qr_schedule #(
     assign store6_y_q[index] = value_q;
   end
 
-  logic [17:0] store7_x_q [19];
+  logic [17:0] store7_x_q [22];
   logic [4:0] write7_x_index;
   assign write7_x_index = write7_x_base + 5'(write7_x_sequence & write7_x_mask);
 
-  for (genvar index = 0; index < 19; index++) begin : g_store7_x
+  for (genvar index = 0; index < 22; index++) begin : g_store7_x
     logic register_clk;
     logic [17:0] value_q;
 
@@ -826,17 +826,17 @@ module mud_qr_schedule #(
     assign store7_x_q[index] = value_q;
   end
 
-  logic [17:0] store7_y_q [7];
-  logic [2:0] write7_y_index;
-  assign write7_y_index = write7_y_base + 3'(write7_y_sequence & write7_y_mask);
+  logic [17:0] store7_y_q [9];
+  logic [3:0] write7_y_index;
+  assign write7_y_index = write7_y_base + 4'(write7_y_sequence & write7_y_mask);
 
-  for (genvar index = 0; index < 7; index++) begin : g_store7_y
+  for (genvar index = 0; index < 9; index++) begin : g_store7_y
     logic register_clk;
     logic [17:0] value_q;
 
     mud_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & result_valid[7] & write7_y_valid & (write7_y_index == 3'(index))),
+      .enable      (advance & result_valid[7] & write7_y_valid & (write7_y_index == 4'(index))),
       .test_enable (scan_en),
       .gated_clk   (register_clk)
     );
@@ -855,57 +855,38 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (issue0_x_select)
-      5'd0: issue_x[0] = {{2{ib_rd_data[399]}}, ib_rd_data[399:384]};
-      5'd1: issue_x[0] = 18'd0;
-      5'd2: issue_x[0] = store0_y_q[0];
-      5'd3: issue_x[0] = store2_y_q[2];
-      5'd4: issue_x[0] = store5_y_q[2];
-      5'd5: issue_x[0] = {{2{ib_rd_data[431]}}, ib_rd_data[431:416]};
-      5'd6: issue_x[0] = store0_x_q[12];
-      5'd7: issue_x[0] = store0_x_q[13];
-      5'd8: issue_x[0] = store0_x_q[15];
-      5'd9: issue_x[0] = store2_y_q[3];
-      5'd10: issue_x[0] = store5_y_q[3];
-      5'd11: issue_x[0] = store0_x_q[16];
-      5'd12: issue_x[0] = store0_x_q[17];
-      5'd13: issue_x[0] = {{2{ib_rd_data[463]}}, ib_rd_data[463:448]};
-      5'd14: issue_x[0] = store0_y_q[1];
-      5'd15: issue_x[0] = store0_x_q[20];
-      5'd16: issue_x[0] = {{2{ib_rd_data[495]}}, ib_rd_data[495:480]};
-      5'd17: issue_x[0] = store0_x_q[14];
-      5'd18: issue_x[0] = store0_x_q[19];
-      5'd19: issue_x[0] = store2_y_q[5];
-      5'd20: issue_x[0] = store5_y_q[5];
-      5'd21: issue_x[0] = store0_x_q[18];
+      4'd0: issue_x[0] = {{2{ib_rd_data[399]}}, ib_rd_data[399:384]};
+      4'd1: issue_x[0] = 18'd0;
+      4'd2: issue_x[0] = store0_y_q[0];
+      4'd3: issue_x[0] = store2_y_q[0];
+      4'd4: issue_x[0] = store5_y_q[0];
+      4'd5: issue_x[0] = {{2{ib_rd_data[431]}}, ib_rd_data[431:416]};
+      4'd6: issue_x[0] = store0_x_q[14];
+      4'd7: issue_x[0] = store0_x_q[15];
+      4'd8: issue_x[0] = store0_x_q[16];
+      4'd9: issue_x[0] = store0_x_q[17];
+      4'd10: issue_x[0] = store0_x_q[19];
+      4'd11: issue_x[0] = {{2{ib_rd_data[463]}}, ib_rd_data[463:448]};
+      4'd12: issue_x[0] = store0_x_q[18];
+      4'd13: issue_x[0] = {{2{ib_rd_data[495]}}, ib_rd_data[495:480]};
       default: issue_x[0] = '0;
     endcase
   end
 
   always_comb begin
     case (issue0_y_select)
-      5'd0: issue_y[0] = {{2{ib_rd_data[415]}}, ib_rd_data[415:400]};
-      5'd1: issue_y[0] = store6_x_q[12];
-      5'd2: issue_y[0] = store0_x_q[12];
-      5'd3: issue_y[0] = store6_y_q[1];
-      5'd4: issue_y[0] = store5_y_q[0];
-      5'd5: issue_y[0] = store1_y_q[2];
-      5'd6: issue_y[0] = store0_y_q[2];
-      5'd7: issue_y[0] = store0_x_q[14];
-      5'd8: issue_y[0] = store3_y_q[0];
-      5'd9: issue_y[0] = {{2{ib_rd_data[447]}}, ib_rd_data[447:432]};
-      5'd10: issue_y[0] = store6_x_q[14];
-      5'd11: issue_y[0] = store1_y_q[3];
-      5'd12: issue_y[0] = store0_y_q[3];
-      5'd13: issue_y[0] = store0_x_q[18];
-      5'd14: issue_y[0] = store3_y_q[1];
-      5'd15: issue_y[0] = {{2{ib_rd_data[479]}}, ib_rd_data[479:464]};
-      5'd16: issue_y[0] = store6_y_q[0];
-      5'd17: issue_y[0] = {{2{ib_rd_data[511]}}, ib_rd_data[511:496]};
-      5'd18: issue_y[0] = store6_x_q[13];
-      5'd19: issue_y[0] = store0_x_q[15];
-      5'd20: issue_y[0] = store1_y_q[5];
-      5'd21: issue_y[0] = store0_y_q[5];
-      5'd22: issue_y[0] = store0_x_q[20];
+      4'd0: issue_y[0] = {{2{ib_rd_data[415]}}, ib_rd_data[415:400]};
+      4'd1: issue_y[0] = store6_x_q[13];
+      4'd2: issue_y[0] = store0_x_q[20];
+      4'd3: issue_y[0] = store6_y_q[0];
+      4'd4: issue_y[0] = store5_y_q[1];
+      4'd5: issue_y[0] = store1_y_q[0];
+      4'd6: issue_y[0] = store0_y_q[1];
+      4'd7: issue_y[0] = store3_y_q[0];
+      4'd8: issue_y[0] = {{2{ib_rd_data[447]}}, ib_rd_data[447:432]};
+      4'd9: issue_y[0] = store3_y_q[1];
+      4'd10: issue_y[0] = {{2{ib_rd_data[479]}}, ib_rd_data[479:464]};
+      4'd11: issue_y[0] = {{2{ib_rd_data[511]}}, ib_rd_data[511:496]};
       default: issue_y[0] = '0;
     endcase
   end
@@ -916,57 +897,38 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (issue1_x_select)
-      5'd0: issue_x[1] = {{2{ib_rd_data[143]}}, ib_rd_data[143:128]};
-      5'd1: issue_x[1] = 18'd0;
-      5'd2: issue_x[1] = store7_y_q[0];
-      5'd3: issue_x[1] = store1_y_q[3];
-      5'd4: issue_x[1] = {{2{ib_rd_data[175]}}, ib_rd_data[175:160]};
-      5'd5: issue_x[1] = store1_x_q[6];
-      5'd6: issue_x[1] = store1_x_q[7];
-      5'd7: issue_x[1] = store1_x_q[9];
-      5'd8: issue_x[1] = store7_y_q[2];
-      5'd9: issue_x[1] = store1_x_q[10];
-      5'd10: issue_x[1] = store1_x_q[11];
-      5'd11: issue_x[1] = store1_y_q[5];
-      5'd12: issue_x[1] = store1_x_q[13];
-      5'd13: issue_x[1] = {{2{ib_rd_data[207]}}, ib_rd_data[207:192]};
-      5'd14: issue_x[1] = store1_x_q[12];
-      5'd15: issue_x[1] = {{2{ib_rd_data[239]}}, ib_rd_data[239:224]};
-      5'd16: issue_x[1] = store1_x_q[8];
-      5'd17: issue_x[1] = store7_y_q[1];
-      5'd18: issue_x[1] = store1_x_q[15];
-      5'd19: issue_x[1] = store1_y_q[4];
+      4'd0: issue_x[1] = {{2{ib_rd_data[143]}}, ib_rd_data[143:128]};
+      4'd1: issue_x[1] = 18'd0;
+      4'd2: issue_x[1] = store7_y_q[0];
+      4'd3: issue_x[1] = store1_y_q[1];
+      4'd4: issue_x[1] = {{2{ib_rd_data[175]}}, ib_rd_data[175:160]};
+      4'd5: issue_x[1] = store1_x_q[9];
+      4'd6: issue_x[1] = store1_x_q[10];
+      4'd7: issue_x[1] = store1_x_q[11];
+      4'd8: issue_x[1] = store1_x_q[12];
+      4'd9: issue_x[1] = store1_x_q[13];
+      4'd10: issue_x[1] = store1_x_q[15];
+      4'd11: issue_x[1] = {{2{ib_rd_data[207]}}, ib_rd_data[207:192]};
+      4'd12: issue_x[1] = store1_x_q[14];
+      4'd13: issue_x[1] = {{2{ib_rd_data[239]}}, ib_rd_data[239:224]};
       default: issue_x[1] = '0;
     endcase
   end
 
   always_comb begin
     case (issue1_y_select)
-      5'd0: issue_y[1] = {{2{ib_rd_data[159]}}, ib_rd_data[159:144]};
-      5'd1: issue_y[1] = store2_y_q[0];
-      5'd2: issue_y[1] = store1_x_q[6];
-      5'd3: issue_y[1] = store7_y_q[0];
-      5'd4: issue_y[1] = store1_y_q[0];
-      5'd5: issue_y[1] = store0_y_q[2];
-      5'd6: issue_y[1] = store1_x_q[9];
-      5'd7: issue_y[1] = store4_y_q[3];
-      5'd8: issue_y[1] = store1_x_q[12];
-      5'd9: issue_y[1] = {{2{ib_rd_data[191]}}, ib_rd_data[191:176]};
-      5'd10: issue_y[1] = store1_x_q[8];
-      5'd11: issue_y[1] = store7_y_q[1];
-      5'd12: issue_y[1] = store1_y_q[2];
-      5'd13: issue_y[1] = store0_y_q[4];
-      5'd14: issue_y[1] = store4_y_q[6];
-      5'd15: issue_y[1] = store1_x_q[14];
-      5'd16: issue_y[1] = {{2{ib_rd_data[223]}}, ib_rd_data[223:208]};
-      5'd17: issue_y[1] = store4_y_q[5];
-      5'd18: issue_y[1] = {{2{ib_rd_data[255]}}, ib_rd_data[255:240]};
-      5'd19: issue_y[1] = store2_y_q[1];
-      5'd20: issue_y[1] = store1_x_q[7];
-      5'd21: issue_y[1] = store7_y_q[2];
-      5'd22: issue_y[1] = store1_y_q[4];
-      5'd23: issue_y[1] = store0_y_q[3];
-      5'd24: issue_y[1] = store1_x_q[11];
+      4'd0: issue_y[1] = {{2{ib_rd_data[159]}}, ib_rd_data[159:144]};
+      4'd1: issue_y[1] = store2_y_q[1];
+      4'd2: issue_y[1] = store1_x_q[16];
+      4'd3: issue_y[1] = store7_y_q[1];
+      4'd4: issue_y[1] = store1_y_q[2];
+      4'd5: issue_y[1] = store0_y_q[2];
+      4'd6: issue_y[1] = store1_x_q[17];
+      4'd7: issue_y[1] = store4_y_q[0];
+      4'd8: issue_y[1] = {{2{ib_rd_data[191]}}, ib_rd_data[191:176]};
+      4'd9: issue_y[1] = store1_x_q[18];
+      4'd10: issue_y[1] = {{2{ib_rd_data[223]}}, ib_rd_data[223:208]};
+      4'd11: issue_y[1] = {{2{ib_rd_data[255]}}, ib_rd_data[255:240]};
       default: issue_y[1] = '0;
     endcase
   end
@@ -977,58 +939,38 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (issue2_x_select)
-      5'd0: issue_x[2] = {{2{ib_rd_data[111]}}, ib_rd_data[111:96]};
-      5'd1: issue_x[2] = 18'd0;
-      5'd2: issue_x[2] = store4_y_q[0];
-      5'd3: issue_x[2] = store0_y_q[1];
-      5'd4: issue_x[2] = {{2{ib_rd_data[239]}}, ib_rd_data[239:224]};
-      5'd5: issue_x[2] = store2_x_q[8];
-      5'd6: issue_x[2] = store2_x_q[9];
-      5'd7: issue_x[2] = store4_y_q[1];
-      5'd8: issue_x[2] = store2_x_q[11];
-      5'd9: issue_x[2] = store2_x_q[13];
-      5'd10: issue_x[2] = store2_x_q[15];
-      5'd11: issue_x[2] = store2_x_q[16];
-      5'd12: issue_x[2] = {{2{ib_rd_data[367]}}, ib_rd_data[367:352]};
-      5'd13: issue_x[2] = store2_x_q[10];
-      5'd14: issue_x[2] = store0_y_q[2];
-      5'd15: issue_x[2] = store2_x_q[12];
-      5'd16: issue_x[2] = store2_x_q[14];
-      5'd17: issue_x[2] = {{2{ib_rd_data[495]}}, ib_rd_data[495:480]};
-      5'd18: issue_x[2] = store4_y_q[3];
-      5'd19: issue_x[2] = store0_y_q[3];
+      4'd0: issue_x[2] = {{2{ib_rd_data[111]}}, ib_rd_data[111:96]};
+      4'd1: issue_x[2] = 18'd0;
+      4'd2: issue_x[2] = store4_y_q[1];
+      4'd3: issue_x[2] = store0_y_q[3];
+      4'd4: issue_x[2] = {{2{ib_rd_data[239]}}, ib_rd_data[239:224]};
+      4'd5: issue_x[2] = store2_x_q[10];
+      4'd6: issue_x[2] = store2_x_q[11];
+      4'd7: issue_x[2] = store2_x_q[12];
+      4'd8: issue_x[2] = store2_x_q[13];
+      4'd9: issue_x[2] = store2_x_q[15];
+      4'd10: issue_x[2] = store2_x_q[16];
+      4'd11: issue_x[2] = {{2{ib_rd_data[367]}}, ib_rd_data[367:352]};
+      4'd12: issue_x[2] = store2_x_q[14];
+      4'd13: issue_x[2] = {{2{ib_rd_data[495]}}, ib_rd_data[495:480]};
       default: issue_x[2] = '0;
     endcase
   end
 
   always_comb begin
     case (issue2_y_select)
-      5'd0: issue_y[2] = {{2{ib_rd_data[127]}}, ib_rd_data[127:112]};
-      5'd1: issue_y[2] = store4_y_q[0];
-      5'd2: issue_y[2] = store0_y_q[0];
-      5'd3: issue_y[2] = store2_y_q[0];
-      5'd4: issue_y[2] = store2_y_q[1];
-      5'd5: issue_y[2] = store2_x_q[8];
-      5'd6: issue_y[2] = store3_x_q[4];
-      5'd7: issue_y[2] = store7_y_q[3];
-      5'd8: issue_y[2] = store4_y_q[5];
-      5'd9: issue_y[2] = {{2{ib_rd_data[255]}}, ib_rd_data[255:240]};
-      5'd10: issue_y[2] = store2_y_q[2];
-      5'd11: issue_y[2] = store2_x_q[10];
-      5'd12: issue_y[2] = store3_x_q[5];
-      5'd13: issue_y[2] = store7_y_q[5];
-      5'd14: issue_y[2] = store4_y_q[4];
-      5'd15: issue_y[2] = {{2{ib_rd_data[383]}}, ib_rd_data[383:368]};
-      5'd16: issue_y[2] = store0_y_q[1];
-      5'd17: issue_y[2] = store2_x_q[13];
-      5'd18: issue_y[2] = store3_x_q[6];
-      5'd19: issue_y[2] = {{2{ib_rd_data[511]}}, ib_rd_data[511:496]};
-      5'd20: issue_y[2] = store4_y_q[1];
-      5'd21: issue_y[2] = store2_y_q[3];
-      5'd22: issue_y[2] = store2_y_q[4];
-      5'd23: issue_y[2] = store3_x_q[8];
-      5'd24: issue_y[2] = store7_y_q[6];
-      5'd25: issue_y[2] = store4_y_q[6];
+      4'd0: issue_y[2] = {{2{ib_rd_data[127]}}, ib_rd_data[127:112]};
+      4'd1: issue_y[2] = store4_y_q[2];
+      4'd2: issue_y[2] = store0_y_q[4];
+      4'd3: issue_y[2] = store2_y_q[2];
+      4'd4: issue_y[2] = store2_y_q[3];
+      4'd5: issue_y[2] = store2_x_q[17];
+      4'd6: issue_y[2] = store3_x_q[7];
+      4'd7: issue_y[2] = store7_y_q[2];
+      4'd8: issue_y[2] = store4_y_q[3];
+      4'd9: issue_y[2] = {{2{ib_rd_data[255]}}, ib_rd_data[255:240]};
+      4'd10: issue_y[2] = {{2{ib_rd_data[383]}}, ib_rd_data[383:368]};
+      4'd11: issue_y[2] = {{2{ib_rd_data[511]}}, ib_rd_data[511:496]};
       default: issue_y[2] = '0;
     endcase
   end
@@ -1039,59 +981,38 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (issue3_x_select)
-      5'd0: issue_x[3] = {{2{ib_rd_data[15]}}, ib_rd_data[15:0]};
-      5'd1: issue_x[3] = {2'b00, issue3_bank ? sigma[1] : sigma[0]};
-      5'd2: issue_x[3] = 18'd0;
-      5'd3: issue_x[3] = store4_y_q[0];
-      5'd4: issue_x[3] = store2_y_q[3];
-      5'd5: issue_x[3] = {{2{ib_rd_data[143]}}, ib_rd_data[143:128]};
-      5'd6: issue_x[3] = store3_x_q[4];
-      5'd7: issue_x[3] = store6_x_q[15];
-      5'd8: issue_x[3] = store3_x_q[5];
-      5'd9: issue_x[3] = store4_y_q[2];
-      5'd10: issue_x[3] = store2_y_q[5];
-      5'd11: issue_x[3] = store3_x_q[8];
-      5'd12: issue_x[3] = store3_x_q[9];
-      5'd13: issue_x[3] = {{2{ib_rd_data[271]}}, ib_rd_data[271:256]};
-      5'd14: issue_x[3] = store6_x_q[16];
-      5'd15: issue_x[3] = store3_x_q[6];
-      5'd16: issue_x[3] = store2_y_q[4];
-      5'd17: issue_x[3] = store3_x_q[7];
-      5'd18: issue_x[3] = {{2{ib_rd_data[399]}}, ib_rd_data[399:384]};
-      5'd19: issue_x[3] = store6_x_q[18];
-      5'd20: issue_x[3] = store4_y_q[1];
-      5'd21: issue_x[3] = store3_x_q[10];
+      4'd0: issue_x[3] = {{2{ib_rd_data[15]}}, ib_rd_data[15:0]};
+      4'd1: issue_x[3] = {2'b00, issue3_bank ? sigma[1] : sigma[0]};
+      4'd2: issue_x[3] = 18'd0;
+      4'd3: issue_x[3] = store4_y_q[4];
+      4'd4: issue_x[3] = store2_y_q[4];
+      4'd5: issue_x[3] = {{2{ib_rd_data[143]}}, ib_rd_data[143:128]};
+      4'd6: issue_x[3] = store3_x_q[10];
+      4'd7: issue_x[3] = store6_x_q[14];
+      4'd8: issue_x[3] = store3_x_q[8];
+      4'd9: issue_x[3] = {{2{ib_rd_data[271]}}, ib_rd_data[271:256]};
+      4'd10: issue_x[3] = store3_x_q[11];
+      4'd11: issue_x[3] = store6_x_q[15];
+      4'd12: issue_x[3] = store3_x_q[9];
+      4'd13: issue_x[3] = {{2{ib_rd_data[399]}}, ib_rd_data[399:384]};
+      4'd14: issue_x[3] = store3_x_q[12];
       default: issue_x[3] = '0;
     endcase
   end
 
   always_comb begin
     case (issue3_y_select)
-      5'd0: issue_y[3] = {{2{ib_rd_data[31]}}, ib_rd_data[31:16]};
-      5'd1: issue_y[3] = store3_x_q[4];
-      5'd2: issue_y[3] = store6_x_q[12];
-      5'd3: issue_y[3] = store4_y_q[0];
-      5'd4: issue_y[3] = store3_y_q[0];
-      5'd5: issue_y[3] = store0_y_q[3];
-      5'd6: issue_y[3] = store4_x_q[10];
-      5'd7: issue_y[3] = store1_y_q[3];
-      5'd8: issue_y[3] = {{2{ib_rd_data[159]}}, ib_rd_data[159:144]};
-      5'd9: issue_y[3] = store3_x_q[5];
-      5'd10: issue_y[3] = store6_x_q[13];
-      5'd11: issue_y[3] = store4_y_q[1];
-      5'd12: issue_y[3] = store0_y_q[5];
-      5'd13: issue_y[3] = store4_x_q[12];
-      5'd14: issue_y[3] = store1_y_q[0];
-      5'd15: issue_y[3] = {{2{ib_rd_data[287]}}, ib_rd_data[287:272]};
-      5'd16: issue_y[3] = store3_x_q[6];
-      5'd17: issue_y[3] = store6_x_q[17];
-      5'd18: issue_y[3] = store0_y_q[4];
-      5'd19: issue_y[3] = store4_x_q[13];
-      5'd20: issue_y[3] = store1_y_q[4];
-      5'd21: issue_y[3] = {{2{ib_rd_data[415]}}, ib_rd_data[415:400]};
-      5'd22: issue_y[3] = store6_x_q[15];
-      5'd23: issue_y[3] = store4_y_q[2];
-      5'd24: issue_y[3] = store1_y_q[1];
+      4'd0: issue_y[3] = {{2{ib_rd_data[31]}}, ib_rd_data[31:16]};
+      4'd1: issue_y[3] = store3_x_q[13];
+      4'd2: issue_y[3] = store6_x_q[16];
+      4'd3: issue_y[3] = store4_y_q[5];
+      4'd4: issue_y[3] = store3_y_q[2];
+      4'd5: issue_y[3] = store0_y_q[5];
+      4'd6: issue_y[3] = store4_x_q[7];
+      4'd7: issue_y[3] = store1_y_q[3];
+      4'd8: issue_y[3] = {{2{ib_rd_data[159]}}, ib_rd_data[159:144]};
+      4'd9: issue_y[3] = {{2{ib_rd_data[287]}}, ib_rd_data[287:272]};
+      4'd10: issue_y[3] = {{2{ib_rd_data[415]}}, ib_rd_data[415:400]};
       default: issue_y[3] = '0;
     endcase
   end
@@ -1102,55 +1023,39 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (issue4_x_select)
-      5'd0: issue_x[4] = {{2{ib_rd_data[79]}}, ib_rd_data[79:64]};
-      5'd1: issue_x[4] = 18'd0;
-      5'd2: issue_x[4] = store5_y_q[1];
-      5'd3: issue_x[4] = store0_y_q[4];
-      5'd4: issue_x[4] = store5_y_q[3];
-      5'd5: issue_x[4] = {{2{ib_rd_data[207]}}, ib_rd_data[207:192]};
-      5'd6: issue_x[4] = store4_x_q[4];
-      5'd7: issue_x[4] = store4_x_q[5];
-      5'd8: issue_x[4] = store4_x_q[7];
-      5'd9: issue_x[4] = store4_x_q[9];
-      5'd10: issue_x[4] = store5_y_q[5];
-      5'd11: issue_x[4] = store4_x_q[11];
-      5'd12: issue_x[4] = {{2{ib_rd_data[335]}}, ib_rd_data[335:320]};
-      5'd13: issue_x[4] = store4_x_q[6];
-      5'd14: issue_x[4] = store5_y_q[2];
-      5'd15: issue_x[4] = store4_x_q[8];
-      5'd16: issue_x[4] = store0_y_q[2];
-      5'd17: issue_x[4] = store4_x_q[12];
-      5'd18: issue_x[4] = {{2{ib_rd_data[463]}}, ib_rd_data[463:448]};
-      5'd19: issue_x[4] = store4_x_q[10];
-      5'd20: issue_x[4] = store4_x_q[13];
+      4'd0: issue_x[4] = {{2{ib_rd_data[79]}}, ib_rd_data[79:64]};
+      4'd1: issue_x[4] = 18'd0;
+      4'd2: issue_x[4] = store5_y_q[2];
+      4'd3: issue_x[4] = store0_y_q[6];
+      4'd4: issue_x[4] = store5_y_q[3];
+      4'd5: issue_x[4] = {{2{ib_rd_data[207]}}, ib_rd_data[207:192]};
+      4'd6: issue_x[4] = store4_x_q[8];
+      4'd7: issue_x[4] = store4_x_q[9];
+      4'd8: issue_x[4] = store4_x_q[10];
+      4'd9: issue_x[4] = store4_x_q[11];
+      4'd10: issue_x[4] = store4_x_q[13];
+      4'd11: issue_x[4] = {{2{ib_rd_data[335]}}, ib_rd_data[335:320]};
+      4'd12: issue_x[4] = store4_x_q[12];
+      4'd13: issue_x[4] = {{2{ib_rd_data[463]}}, ib_rd_data[463:448]};
       default: issue_x[4] = '0;
     endcase
   end
 
   always_comb begin
     case (issue4_y_select)
-      5'd0: issue_y[4] = {{2{ib_rd_data[95]}}, ib_rd_data[95:80]};
-      5'd1: issue_y[4] = store4_x_q[4];
-      5'd2: issue_y[4] = store5_y_q[0];
-      5'd3: issue_y[4] = store4_y_q[1];
-      5'd4: issue_y[4] = store0_y_q[0];
-      5'd5: issue_y[4] = store1_y_q[2];
-      5'd6: issue_y[4] = store6_y_q[2];
-      5'd7: issue_y[4] = store3_x_q[7];
-      5'd8: issue_y[4] = {{2{ib_rd_data[223]}}, ib_rd_data[223:208]};
-      5'd9: issue_y[4] = store4_x_q[6];
-      5'd10: issue_y[4] = store4_y_q[2];
-      5'd11: issue_y[4] = store1_y_q[4];
-      5'd12: issue_y[4] = store3_x_q[10];
-      5'd13: issue_y[4] = {{2{ib_rd_data[351]}}, ib_rd_data[351:336]};
-      5'd14: issue_y[4] = store5_y_q[1];
-      5'd15: issue_y[4] = store4_x_q[9];
-      5'd16: issue_y[4] = {{2{ib_rd_data[479]}}, ib_rd_data[479:464]};
-      5'd17: issue_y[4] = store4_x_q[5];
-      5'd18: issue_y[4] = store4_y_q[4];
-      5'd19: issue_y[4] = store1_y_q[6];
-      5'd20: issue_y[4] = store1_y_q[5];
-      5'd21: issue_y[4] = store3_x_q[8];
+      4'd0: issue_y[4] = {{2{ib_rd_data[95]}}, ib_rd_data[95:80]};
+      4'd1: issue_y[4] = store4_x_q[14];
+      4'd2: issue_y[4] = store5_y_q[4];
+      4'd3: issue_y[4] = store4_y_q[6];
+      4'd4: issue_y[4] = store0_y_q[7];
+      4'd5: issue_y[4] = store1_y_q[4];
+      4'd6: issue_y[4] = store6_y_q[1];
+      4'd7: issue_y[4] = store3_x_q[14];
+      4'd8: issue_y[4] = {{2{ib_rd_data[223]}}, ib_rd_data[223:208]};
+      4'd9: issue_y[4] = store4_x_q[15];
+      4'd10: issue_y[4] = {{2{ib_rd_data[351]}}, ib_rd_data[351:336]};
+      4'd11: issue_y[4] = store1_y_q[5];
+      4'd12: issue_y[4] = {{2{ib_rd_data[479]}}, ib_rd_data[479:464]};
       default: issue_y[4] = '0;
     endcase
   end
@@ -1161,58 +1066,38 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (issue5_x_select)
-      5'd0: issue_x[5] = {{2{ib_rd_data[271]}}, ib_rd_data[271:256]};
-      5'd1: issue_x[5] = 18'd0;
-      5'd2: issue_x[5] = store5_y_q[0];
-      5'd3: issue_x[5] = store2_y_q[0];
-      5'd4: issue_x[5] = {{2{ib_rd_data[303]}}, ib_rd_data[303:288]};
-      5'd5: issue_x[5] = store5_x_q[8];
-      5'd6: issue_x[5] = store5_x_q[9];
-      5'd7: issue_x[5] = store5_x_q[11];
-      5'd8: issue_x[5] = store2_y_q[2];
-      5'd9: issue_x[5] = store5_x_q[12];
-      5'd10: issue_x[5] = store5_x_q[13];
-      5'd11: issue_x[5] = store5_x_q[16];
-      5'd12: issue_x[5] = {{2{ib_rd_data[335]}}, ib_rd_data[335:320]};
-      5'd13: issue_x[5] = store5_y_q[1];
-      5'd14: issue_x[5] = store5_x_q[14];
-      5'd15: issue_x[5] = {{2{ib_rd_data[367]}}, ib_rd_data[367:352]};
-      5'd16: issue_x[5] = store5_x_q[10];
-      5'd17: issue_x[5] = store5_x_q[15];
-      5'd18: issue_x[5] = store2_y_q[1];
-      5'd19: issue_x[5] = store5_x_q[17];
+      4'd0: issue_x[5] = {{2{ib_rd_data[271]}}, ib_rd_data[271:256]};
+      4'd1: issue_x[5] = 18'd0;
+      4'd2: issue_x[5] = store5_y_q[5];
+      4'd3: issue_x[5] = store2_y_q[5];
+      4'd4: issue_x[5] = {{2{ib_rd_data[303]}}, ib_rd_data[303:288]};
+      4'd5: issue_x[5] = store5_x_q[10];
+      4'd6: issue_x[5] = store5_x_q[11];
+      4'd7: issue_x[5] = store5_x_q[12];
+      4'd8: issue_x[5] = store5_x_q[13];
+      4'd9: issue_x[5] = store5_x_q[14];
+      4'd10: issue_x[5] = store5_x_q[16];
+      4'd11: issue_x[5] = {{2{ib_rd_data[335]}}, ib_rd_data[335:320]};
+      4'd12: issue_x[5] = store5_x_q[15];
+      4'd13: issue_x[5] = {{2{ib_rd_data[367]}}, ib_rd_data[367:352]};
       default: issue_x[5] = '0;
     endcase
   end
 
   always_comb begin
     case (issue5_y_select)
-      5'd0: issue_y[5] = {{2{ib_rd_data[287]}}, ib_rd_data[287:272]};
-      5'd1: issue_y[5] = store2_x_q[8];
-      5'd2: issue_y[5] = store5_x_q[8];
-      5'd3: issue_y[5] = store1_y_q[0];
-      5'd4: issue_y[5] = store2_y_q[0];
-      5'd5: issue_y[5] = store5_y_q[0];
-      5'd6: issue_y[5] = store7_x_q[10];
-      5'd7: issue_y[5] = store5_x_q[11];
-      5'd8: issue_y[5] = store4_x_q[11];
-      5'd9: issue_y[5] = {{2{ib_rd_data[319]}}, ib_rd_data[319:304]};
-      5'd10: issue_y[5] = store2_x_q[10];
-      5'd11: issue_y[5] = store5_x_q[10];
-      5'd12: issue_y[5] = store2_y_q[1];
-      5'd13: issue_y[5] = store5_y_q[2];
-      5'd14: issue_y[5] = store5_x_q[14];
-      5'd15: issue_y[5] = store4_x_q[13];
-      5'd16: issue_y[5] = {{2{ib_rd_data[351]}}, ib_rd_data[351:336]};
-      5'd17: issue_y[5] = store1_y_q[1];
-      5'd18: issue_y[5] = store4_x_q[6];
-      5'd19: issue_y[5] = {{2{ib_rd_data[383]}}, ib_rd_data[383:368]};
-      5'd20: issue_y[5] = store2_x_q[9];
-      5'd21: issue_y[5] = store5_x_q[9];
-      5'd22: issue_y[5] = store2_y_q[2];
-      5'd23: issue_y[5] = store7_x_q[12];
-      5'd24: issue_y[5] = store5_x_q[16];
-      5'd25: issue_y[5] = store4_x_q[8];
+      4'd0: issue_y[5] = {{2{ib_rd_data[287]}}, ib_rd_data[287:272]};
+      4'd1: issue_y[5] = store2_x_q[18];
+      4'd2: issue_y[5] = store5_x_q[17];
+      4'd3: issue_y[5] = store1_y_q[6];
+      4'd4: issue_y[5] = store2_y_q[6];
+      4'd5: issue_y[5] = store5_y_q[6];
+      4'd6: issue_y[5] = store7_x_q[12];
+      4'd7: issue_y[5] = store5_x_q[18];
+      4'd8: issue_y[5] = store4_x_q[16];
+      4'd9: issue_y[5] = {{2{ib_rd_data[319]}}, ib_rd_data[319:304]};
+      4'd10: issue_y[5] = {{2{ib_rd_data[351]}}, ib_rd_data[351:336]};
+      4'd11: issue_y[5] = {{2{ib_rd_data[383]}}, ib_rd_data[383:368]};
       default: issue_y[5] = '0;
     endcase
   end
@@ -1223,55 +1108,39 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (issue6_x_select)
-      5'd0: issue_x[6] = {{2{ib_rd_data[15]}}, ib_rd_data[15:0]};
-      5'd1: issue_x[6] = 18'd0;
-      5'd2: issue_x[6] = store7_y_q[0];
-      5'd3: issue_x[6] = {2'b00, issue6_bank ? sigma[1] : sigma[0]};
-      5'd4: issue_x[6] = {{2{ib_rd_data[47]}}, ib_rd_data[47:32]};
-      5'd5: issue_x[6] = store6_x_q[12];
-      5'd6: issue_x[6] = store6_x_q[13];
-      5'd7: issue_x[6] = store7_y_q[1];
-      5'd8: issue_x[6] = store6_x_q[15];
-      5'd9: issue_x[6] = store6_x_q[16];
-      5'd10: issue_x[6] = store6_x_q[17];
-      5'd11: issue_x[6] = store3_x_q[8];
-      5'd12: issue_x[6] = {{2{ib_rd_data[79]}}, ib_rd_data[79:64]};
-      5'd13: issue_x[6] = store6_x_q[14];
-      5'd14: issue_x[6] = store6_x_q[18];
-      5'd15: issue_x[6] = store6_x_q[19];
-      5'd16: issue_x[6] = store3_x_q[7];
-      5'd17: issue_x[6] = {{2{ib_rd_data[111]}}, ib_rd_data[111:96]};
-      5'd18: issue_x[6] = store7_y_q[3];
-      5'd19: issue_x[6] = store6_x_q[20];
-      5'd20: issue_x[6] = store3_x_q[10];
+      4'd0: issue_x[6] = {{2{ib_rd_data[15]}}, ib_rd_data[15:0]};
+      4'd1: issue_x[6] = 18'd0;
+      4'd2: issue_x[6] = store7_y_q[3];
+      4'd3: issue_x[6] = {2'b00, issue6_bank ? sigma[1] : sigma[0]};
+      4'd4: issue_x[6] = {{2{ib_rd_data[47]}}, ib_rd_data[47:32]};
+      4'd5: issue_x[6] = store6_x_q[17];
+      4'd6: issue_x[6] = store6_x_q[18];
+      4'd7: issue_x[6] = store6_x_q[14];
+      4'd8: issue_x[6] = store6_x_q[19];
+      4'd9: issue_x[6] = store6_x_q[20];
+      4'd10: issue_x[6] = store3_x_q[8];
+      4'd11: issue_x[6] = {{2{ib_rd_data[79]}}, ib_rd_data[79:64]};
+      4'd12: issue_x[6] = store6_x_q[15];
+      4'd13: issue_x[6] = store6_x_q[21];
+      4'd14: issue_x[6] = store3_x_q[9];
+      4'd15: issue_x[6] = {{2{ib_rd_data[111]}}, ib_rd_data[111:96]};
       default: issue_x[6] = '0;
     endcase
   end
 
   always_comb begin
     case (issue6_y_select)
-      5'd0: issue_y[6] = {{2{ib_rd_data[31]}}, ib_rd_data[31:16]};
-      5'd1: issue_y[6] = store7_y_q[0];
-      5'd2: issue_y[6] = store6_y_q[0];
-      5'd3: issue_y[6] = store6_x_q[12];
-      5'd4: issue_y[6] = store0_x_q[15];
-      5'd5: issue_y[6] = store5_y_q[2];
-      5'd6: issue_y[6] = store4_x_q[10];
-      5'd7: issue_y[6] = {{2{ib_rd_data[63]}}, ib_rd_data[63:48]};
-      5'd8: issue_y[6] = store6_x_q[13];
-      5'd9: issue_y[6] = store0_x_q[17];
-      5'd10: issue_y[6] = store5_y_q[5];
-      5'd11: issue_y[6] = store4_x_q[12];
-      5'd12: issue_y[6] = {{2{ib_rd_data[95]}}, ib_rd_data[95:80]};
-      5'd13: issue_y[6] = store6_y_q[1];
-      5'd14: issue_y[6] = store6_x_q[17];
-      5'd15: issue_y[6] = store0_x_q[13];
-      5'd16: issue_y[6] = store4_x_q[13];
-      5'd17: issue_y[6] = {{2{ib_rd_data[127]}}, ib_rd_data[127:112]};
-      5'd18: issue_y[6] = store7_y_q[1];
-      5'd19: issue_y[6] = store6_x_q[15];
-      5'd20: issue_y[6] = store0_x_q[19];
-      5'd21: issue_y[6] = store5_y_q[3];
+      4'd0: issue_y[6] = {{2{ib_rd_data[31]}}, ib_rd_data[31:16]};
+      4'd1: issue_y[6] = store7_y_q[4];
+      4'd2: issue_y[6] = store6_y_q[2];
+      4'd3: issue_y[6] = store6_x_q[16];
+      4'd4: issue_y[6] = store0_x_q[21];
+      4'd5: issue_y[6] = store5_y_q[7];
+      4'd6: issue_y[6] = store4_x_q[7];
+      4'd7: issue_y[6] = {{2{ib_rd_data[63]}}, ib_rd_data[63:48]};
+      4'd8: issue_y[6] = {{2{ib_rd_data[95]}}, ib_rd_data[95:80]};
+      4'd9: issue_y[6] = store6_y_q[3];
+      4'd10: issue_y[6] = {{2{ib_rd_data[127]}}, ib_rd_data[127:112]};
       default: issue_y[6] = '0;
     endcase
   end
@@ -1282,58 +1151,39 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (issue7_x_select)
-      5'd0: issue_x[7] = {{2{ib_rd_data[47]}}, ib_rd_data[47:32]};
-      5'd1: issue_x[7] = 18'd0;
-      5'd2: issue_x[7] = store1_y_q[1];
-      5'd3: issue_x[7] = store7_y_q[2];
-      5'd4: issue_x[7] = store5_y_q[4];
-      5'd5: issue_x[7] = {{2{ib_rd_data[175]}}, ib_rd_data[175:160]};
-      5'd6: issue_x[7] = store7_x_q[10];
-      5'd7: issue_x[7] = store7_x_q[11];
-      5'd8: issue_x[7] = store7_x_q[13];
-      5'd9: issue_x[7] = store7_y_q[4];
-      5'd10: issue_x[7] = store7_x_q[15];
-      5'd11: issue_x[7] = store7_x_q[17];
-      5'd12: issue_x[7] = {{2{ib_rd_data[303]}}, ib_rd_data[303:288]};
-      5'd13: issue_x[7] = store7_x_q[12];
-      5'd14: issue_x[7] = store1_y_q[0];
-      5'd15: issue_x[7] = store7_x_q[14];
-      5'd16: issue_x[7] = store7_y_q[3];
-      5'd17: issue_x[7] = store7_x_q[16];
-      5'd18: issue_x[7] = {{2{ib_rd_data[431]}}, ib_rd_data[431:416]};
-      5'd19: issue_x[7] = store1_y_q[3];
-      5'd20: issue_x[7] = store7_y_q[5];
-      5'd21: issue_x[7] = store7_x_q[18];
+      4'd0: issue_x[7] = {{2{ib_rd_data[47]}}, ib_rd_data[47:32]};
+      4'd1: issue_x[7] = 18'd0;
+      4'd2: issue_x[7] = store1_y_q[7];
+      4'd3: issue_x[7] = store7_y_q[5];
+      4'd4: issue_x[7] = store5_y_q[8];
+      4'd5: issue_x[7] = {{2{ib_rd_data[175]}}, ib_rd_data[175:160]};
+      4'd6: issue_x[7] = store7_x_q[13];
+      4'd7: issue_x[7] = store7_x_q[14];
+      4'd8: issue_x[7] = store7_x_q[15];
+      4'd9: issue_x[7] = store7_x_q[16];
+      4'd10: issue_x[7] = store7_x_q[18];
+      4'd11: issue_x[7] = {{2{ib_rd_data[303]}}, ib_rd_data[303:288]};
+      4'd12: issue_x[7] = store7_x_q[17];
+      4'd13: issue_x[7] = {{2{ib_rd_data[431]}}, ib_rd_data[431:416]};
       default: issue_x[7] = '0;
     endcase
   end
 
   always_comb begin
     case (issue7_y_select)
-      5'd0: issue_y[7] = {{2{ib_rd_data[63]}}, ib_rd_data[63:48]};
-      5'd1: issue_y[7] = store7_x_q[10];
-      5'd2: issue_y[7] = store1_y_q[0];
-      5'd3: issue_y[7] = store7_y_q[1];
-      5'd4: issue_y[7] = store0_x_q[12];
-      5'd5: issue_y[7] = store4_y_q[2];
-      5'd6: issue_y[7] = store7_y_q[3];
-      5'd7: issue_y[7] = store7_x_q[16];
-      5'd8: issue_y[7] = {{2{ib_rd_data[191]}}, ib_rd_data[191:176]};
-      5'd9: issue_y[7] = store7_x_q[12];
-      5'd10: issue_y[7] = store7_y_q[2];
-      5'd11: issue_y[7] = store4_y_q[3];
-      5'd12: issue_y[7] = store7_y_q[4];
-      5'd13: issue_y[7] = store7_y_q[5];
-      5'd14: issue_y[7] = store7_x_q[18];
-      5'd15: issue_y[7] = {{2{ib_rd_data[319]}}, ib_rd_data[319:304]};
-      5'd16: issue_y[7] = store1_y_q[1];
-      5'd17: issue_y[7] = store0_x_q[14];
-      5'd18: issue_y[7] = store7_x_q[15];
-      5'd19: issue_y[7] = {{2{ib_rd_data[447]}}, ib_rd_data[447:432]};
-      5'd20: issue_y[7] = store7_x_q[11];
-      5'd21: issue_y[7] = store0_x_q[16];
-      5'd22: issue_y[7] = store4_y_q[5];
-      5'd23: issue_y[7] = store7_x_q[14];
+      4'd0: issue_y[7] = {{2{ib_rd_data[63]}}, ib_rd_data[63:48]};
+      4'd1: issue_y[7] = store7_x_q[19];
+      4'd2: issue_y[7] = store1_y_q[8];
+      4'd3: issue_y[7] = store7_y_q[6];
+      4'd4: issue_y[7] = store0_x_q[22];
+      4'd5: issue_y[7] = store4_y_q[7];
+      4'd6: issue_y[7] = store7_y_q[7];
+      4'd7: issue_y[7] = store7_x_q[21];
+      4'd8: issue_y[7] = {{2{ib_rd_data[191]}}, ib_rd_data[191:176]};
+      4'd9: issue_y[7] = store7_x_q[20];
+      4'd10: issue_y[7] = store7_y_q[8];
+      4'd11: issue_y[7] = {{2{ib_rd_data[319]}}, ib_rd_data[319:304]};
+      4'd12: issue_y[7] = {{2{ib_rd_data[447]}}, ib_rd_data[447:432]};
       default: issue_y[7] = '0;
     endcase
   end
@@ -1343,23 +1193,22 @@ module mud_qr_schedule #(
 
   always_comb begin
     case (store_lane0_select)
-      5'd0: lane_value[0] = 18'd0;
-      5'd1: lane_value[0] = store4_x_q[4];
-      5'd2: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store1_x_q[1] : store1_x_q[0]);
-      5'd3: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store1_x_q[3] : store1_x_q[2]);
-      5'd4: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store4_x_q[1] : store4_x_q[0]);
-      5'd5: lane_value[0] = ((store_sequence[1:0] == 2'd3) ? store3_x_q[3] : (store_sequence[1:0] == 2'd2) ? store3_x_q[2] : (store_sequence[1:0] == 2'd1) ? store3_x_q[1] : store3_x_q[0]);
-      5'd6: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store5_x_q[5] : store5_x_q[4]);
-      5'd7: lane_value[0] = store1_x_q[10];
-      5'd8: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store7_x_q[7] : store7_x_q[6]);
-      5'd9: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store1_x_q[5] : store1_x_q[4]);
-      5'd10: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store2_x_q[5] : store2_x_q[4]);
-      5'd11: lane_value[0] = store3_x_q[11];
-      5'd12: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store7_x_q[9] : store7_x_q[8]);
-      5'd13: lane_value[0] = store1_x_q[12];
-      5'd14: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store2_x_q[7] : store2_x_q[6]);
-      5'd15: lane_value[0] = store0_x_q[15];
-      5'd16: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store6_x_q[11] : store6_x_q[10]);
+      4'd0: lane_value[0] = 18'd0;
+      4'd1: lane_value[0] = store4_x_q[0];
+      4'd2: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store1_x_q[1] : store1_x_q[0]);
+      4'd3: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store1_x_q[3] : store1_x_q[2]);
+      4'd4: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store4_x_q[2] : store4_x_q[1]);
+      4'd5: lane_value[0] = ((store_sequence[1:0] == 2'd3) ? store3_x_q[3] : (store_sequence[1:0] == 2'd2) ? store3_x_q[2] : (store_sequence[1:0] == 2'd1) ? store3_x_q[1] : store3_x_q[0]);
+      4'd6: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store5_x_q[1] : store5_x_q[0]);
+      4'd7: lane_value[0] = store1_x_q[6];
+      4'd8: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store7_x_q[1] : store7_x_q[0]);
+      4'd9: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store1_x_q[5] : store1_x_q[4]);
+      4'd10: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store2_x_q[1] : store2_x_q[0]);
+      4'd11: lane_value[0] = store3_x_q[4];
+      4'd12: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store7_x_q[3] : store7_x_q[2]);
+      4'd13: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store2_x_q[3] : store2_x_q[2]);
+      4'd14: lane_value[0] = store0_x_q[0];
+      4'd15: lane_value[0] = ((store_sequence[0:0] == 1'd1) ? store6_x_q[1] : store6_x_q[0]);
       default: lane_value[0] = '0;
     endcase
   end
@@ -1367,21 +1216,21 @@ module mud_qr_schedule #(
   always_comb begin
     case (store_lane1_select)
       4'd0: lane_value[1] = 18'd0;
-      4'd1: lane_value[1] = store2_x_q[8];
-      4'd2: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store7_x_q[5] : store7_x_q[4]);
-      4'd3: lane_value[1] = store4_x_q[4];
-      4'd4: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store6_x_q[9] : store6_x_q[8]);
-      4'd5: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store0_x_q[9] : store0_x_q[8]);
-      4'd6: lane_value[1] = ((store_sequence[1:0] == 2'd3) ? store0_x_q[3] : (store_sequence[1:0] == 2'd2) ? store0_x_q[2] : (store_sequence[1:0] == 2'd1) ? store0_x_q[1] : store0_x_q[0]);
-      4'd7: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store4_x_q[3] : store4_x_q[2]);
-      4'd8: lane_value[1] = store1_x_q[6];
-      4'd9: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store5_x_q[7] : store5_x_q[6]);
-      4'd10: lane_value[1] = ((store_sequence[1:0] == 2'd3) ? store7_x_q[3] : (store_sequence[1:0] == 2'd2) ? store7_x_q[2] : (store_sequence[1:0] == 2'd1) ? store7_x_q[1] : store7_x_q[0]);
-      4'd11: lane_value[1] = store7_x_q[16];
-      4'd12: lane_value[1] = store3_x_q[9];
-      4'd13: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store0_x_q[11] : store0_x_q[10]);
-      4'd14: lane_value[1] = ((store_sequence[1:0] == 2'd3) ? store0_x_q[7] : (store_sequence[1:0] == 2'd2) ? store0_x_q[6] : (store_sequence[1:0] == 2'd1) ? store0_x_q[5] : store0_x_q[4]);
-      4'd15: lane_value[1] = store5_x_q[17];
+      4'd1: lane_value[1] = store2_x_q[4];
+      4'd2: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store7_x_q[9] : store7_x_q[8]);
+      4'd3: lane_value[1] = store4_x_q[5];
+      4'd4: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store6_x_q[3] : store6_x_q[2]);
+      4'd5: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store0_x_q[10] : store0_x_q[9]);
+      4'd6: lane_value[1] = ((store_sequence[1:0] == 2'd3) ? store0_x_q[4] : (store_sequence[1:0] == 2'd2) ? store0_x_q[3] : (store_sequence[1:0] == 2'd1) ? store0_x_q[2] : store0_x_q[1]);
+      4'd7: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store4_x_q[4] : store4_x_q[3]);
+      4'd8: lane_value[1] = store1_x_q[7];
+      4'd9: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store5_x_q[3] : store5_x_q[2]);
+      4'd10: lane_value[1] = ((store_sequence[1:0] == 2'd3) ? store7_x_q[7] : (store_sequence[1:0] == 2'd2) ? store7_x_q[6] : (store_sequence[1:0] == 2'd1) ? store7_x_q[5] : store7_x_q[4]);
+      4'd11: lane_value[1] = store7_x_q[10];
+      4'd12: lane_value[1] = store3_x_q[5];
+      4'd13: lane_value[1] = ((store_sequence[0:0] == 1'd1) ? store0_x_q[12] : store0_x_q[11]);
+      4'd14: lane_value[1] = ((store_sequence[1:0] == 2'd3) ? store0_x_q[8] : (store_sequence[1:0] == 2'd2) ? store0_x_q[7] : (store_sequence[1:0] == 2'd1) ? store0_x_q[6] : store0_x_q[5]);
+      4'd15: lane_value[1] = store5_x_q[4];
       default: lane_value[1] = '0;
     endcase
   end
@@ -1389,21 +1238,18 @@ module mud_qr_schedule #(
   always_comb begin
     case (store_lane2_select)
       4'd0: lane_value[2] = 18'd0;
-      4'd1: lane_value[2] = store5_x_q[8];
-      4'd2: lane_value[2] = store1_x_q[6];
-      4'd3: lane_value[2] = store7_x_q[10];
-      4'd4: lane_value[2] = store3_x_q[4];
-      4'd5: lane_value[2] = store6_x_q[13];
-      4'd6: lane_value[2] = store0_x_q[12];
-      4'd7: lane_value[2] = ((store_sequence[1:0] == 2'd3) ? store6_x_q[7] : (store_sequence[1:0] == 2'd2) ? store6_x_q[6] : (store_sequence[1:0] == 2'd1) ? store6_x_q[5] : store6_x_q[4]);
+      4'd1: lane_value[2] = store5_x_q[5];
+      4'd2: lane_value[2] = store1_x_q[8];
+      4'd3: lane_value[2] = store7_x_q[11];
+      4'd4: lane_value[2] = store3_x_q[6];
+      4'd5: lane_value[2] = store6_x_q[12];
+      4'd6: lane_value[2] = store0_x_q[13];
+      4'd7: lane_value[2] = ((store_sequence[1:0] == 2'd3) ? store6_x_q[11] : (store_sequence[1:0] == 2'd2) ? store6_x_q[10] : (store_sequence[1:0] == 2'd1) ? store6_x_q[9] : store6_x_q[8]);
       4'd8: lane_value[2] = store4_x_q[6];
-      4'd9: lane_value[2] = store5_x_q[12];
-      4'd10: lane_value[2] = ((store_sequence[1:0] == 2'd3) ? store6_x_q[3] : (store_sequence[1:0] == 2'd2) ? store6_x_q[2] : (store_sequence[1:0] == 2'd1) ? store6_x_q[1] : store6_x_q[0]);
-      4'd11: lane_value[2] = store2_x_q[14];
-      4'd12: lane_value[2] = ((store_sequence[1:0] == 2'd3) ? store5_x_q[3] : (store_sequence[1:0] == 2'd2) ? store5_x_q[2] : (store_sequence[1:0] == 2'd1) ? store5_x_q[1] : store5_x_q[0]);
-      4'd13: lane_value[2] = store4_x_q[10];
-      4'd14: lane_value[2] = ((store_sequence[1:0] == 2'd3) ? store2_x_q[3] : (store_sequence[1:0] == 2'd2) ? store2_x_q[2] : (store_sequence[1:0] == 2'd1) ? store2_x_q[1] : store2_x_q[0]);
-      4'd15: lane_value[2] = store2_x_q[10];
+      4'd9: lane_value[2] = ((store_sequence[1:0] == 2'd3) ? store6_x_q[7] : (store_sequence[1:0] == 2'd2) ? store6_x_q[6] : (store_sequence[1:0] == 2'd1) ? store6_x_q[5] : store6_x_q[4]);
+      4'd10: lane_value[2] = store2_x_q[9];
+      4'd11: lane_value[2] = ((store_sequence[1:0] == 2'd3) ? store5_x_q[9] : (store_sequence[1:0] == 2'd2) ? store5_x_q[8] : (store_sequence[1:0] == 2'd1) ? store5_x_q[7] : store5_x_q[6]);
+      4'd12: lane_value[2] = ((store_sequence[1:0] == 2'd3) ? store2_x_q[8] : (store_sequence[1:0] == 2'd2) ? store2_x_q[7] : (store_sequence[1:0] == 2'd1) ? store2_x_q[6] : store2_x_q[5]);
       default: lane_value[2] = '0;
     endcase
   end
