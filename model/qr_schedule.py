@@ -218,7 +218,6 @@ class Schedule:
             assert value['reads'], name
             value['last'] = max(t for t, _ in value['reads'])
 
-    # register allocation per producing engine port
     def allocate(self):
         # registers are shared only among values with the same producing port and the same readers,
         # so every reading port sees few distinct registers
@@ -288,13 +287,10 @@ class Schedule:
         return result
 
 
+# One channel row is packed on a ring of period / 4 cycles. The four rows of a subcarrier are spaced
+# by an odd multiple of the ring, so each ring position stands for four phases of the period, one per
+# row, and a row packed without overload packs the whole period.
 class RowTemplate:
-    """Groups of one channel row placed on a ring of period / 4 cycles.
-
-    The four rows of a subcarrier are spaced by a row offset that is an odd multiple of the ring,
-    so each ring position stands for four phases of the period, one per row, and a packing of
-    one row without overload is a packing of the whole period."""
-
     def __init__(self, symbols, engines, ring, node_limit=4000000):
         self.symbols = symbols
         self.engines = engines
@@ -503,7 +499,6 @@ def merge(into, claims):
 def transition_gap(old, new):
     # old train ends with sequence -1 at time 0; new train starts at gap with sequence 0
     members = old.ages + 2
-    horizon = old.span + new.span + 8 * new.period
     base = members * old.period
     old_claims = {}
     for m in range(members):
@@ -525,8 +520,8 @@ class StartRule:
         self.tables = tables
         self.gaps = gaps
 
-    def run(self, sequence, stall=None, bubbles=None):
-        # sequence of symbol counts, one per PRB; returns start times and units
+    def run(self, sequence, bubbles=None):
+        # one symbol count per PRB; start times as the hardware rule gives them
         units = {u: {'phase': 0, 'since': 10 ** 6} for u in self.tables}
         starts = []
         time = 0
@@ -545,13 +540,12 @@ class StartRule:
                     allowed = False
             if bubbles is not None and bubbles.random() < 0.1:
                 allowed = False
-            for u, s in units.items():
-                tu = self.tables[u]
-                s['since'] += 1
-                if u == unit:
-                    s['phase'] = next_phase
+            for other, other_state in units.items():
+                other_state['since'] += 1
+                if other == unit:
+                    other_state['phase'] = next_phase
                 else:
-                    s['phase'] = (s['phase'] + 1) % tu.period
+                    other_state['phase'] = (other_state['phase'] + 1) % self.tables[other].period
             time += 1
             if allowed:
                 state['since'] = 0

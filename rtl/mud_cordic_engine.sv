@@ -1,5 +1,5 @@
 module mud_cordic_engine #(
-  parameter int unsigned NUM_ENGINES = 7,
+  parameter int unsigned NUM_ENGINES = 8,
   localparam int unsigned SOURCE_BITS = $clog2(NUM_ENGINES)
 ) (
   input  logic                   clk,
