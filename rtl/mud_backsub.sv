@@ -136,6 +136,15 @@ module mud_backsub
   logic [7:0]         rb_code [2];
   logic signed [17:0] rb_real [2][16];
 
+  // observation staging buffer
+  logic [1:0]         zs_state;
+  logic               zs_rb;
+  logic               zs_parity;
+  logic               zs_first;
+  logic               zs_last;
+  logic               zs_subcarrier_last;
+  logic signed [17:0] zs_real [8];
+
   // observation buffers, double buffered by resource element
   logic [1:0]         zb_state [2];
   logic               zb_rb [2];
@@ -271,7 +280,7 @@ module mud_backsub
   assign z_symbols = table_symbols[z_parity];
   assign z_next_word = z_busy ? z_word : first_z_word(z_symbol);
   assign z_want = z_busy
-                | ((zb_state[z_buffer] == FREE)
+                | ((zs_state == FREE)
                  & (rb_state[z_rb] != FREE)
                  & (rb_subcarrier[z_rb] == z_subcarrier)
                  & (rb_parity[z_rb] == z_parity));
@@ -280,6 +289,11 @@ module mud_backsub
 
   logic load_z;
   logic load_r;
+  logic z_copy;
+
+  // Observations are read one RE ahead into the staging buffer, so reads held by factor-bank writes
+  // cost no step. Staging is copied into the step buffer that frees next, which keeps the step selects two-way.
+  assign z_copy = (zs_state == FULL) & (zb_state[z_buffer] == FREE);
 
   // R words may issue only every other cycle, so observation words fill the gaps
   assign load_r = request_load & r_want;
@@ -515,6 +529,7 @@ module mud_backsub
         zb_state[i] <= FREE;
         lane_valid[i] <= 1'b0;
       end
+      zs_state <= FREE;
       hold_valid <= 1'b0;
       ls_valid <= 1'b0;
     end else begin
@@ -552,13 +567,12 @@ module mud_backsub
         request_bank <= table_bank[z_parity];
         request_subcarrier <= z_subcarrier;
         request_word <= z_next_word;
-        request_buffer <= z_buffer;
         request_symbol <= z_symbol;
         request_end <= z_group_end;
         request_slot_last <= z_group_end & z_prb_symbol_last & rb_r_issued[z_rb];
 
         if (!z_busy) begin
-          zb_state[z_buffer] <= FILLING;
+          zs_state <= FILLING;
         end
 
         if (z_group_end && z_prb_symbol_last) begin
@@ -567,7 +581,6 @@ module mud_backsub
 
         if (z_group_end) begin
           z_busy <= 1'b0;
-          z_buffer <= ~z_buffer;
           if (z_prb_symbol_last) begin
             z_symbol <= '0;
             z_rb <= ~z_rb;
@@ -643,7 +656,13 @@ module mud_backsub
 
       // buffer states
       if (arrive_z && flight_end[1]) begin
-        zb_state[flight_buffer[1]] <= FULL;
+        zs_state <= FULL;
+      end
+
+      if (z_copy) begin
+        zs_state <= FREE;
+        zb_state[z_buffer] <= FULL;
+        z_buffer <= ~z_buffer;
       end
 
       if (lane_valid[1] && lane_index[1] == 4'd15) begin
@@ -718,51 +737,72 @@ module mud_backsub
     assign rb_code[buffer] = code;
   end
 
+  // observation staging
+  logic zs_start;
+  logic zs_tag_clk;
+
+  assign zs_start = load_z & ~z_busy;
+
+  mud_clock_gate u_gate_zs (
+    .clk         (clk),
+    .enable      (advance & zs_start),
+    .test_enable (scan_en),
+    .gated_clk   (zs_tag_clk)
+  );
+
+  always_ff @(posedge zs_tag_clk) begin
+    zs_rb <= z_rb;
+    zs_parity <= z_parity;
+    zs_first <= (z_subcarrier == 4'd0) & (z_symbol == 2'd0);
+    zs_last <= (z_subcarrier == 4'd11) & z_prb_symbol_last;
+    zs_subcarrier_last <= z_prb_symbol_last;
+  end
+
+  for (genvar slot_index = 0; slot_index < 8; slot_index++) begin : g_zs_real
+    logic               real_clk;
+    logic signed [17:0] value;
+
+    mud_clock_gate u_gate_real (
+      .clk         (clk),
+      .enable      (advance & arrive_z & arrive_z_hit[slot_index]),
+      .test_enable (scan_en),
+      .gated_clk   (real_clk)
+    );
+
+    always_ff @(posedge real_clk) begin
+      value <= arrive_z_value[slot_index];
+    end
+
+    assign zs_real[slot_index] = value;
+  end
+
   // observation buffers
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_zb
-    logic               start;
     logic               tag_clk;
     logic               rb;
     logic               parity;
     logic               first;
     logic               last;
     logic               subcarrier_last;
-
-    assign start = load_z & ~z_busy & (z_buffer == buffer[0]);
+    logic signed [17:0] value [8];
 
     mud_clock_gate u_gate_zb (
       .clk         (clk),
-      .enable      (advance & start),
+      .enable      (advance & z_copy & (z_buffer == buffer[0])),
       .test_enable (scan_en),
       .gated_clk   (tag_clk)
     );
 
     always_ff @(posedge tag_clk) begin
-      rb <= z_rb;
-      parity <= z_parity;
-      first <= (z_subcarrier == 4'd0) & (z_symbol == 2'd0);
-      last <= (z_subcarrier == 4'd11) & z_prb_symbol_last;
-      subcarrier_last <= z_prb_symbol_last;
+      rb <= zs_rb;
+      parity <= zs_parity;
+      first <= zs_first;
+      last <= zs_last;
+      subcarrier_last <= zs_subcarrier_last;
+      value <= zs_real;
     end
 
-    for (genvar slot_index = 0; slot_index < 8; slot_index++) begin : g_real
-      logic               real_clk;
-      logic signed [17:0] value;
-
-      mud_clock_gate u_gate_real (
-        .clk         (clk),
-        .enable      (advance & arrive_z & (flight_buffer[1] == buffer[0]) & arrive_z_hit[slot_index]),
-        .test_enable (scan_en),
-        .gated_clk   (real_clk)
-      );
-
-      always_ff @(posedge real_clk) begin
-        value <= arrive_z_value[slot_index];
-      end
-
-      assign zb_real[buffer][slot_index] = value;
-    end
-
+    assign zb_real[buffer] = value;
     assign zb_rb[buffer] = rb;
     assign zb_parity[buffer] = parity;
     assign zb_first[buffer] = first;
