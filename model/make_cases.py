@@ -143,6 +143,19 @@ class Case:
     def prb(self, prb):
         return self.packet(prb.beats(), prb=prb)
 
+    # the COMMIT record goes right after the first beat, and the PRB may take either set
+    def racing_prb(self, prb, commit):
+        beats = prb.beats()
+        sequence = self.sequence
+        self.records.append(model.beat_record(beats[0], True, False, sequence))
+        self.records.append(commit)
+        for index in range(1, len(beats)):
+            self.records.append(model.beat_record(beats[index], False, index == len(beats) - 1, sequence))
+        self.prbs[sequence] = prb
+        self.sequence += 1
+        self.racing.add(sequence)
+        return sequence
+
     def stray(self, beats, sequence):
         for index, data in enumerate(beats):
             self.records.append(model.beat_record(data, False, index == len(beats) - 1, sequence))
@@ -155,6 +168,10 @@ class Case:
             return []
         beats = model.process_stream(self.records, (), self.ring_resets)
         return [beat for beat in beats if beat["seq"] in self.racing]
+
+
+def timed_commit(offset, period_ns):
+    return model.commit_record() | (period_ns << 40) | (1 << 32) | ((offset & 0xFFFF) << 16)
 
 
 def case_workload():
@@ -174,6 +191,12 @@ def case_backpressure():
     case.configure(4, modulation_byte, 0x18)
     for _ in range(6):
         case.prb(make_prb(rng, 4, 4, modulation_byte, 0.05))
+
+    # fewer layers and symbol counts that change from PRB to PRB
+    for layers, modulation_byte, symbol_counts in ((3, 0x39, (3, 1, 2)), (1, 0x02, (2, 4, 1)), (2, 0x0D, (1, 3, 4))):
+        case.configure(layers, modulation_byte, 0x14)
+        for symbols in symbol_counts:
+            case.prb(make_prb(rng, symbols, layers, modulation_byte, 0.05))
     return case
 
 
@@ -246,16 +269,7 @@ def case_config():
     case.write(model.REG_LAYERS, 2)
     case.write(model.REG_MODULATION, 0x0A)
     case.write(model.REG_LLR_SCALE, 0x0C)
-    racing = make_prb(rng, 2, 2, 0x0A, 0.06)
-    beats = racing.beats()
-    sequence = case.sequence
-    case.records.append(model.beat_record(beats[0], True, False, sequence))
-    case.commit()
-    for index in range(1, len(beats)):
-        case.records.append(model.beat_record(beats[index], False, index == len(beats) - 1, sequence))
-    case.prbs[sequence] = racing
-    case.sequence += 1
-    case.racing.add(sequence)
+    case.racing_prb(make_prb(rng, 2, 2, 0x0A, 0.06), model.commit_record())
     case.prb(make_prb(rng, 2, 2, 0x0A, 0.06))
 
     # write, write, commit with the stream idle, then a commit of unchanged shadows
@@ -266,6 +280,18 @@ def case_config():
     case.prb(make_prb(rng, 1, 4, 0xFF, 0.03))
     case.commit()
     case.prb(make_prb(rng, 1, 4, 0xFF, 0.03))
+
+    # A COMMIT swept across the snapshot handshake of one PRB after another, first at the nominal
+    # clocks and then with the core clock at 40 ns. Neighbouring sets differ in the layer count and
+    # in the modulation of every layer, so a PRB that mixed two sets would match neither listing.
+    sets = ((2, 0x0A, 0x0C), (4, 0x9C, 0x14), (3, 0x27, 0x10), (1, 0x01, 0x1C))
+    sweep = [(offset, 0) for offset in range(-6, 5)] + [(offset, 40) for offset in range(-4, 30, 2)]
+    for index, (offset, period) in enumerate(sweep):
+        layers, modulation_byte, llr_scale = sets[index % len(sets)]
+        case.write(model.REG_LAYERS, layers)
+        case.write(model.REG_MODULATION, modulation_byte)
+        case.write(model.REG_LLR_SCALE, llr_scale)
+        case.racing_prb(make_prb(rng, 1, layers, modulation_byte, 0.06), timed_commit(offset, period))
     return case
 
 
@@ -436,7 +462,92 @@ def case_extremes():
     case.write(model.REG_LLR_SCALE, 0x00)
     case.commit()
     case.prb(make_prb(rng, 1, 4, 0x00, 0.05))
+
+    # rounding ties on every term, mostly positive ones on the second term of 16QAM
+    prb, scale = tie_prb(rng, 1, 4, ((1, True), (1, True), (0, True), (1, True), (0, False), (1, False)))
+    case.configure(1, 0x55, scale)
+    case.prb(prb)
+    prb, scale = tie_prb(rng, 3, 2, ((1, True), (2, True), (3, True), (1, False), (2, False), (3, False)))
+    case.configure(1, 0xFF, scale)
+    case.prb(prb)
     return case
+
+
+# Exact rounding ties of the LLR products. One layer on a channel that is the same on every
+# subcarrier fixes u, the weight and scale make g a power of two, and each received vector is
+# searched so that the observation at position 3 gives an LLR term t with t * g halfway between
+# two LLR values.
+TIE_CHANNEL = ((3000, 1500), (-2000, 2500), (1800, -2600), (-2800, -1200))
+TIE_SIGMA = 205
+TIE_GAIN = 1 << 17
+
+
+def single_layer_channel(column):
+    return [[column[row] if c == 0 else (0, 0) for c in range(4)] for row in range(4)]
+
+
+def tie_weight(u, gain):
+    for scale in range(255, 0, -1):
+        for exponent in range(16):
+            mantissa = round(gain * (1 << 20) / (u * scale * (1 << exponent)))
+            if 1 <= mantissa <= 0xFFFF and model.rhaz(u * mantissa * scale * (1 << exponent), 20) == gain:
+                return mantissa, exponent, scale
+    raise ValueError("no weight gives a gain of %d at u = %d" % (gain, u))
+
+
+def tie_observations(u, gain, code):
+    half = 1 << 23
+    found = {}
+    span = (2 << code) * u
+    for value in range(-span, span + 1):
+        for d, term in enumerate(model.llr_terms(value, u, code)):
+            product = term * gain
+            if product % (1 << 24) == half and abs(model.rhaz(product, 24)) <= model.LLR_MAX:
+                found.setdefault((d, product > 0), []).append(value)
+    return found
+
+
+def tie_vectors(column, sigma, targets, rng):
+    norm = math.sqrt(sum(re * re + im * im for re, im in column))
+    h = [complex(*entry) for entry in column]
+    strongest = max(range(4), key=lambda row: abs(h[row]))
+    _, h_perm = model.sort_columns(single_layer_channel(column), 1)
+    vectors = [[complex(*target) * h[row] / norm for row in range(4)] for target in targets]
+    for attempt in range(200):
+        quantized = [[(round(value.real), round(value.imag)) for value in vector] for vector in vectors]
+        _, z = model.qr_subcarrier(h_perm, quantized, sigma, len(targets))
+        errors = [complex(*targets[s]) - complex(*z[3][s]) for s in range(len(targets))]
+        if not any(errors):
+            return quantized
+
+        # Newton step on one row, with a random nudge once it starts to cycle on the rounding
+        for s, error in enumerate(errors):
+            if error:
+                row = strongest if attempt < 20 else rng.randrange(4)
+                step = error * norm / h[row].conjugate()
+                if attempt >= 10:
+                    step += complex(rng.choice((-1, 0, 1)), rng.choice((-1, 0, 1)))
+                vectors[s] = [complex(*value) for value in quantized[s]]
+                vectors[s][row] += step
+    raise ValueError("no received vector found for %s" % (targets,))
+
+
+def tie_prb(rng, code, symbols, kinds):
+    h_perm = model.sort_columns(single_layer_channel(TIE_CHANNEL), 1)[1]
+    r, _ = model.qr_subcarrier(h_perm, [[(0, 0)] * 4], TIE_SIGMA, 1)
+    u = model.rhaz(r[3][3] * model.MOD_SCALE[code], 16)
+    weight_mant, weight_exp, scale = tie_weight(u, TIE_GAIN)
+    values = tie_observations(u, TIE_GAIN, code)
+    h_list = [single_layer_channel(TIE_CHANNEL)] * model.SUBCARRIERS
+    y_list = []
+    index = 0
+    for _ in range(model.SUBCARRIERS):
+        targets = []
+        for _ in range(symbols):
+            targets.append(tuple(rng.choice(values[kinds[(index + k) % len(kinds)]]) for k in range(2)))
+            index += 1
+        y_list.append(tie_vectors(TIE_CHANNEL, TIE_SIGMA, targets, rng))
+    return Prb(h_list, y_list, (TIE_SIGMA, weight_mant, weight_exp, symbols)), scale
 
 
 CASES = (case_workload, case_backpressure, case_slot4441, case_symbols, case_layers, case_config,

@@ -19,6 +19,8 @@ module mud_tb;
   localparam logic [7:0] REG_COMMIT = 8'h03;
   localparam logic [7:0] REG_STATUS = 8'h04;
   localparam logic [7:0] REG_UNUSED = 8'h05;
+  localparam logic [7:0] ALIASES [12] = '{8'h80, 8'h81, 8'h82, 8'h83, 8'h84, 8'h40, 8'h20, 8'h10,
+                                          8'h08, 8'hc2, 8'h9f, 8'hff};
 
   localparam int KIND_BEAT = 0;
   localparam int KIND_WRITE = 1;
@@ -27,6 +29,7 @@ module mud_tb;
 
   // clocks and resets
   real clk_period = 0.9042;
+  real clk_nominal = 0.9042;
   real ring_period = 10.0;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -97,6 +100,7 @@ module mud_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    clk_nominal = clk_period;
     void'($value$plusargs("ring_period_ns=%f", ring_period));
     case_dir = {"tests/cases/", test_name, "/"};
     void'($value$plusargs("cases=%s", case_dir));
@@ -355,6 +359,12 @@ module mud_tb;
   bit prb_done [MAX_PRB];
   bit prb_dropped [MAX_PRB];
   bit prb_took_alt [MAX_PRB];
+  bit commit_timed [MAX_PRB];
+  bit commit_early [MAX_PRB];
+  real commit_cycles [MAX_PRB];
+  real commit_period [MAX_PRB];
+  int timed_old = 0;
+  int timed_new = 0;
   realtime first_time [MAX_PRB];
   realtime last_time [MAX_PRB];
   int input_sequence = -1;
@@ -365,6 +375,8 @@ module mud_tb;
       prb_done[i] = 1'b0;
       prb_dropped[i] = 1'b0;
       prb_took_alt[i] = 1'b0;
+      commit_timed[i] = 1'b0;
+      commit_early[i] = 1'b0;
       first_time[i] = 0.0;
       last_time[i] = 0.0;
     end
@@ -431,10 +443,13 @@ module mud_tb;
       prbs_completed++;
       if (prb_took_alt[prb])
         $display("bench: PRB %0d matched out_alt.hex", prb);
+      if (commit_timed[prb])
+        report_timed_commit(prb);
       head++;
       start_prb();
       prb_finished(prb);
     end
+    check_stall_point();
   endfunction
 
   bit head_started = 1'b0;
@@ -510,6 +525,8 @@ module mud_tb;
         progress_cycles = 0;
       if (core_reset_acted && m_axis_tvalid && m_axis_tready) begin
         progress_cycles = 0;
+        if (m_axis_tuser[4])
+          aligned_start = 1'b1;
         check_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
       end
     end
@@ -525,19 +542,38 @@ module mud_tb;
     return (stop - start) / clk_period;
   endfunction
 
+  // The steady window runs from the first beat of PRB 2 to the last beat of PRB 11. The stall
+  // starts halfway through the output of PRB 12, with the PRBs behind it in the array and the ingest.
+  localparam int WINDOW_FIRST = 2;
+  localparam int WINDOW_LAST = 11;
+  localparam int STALL_PRB = 12;
+  localparam int STALL_CYCLES = 2048;
+
   function automatic void prb_finished(input int prb);
     int elements;
     real cycles;
-    if (test_name == "workload" && prb_total >= 5 && prb == prb_order[prb_total - 2]) begin
+    if (test_name == "workload" && prb_total > STALL_PRB + 2 && prb == prb_order[WINDOW_LAST]) begin
       elements = 0;
-      for (int k = 2; k <= prb_total - 2; k++)
+      for (int k = WINDOW_FIRST; k <= WINDOW_LAST; k++)
         elements += 12 * prb_symbols[prb_order[k]];
-      cycles = cycles_between(first_time[prb_order[2]], last_time[prb]) + 1.0;
-      $display("FIGURE full_start_ns %0.3f", first_time[prb_order[2]]);
+      cycles = cycles_between(first_time[prb_order[WINDOW_FIRST]], last_time[prb]) + 1.0;
+      $display("FIGURE full_start_ns %0.3f", first_time[prb_order[WINDOW_FIRST]]);
       $display("FIGURE full_end_ns %0.3f", last_time[prb]);
       $display("FIGURE cycles_per_re %0.3f", cycles / elements);
-      $display("bench: steady window of %0d PRBs, %0d REs in %0.0f cycles", prb_total - 3, elements, cycles);
+      $display("bench: steady window of %0d PRBs, %0d REs in %0.0f cycles", WINDOW_LAST - WINDOW_FIRST + 1,
+               elements, cycles);
+    end
+  endfunction
+
+  function automatic void check_stall_point();
+    int prb;
+    if (test_name != "workload" || stall_request || head >= prb_total || prb_total <= STALL_PRB + 2)
+      return;
+    prb = prb_order[head];
+    if (prb == prb_order[STALL_PRB] && beat_index == exp_beats[prb] / 2) begin
       stall_request = 1'b1;
+      $display("bench: stall requested in PRB %0d at beat %0d, first beat of PRB %0d taken", prb, beat_index,
+               input_sequence);
     end
   endfunction
 
@@ -590,12 +626,35 @@ module mud_tb;
   bit ready_level = 1'b1;
   int sweep_left = 0;
 
+  // Drops of 1, 2 and 3 cycles at every phase of the 12-cycle RE slot, counted from the first beat
+  // of a PRB. Drop j starts 24 j + j % 12 cycles after that beat and lasts 1 + j / 12 cycles.
+  localparam int ALIGNED_DROPS = 36;
+  localparam int ALIGNED_SPACING = 24;
+  bit aligned_start = 1'b0;
+  int aligned_cycle = -1;
+  int aligned_sweeps = 0;
+
   always @(posedge clk) begin
     #0.001;
+    if (random_ready && aligned_start && aligned_cycle < 0) begin
+      aligned_cycle = 0;
+      aligned_sweeps++;
+    end
+    aligned_start = 1'b0;
+
     if (stall_active) begin
       m_axis_tready = 1'b0;
     end else if (random_ready) begin
-      if (sweep_left > 0) begin
+      if (aligned_cycle >= 0) begin
+        int drop;
+        int offset;
+        drop = aligned_cycle / ALIGNED_SPACING;
+        offset = aligned_cycle % ALIGNED_SPACING - drop % 12;
+        m_axis_tready = !(offset >= 0 && offset <= drop / 12);
+        aligned_cycle++;
+        if (aligned_cycle == ALIGNED_DROPS * ALIGNED_SPACING)
+          aligned_cycle = -1;
+      end else if (sweep_left > 0) begin
         // one-cycle drops every 13 cycles walk across every phase of the 12- and 48-cycle schedules
         m_axis_tready = (sweep_left % 13) != 0;
         sweep_left--;
@@ -640,6 +699,8 @@ module mud_tb;
   // ring model
   logic [23:0] ring_expect [RING_SLOTS];
   logic [23:0] ring_mask [RING_SLOTS];
+  realtime ring_return_time [RING_SLOTS];
+  realtime frame_start_time = 0.0;
   int ring_sent = 0;
   int ring_returned = 0;
   int ring_dropped_from = 0;
@@ -727,6 +788,7 @@ module mud_tb;
     slot = ring_returned % RING_SLOTS;
     if (((frame ^ ring_expect[slot]) & ring_mask[slot]) != 0)
       fail($sformatf("ring frame %0d: got %s, expected %s", ring_returned, frame_text(frame), frame_text(ring_expect[slot])));
+    ring_return_time[slot] = frame_start_time;
     ring_returned++;
   endfunction
 
@@ -760,6 +822,7 @@ module mud_tb;
 
     if (ring_reset_acted && ring_out_valid && ring_out_ready) begin
       if (ring_out_first) begin
+        frame_start_time = $realtime - ring_period / 2.0;
         if (rx_count != 0) begin
           if (ring_cut_allowed)
             $display("bench: partial ring frame of %0d bytes dropped after the ring reset", rx_count);
@@ -1047,6 +1110,86 @@ module mud_tb;
     s_axis_tvalid = 1'b0;
   endtask
 
+  // timed COMMIT
+  // A COMMIT record with bit 32 set that follows a first beat races that beat. Bits [31:16] hold the
+  // ring cycles from offering the beat to sending the frame (negative: the frame goes first), and a
+  // nonzero [47:40] runs the core clock at that period in ns through the handshake.
+  function automatic bit is_timed_commit(input logic [143:0] record);
+    return int'(record[143:140]) == KIND_COMMIT && record[32];
+  endfunction
+
+  function automatic void report_timed_commit(input int prb);
+    $display("bench: PRB %0d took the %s set, COMMIT %0.1f cycles after its first beat at a core clock of %0.3f ns",
+             prb, prb_took_alt[prb] ? "old" : "new", commit_cycles[prb], commit_period[prb]);
+    if (prb_took_alt[prb])
+      timed_old++;
+    else
+      timed_new++;
+    if (commit_early[prb] && prb_took_alt[prb])
+      fail($sformatf("PRB %0d took the old set, but the COMMIT took effect before its first beat was accepted", prb));
+  endfunction
+
+  task automatic send_timed_first(input logic [143:0] record, input logic [143:0] commit);
+    int offset;
+    int number;
+    int waited;
+    int prb;
+    realtime accepted;
+    realtime effect;
+    offset = int'($signed(commit[31:16]));
+    prb = int'(record[139:130]);
+
+    waited = 0;
+    while (!s_axis_tready && waited < 20000) begin
+      core_step();
+      waited++;
+    end
+    if (commit[47:40] != 0) begin
+      clk_period = real'(commit[47:40]);
+      repeat (2) core_step();
+    end
+
+    ring_acquire();
+    fork
+      begin
+        if (offset > 0)
+          repeat (offset) begin
+            @(posedge ring_clk);
+            #0.001;
+          end
+        ring_send({8'h00, REG_COMMIT, 8'h00}, forwarded({8'h00, REG_COMMIT, 8'h00}), 24'hffffff, number);
+      end
+      begin
+        if (offset < 0)
+          repeat (-offset) begin
+            @(posedge ring_clk);
+            #0.001;
+          end
+        core_step();
+        offer_beat(record);
+        forever begin
+          @(negedge clk);
+          if (s_axis_tready)
+            break;
+        end
+        accepted = $realtime + clk_period / 2.0;
+        note_first_beat(record);
+        core_step();
+        s_axis_tvalid = 1'b0;
+      end
+    join
+    ring_lock = 1'b0;
+    ring_wait(number);
+    effect = ring_return_time[number % RING_SLOTS];
+
+    commit_timed[prb] = 1'b1;
+    commit_early[prb] = effect < accepted;
+    commit_cycles[prb] = (effect - accepted) / clk_period;
+    commit_period[prb] = clk_period;
+    repeat (20) core_step();
+    clk_period = clk_nominal;
+  endtask
+
   function automatic int next_packet(input int index);
     int i;
     i = index;
@@ -1140,7 +1283,14 @@ module mud_tb;
       end
 
       case (int'(record[143:140]))
-        KIND_BEAT: send_beat(record);
+        KIND_BEAT: begin
+          if (record[128] && record_index < in_count && is_timed_commit(in_mem[record_index + 1])) begin
+            send_timed_first(record, in_mem[record_index + 1]);
+            record_index++;
+          end else begin
+            send_beat(record);
+          end
+        end
         KIND_WRITE: begin
           ring_write(record[15:8], record[7:0]);
           core_step();
@@ -1168,16 +1318,30 @@ module mud_tb;
   end
 
   // workload stall window
+  // Both streams stop at once. A beat already offered stays offered until it is taken, as the
+  // stream protocol requires, and no further beat is offered until the stall ends.
+  int stall_input_transfers = 0;
+
+  always @(negedge clk)
+    if (stall_active && s_axis_tvalid && s_axis_tready)
+      stall_input_transfers++;
+
   initial begin
     wait (stall_request);
     pause_request = 1'b1;
-    while (s_axis_tvalid)
-      core_step();
     stall_active = 1'b1;
+    core_step();
+
+    // the window is meant for a full pipeline, with the array and the ingest busy behind the output
+    if (head >= prb_total || input_sequence < prb_order[head] + 2)
+      fail($sformatf("stall starts with the first beat of PRB %0d taken and PRB %0d at the output", input_sequence,
+                     head < prb_total ? prb_order[head] : -1));
     repeat (64) core_step();
     $display("FIGURE stall_start_ns %0.3f", $realtime);
-    repeat (2048) core_step();
+    repeat (STALL_CYCLES) core_step();
     $display("FIGURE stall_end_ns %0.3f", $realtime);
+    $display("bench: stall with PRB %0d at the output, %0d input beats taken after it began, input beat %s",
+             prb_order[head], stall_input_transfers, s_axis_tvalid ? "still offered" : "not offered");
     stall_active = 1'b0;
     stall_done = 1'b1;
     pause_request = 1'b0;
@@ -1200,7 +1364,15 @@ module mud_tb;
     ring_write(REG_UNUSED, 8'ha5);
     ring_read_check(REG_STATUS, {6'b0, expect_dropped, 1'b0}, 8'hff);
     ring_read_check(REG_UNUSED, 8'h00, 8'hff);
+
+    // unused addresses whose low bits match a register
+    foreach (ALIASES[k])
+      ring_write(ALIASES[k], 8'(k + 1));
+    foreach (ALIASES[k])
+      ring_read_check(ALIASES[k], 8'h00, 8'hff);
     ring_read_check(REG_LAYERS, shadow_read(REG_LAYERS), 8'hff);
+    ring_read_check(REG_MODULATION, shadow_read(REG_MODULATION), 8'hff);
+    ring_read_check(REG_LLR_SCALE, shadow_read(REG_LLR_SCALE), 8'hff);
     repeat (200) core_step();
 
     if (test_name == "slot4441")
@@ -1208,8 +1380,11 @@ module mud_tb;
     if (test_name == "symbols")
       report_symbol_figures();
     $display("bench: %0d PRBs completed, %0d taken from out_alt.hex", prbs_completed, count_alt());
+    if (timed_old + timed_new > 0)
+      $display("bench: timed COMMIT sweep, %0d PRBs took the old set and %0d the new set", timed_old, timed_new);
     if (random_ready)
-      $display("bench: m_axis_tready low in %0d of %0d cycles, in %0d drops", ready_low_cycles, run_cycles, ready_drops);
+      $display("bench: m_axis_tready low in %0d of %0d cycles, in %0d drops, %0d aligned sweeps",
+               ready_low_cycles, run_cycles, ready_drops, aligned_sweeps);
     finish_run();
   end
 
