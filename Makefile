@@ -18,19 +18,23 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(SYNTH_THREADS)
 
+PLACE_TIMING_DRIVEN ?= 1
+
 # openroad stage: $(call stage,threads,log name,script)
-stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) openroad -exit -no_init -threads $(1) \
+stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) openroad -exit -no_init -threads $(1) \
 	-log $(BUILD)/logs/$(2).log $(3) > /dev/null
 
-.PHONY: ci ci-signoff ci-flow synth floorplan place early check-floorplan check-floorplan-fails image clean-flow FORCE
+.PHONY: ci ci-signoff ci-flow synth floorplan place early check-flow check-floorplan check-floorplan-fails image clean-flow FORCE
 
 ci: ci-signoff ci-flow
 
 ci-signoff:
 	signoff run signoff/mud.toml --only lock,design,bench
 
-# synthesis, floorplan, grid, scan and global placement, then the floorplan check and the early sign-off run
-ci-flow: check-floorplan-fails check-floorplan early
+# Synthesis, floorplan, grid, scan and global placement, then the flow and floorplan checks and the early
+# sign-off run. CI places without the timing-driven passes to stay near 20 minutes.
+ci-flow: PLACE_TIMING_DRIVEN = 0
+ci-flow: check-flow check-floorplan-fails check-floorplan early
 
 # Each stage depends on a hash of its inputs, which is rewritten only when their content changes, so a
 # stage reruns after a real edit and not after a touch or a fresh checkout.
@@ -76,6 +80,7 @@ $(BUILD)/scan_stitch.hash: $(BUILD)/2_3_scan_swap.odb flow/scan_stitch.tcl flow/
 $(BUILD)/3_1_scan_stitch.odb: $(BUILD)/scan_stitch.hash
 	$(call stage,$(PLACE_THREADS),3_1_scan_stitch,flow/scan_stitch.tcl)
 
+SETTINGS_global_place = timing driven $(PLACE_TIMING_DRIVEN)
 $(BUILD)/global_place.hash: $(BUILD)/3_1_scan_stitch.odb flow/global_place.tcl flow/libraries.tcl $(CONSTRAINTS)
 $(BUILD)/3_2_place_gp.odb: $(BUILD)/global_place.hash
 	$(call stage,$(PLACE_THREADS),3_2_place_gp,flow/global_place.tcl)
@@ -89,6 +94,10 @@ $(BUILD)/3_4_place_dp.odb: $(BUILD)/detail_place.hash
 	$(call stage,$(PLACE_THREADS),3_4_place_dp,flow/detail_place.tcl)
 
 place: $(BUILD)/3_4_place_dp.odb
+
+# unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies
+check-flow: $(BUILD)/3_2_place_gp.odb
+	PLACED_ODB=$< openroad -exit -no_init flow/check_flow.tcl | tee $(BUILD)/reports/check_flow.txt | grep -E "^(FAIL|FLOW)"
 
 # floorplan and scan targets on the globally placed design
 CHECK = FLOORPLAN_ODB=$(BUILD)/2_1_floorplan.odb PLACED_ODB=$(1) openroad -exit -no_init flow/check_floorplan.tcl
