@@ -418,61 +418,6 @@ def constant_channel(value):
     return [[[value] * 4 for _ in range(4)] for _ in range(model.SUBCARRIERS)]
 
 
-def case_extremes():
-    rng = random.Random(1010)
-    case = Case("extremes")
-    case.configure(4, 0xE4, 0x10)
-
-    # zero channel with ordinary noise, then zero channel and zero noise
-    case.prb(make_prb(rng, 2, 4, 0xE4, 0.05, channel=constant_channel(0j)))
-    prb = make_prb(rng, 1, 4, 0xE4, 0.0, channel=constant_channel(0j))
-    prb.noise = (0, 0xFFFF, 15, 1)
-    case.prb(prb)
-
-    # sigma near zero, weight at its largest, so most LLRs saturate
-    prb = make_prb(rng, 2, 4, 0xE4, 1 / 4096)
-    prb.noise = (1, 0xFFFF, 15, 2)
-    case.prb(prb)
-
-    # sigma near 16
-    prb = make_prb(rng, 2, 4, 0xE4, 0.05)
-    prb.noise = (0xFFFF,) + weight_fields(0xFFFF) + (2,)
-    case.prb(prb)
-
-    # inputs at full scale
-    case.prb(make_prb(rng, 2, 4, 0xE4, 0.05, channel=full_scale_channel(rng)))
-    prb = make_prb(rng, 1, 4, 0xE4, 0.05, channel=constant_channel(complex(-8.0, -8.0)))
-    prb.y_list = [[[(32767, -32768)] * 4] for _ in range(model.SUBCARRIERS)]
-    case.prb(prb)
-
-    # equal columns and sigma near zero leave u = 0 on the weak positions, so the 256QAM slicer
-    # returns the outer levels and the cancellation saturates at 18 bits
-    case.configure(4, 0xFF, 0x10)
-    prb = make_prb(rng, 2, 4, 0xFF, 0.0, channel=constant_channel(complex(32767 / 4096, -8.0)))
-    prb.y_list = [[[(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(4)]
-                   for _ in range(2)] for _ in range(model.SUBCARRIERS)]
-    prb.noise = (1, 0xFFFF, 15, 2)
-    case.prb(prb)
-
-    # QPSK with a large scale saturates at +31 and -31
-    case.configure(4, 0x00, 0xFF)
-    case.prb(make_prb(rng, 2, 4, 0x00, 0.02))
-
-    # LLR_SCALE of zero gives zero LLRs
-    case.write(model.REG_LLR_SCALE, 0x00)
-    case.commit()
-    case.prb(make_prb(rng, 1, 4, 0x00, 0.05))
-
-    # rounding ties on every term, mostly positive ones on the second term of 16QAM
-    prb, scale = tie_prb(rng, 1, 4, ((1, True), (1, True), (0, True), (1, True), (0, False), (1, False)))
-    case.configure(1, 0x55, scale)
-    case.prb(prb)
-    prb, scale = tie_prb(rng, 3, 2, ((1, True), (2, True), (3, True), (1, False), (2, False), (3, False)))
-    case.configure(1, 0xFF, scale)
-    case.prb(prb)
-    return case
-
-
 # Exact rounding ties of the LLR products. One layer on a channel that is the same on every
 # subcarrier fixes u, the weight and scale make g a power of two, and each received vector is
 # searched so that the observation at position 3 gives an LLR term t with t * g halfway between
@@ -548,6 +493,61 @@ def tie_prb(rng, code, symbols, kinds):
             index += 1
         y_list.append(tie_vectors(TIE_CHANNEL, TIE_SIGMA, targets, rng))
     return Prb(h_list, y_list, (TIE_SIGMA, weight_mant, weight_exp, symbols)), scale
+
+
+def case_extremes():
+    rng = random.Random(1010)
+    case = Case("extremes")
+    case.configure(4, 0xE4, 0x10)
+
+    # zero channel with ordinary noise, then zero channel and zero noise
+    case.prb(make_prb(rng, 2, 4, 0xE4, 0.05, channel=constant_channel(0j)))
+    prb = make_prb(rng, 1, 4, 0xE4, 0.0, channel=constant_channel(0j))
+    prb.noise = (0, 0xFFFF, 15, 1)
+    case.prb(prb)
+
+    # sigma near zero, weight at its largest, so most LLRs saturate
+    prb = make_prb(rng, 2, 4, 0xE4, 1 / 4096)
+    prb.noise = (1, 0xFFFF, 15, 2)
+    case.prb(prb)
+
+    # sigma near 16
+    prb = make_prb(rng, 2, 4, 0xE4, 0.05)
+    prb.noise = (0xFFFF,) + weight_fields(0xFFFF) + (2,)
+    case.prb(prb)
+
+    # inputs at full scale
+    case.prb(make_prb(rng, 2, 4, 0xE4, 0.05, channel=full_scale_channel(rng)))
+    prb = make_prb(rng, 1, 4, 0xE4, 0.05, channel=constant_channel(complex(-8.0, -8.0)))
+    prb.y_list = [[[(32767, -32768)] * 4] for _ in range(model.SUBCARRIERS)]
+    case.prb(prb)
+
+    # equal columns and sigma near zero leave u = 0 on the weak positions, so the 256QAM slicer
+    # returns the outer levels and the cancellation saturates at 18 bits
+    case.configure(4, 0xFF, 0x10)
+    prb = make_prb(rng, 2, 4, 0xFF, 0.0, channel=constant_channel(complex(32767 / 4096, -8.0)))
+    prb.y_list = [[[(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(4)]
+                   for _ in range(2)] for _ in range(model.SUBCARRIERS)]
+    prb.noise = (1, 0xFFFF, 15, 2)
+    case.prb(prb)
+
+    # QPSK with a large scale saturates at +31 and -31
+    case.configure(4, 0x00, 0xFF)
+    case.prb(make_prb(rng, 2, 4, 0x00, 0.02))
+
+    # LLR_SCALE of zero gives zero LLRs
+    case.write(model.REG_LLR_SCALE, 0x00)
+    case.commit()
+    case.prb(make_prb(rng, 1, 4, 0x00, 0.05))
+
+    # rounding ties on every term, mostly positive ones on the second term of 16QAM
+    prb, scale = tie_prb(rng, 1, 4, ((1, True), (1, True), (0, True), (1, True), (0, False), (1, False)))
+    case.configure(1, 0x55, scale)
+    case.prb(prb)
+    prb, scale = tie_prb(rng, 3, 2, ((1, True), (2, True), (3, True), (1, False), (2, False), (3, False)))
+    case.configure(1, 0xFF, scale)
+    case.prb(prb)
+    return case
 
 
 CASES = (case_workload, case_backpressure, case_slot4441, case_symbols, case_layers, case_config,
