@@ -7,12 +7,14 @@ requirements and the architecture alone, by reviewers who had no part in it.
 They worked concrete cases through it, recomputed its budgets, and reported
 only the faults they could show with a failing case. Later changes to the
 schedule and to the configuration snapshot were reviewed in the same way
-(R14 and R15). The specification and the interface document already carry the
-fixes. The outcome column is filled in from the runs.
+(R14 and R15). The specification and the interface document carry the fixes.
+The outcomes come from the testbench runs at commit 53de856 with assertions
+enabled, from the schedule generator at that commit, and from the run records
+named in the rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 22 8
+   :widths: 5 26 7 23 19 20
 
    * - ID
      - Failing case
@@ -31,7 +33,9 @@ fixes. The outcome column is filled in from the runs.
        build when the S = 4 period is above 48.
      - Generator check at the chosen N. The workload run reports
        ``cycles_per_re`` of at most 12.0.
-     - not run yet
+     - Fixed with eight engines and one packed table: period 40 at every S. The
+       generator passes its checks at eight engines and fails at seven.
+       Workload 11.981 cycles per RE.
    * - R2
      - With factor banks handed over per PRB, the array starts PRB n+2 only
        after PRB n has been read, so a bank turns over every 1,287 cycles per
@@ -43,7 +47,10 @@ fixes. The outcome column is filled in from the runs.
      - Workload run over at least 20 PRBs. A testbench assertion that no write
        reaches an unread slot. Zero idle cycles of back-substitution in the
        steady-state window.
-     - not run yet
+     - Passed. The factor-bank assertion never fired in the ten runs, and it
+       fires when the array ignores the full flags. Workload 11.981 cycles
+       per RE: 480 REs in 5,751 cycles, which is 479 rounds of 12 cycles and
+       3, so no step round was lost in the steady window.
    * - R3
      - Gating the macro enable with ``advance`` leaves the kit model driving X
        on ``rd_out`` during a stall after a read, and the held stage captures
@@ -56,7 +63,9 @@ fixes. The outcome column is filled in from the runs.
      - Backpressure run dropping ``m_axis_tready`` in the cycle after input-
        and factor-bank reads, on RTL and on the final netlist. The workload
        puts at least three PRBs through each bank.
-     - not run yet
+     - RTL passed: backpressure run with 577 drops of ``m_axis_tready`` and
+       seven PRB-aligned sweeps, both bank models with plain writes. Final
+       netlist: not run.
    * - R4
      - Back-substitution that interleaves only the S vectors of one subcarrier
        spends 48 cycles per subcarrier at every S. A 4, 4, 4, 1 slot then needs
@@ -67,7 +76,8 @@ fixes. The outcome column is filled in from the runs.
        slot needs about 1,996 cycles at N = 7.
      - Slot4441 run reports cycles per PRB (at most 2,025). Symbols run
        reports cycles per RE at S = 1 and S = 3.
-     - not run yet
+     - Passed: slot4441 1,919.6 cycles per PRB. Symbols run 39.99 and 13.33
+       cycles per RE at S = 1 and 3, set by the array.
    * - R5
      - A working store of exactly five subcarriers limits the period to about
        47.6 cycles, and one more latency cycle gives 49.8 cycles, 12.45 per RE.
@@ -75,7 +85,8 @@ fixes. The outcome column is filled in from the runs.
      - The store is sized from the generator's peak occupancy report for every
        S at the chosen N (about 5,000 flip-flops).
      - Generator check that the peak occupancy fits the store. Workload run.
-     - not run yet
+     - Passed: the store is sized by the generator, 213 registers for 139
+       live values at peak (eight engines).
    * - R6
      - Configuration passed by a toggle per ring write: after two writes the
        toggle is back at 0, so the core never loads them after its reset, and
@@ -88,7 +99,8 @@ fixes. The outcome column is filled in from the runs.
        reset until the first snapshot.
      - Config, core_reset and ring_reset runs: two and three writes followed by
        a core reset release, and by a ring reset alone in mid-traffic.
-     - not run yet
+     - Passed: config run with a ``COMMIT`` sweep, core_reset and ring_reset
+       runs.
    * - R7
      - A ring port with only valid and data cannot refuse a byte. A node in
        reset drops the first bytes of a frame for the next instance and then
@@ -102,7 +114,7 @@ fixes. The outcome column is filled in from the runs.
      - Ring_reset run with a model of the next node: a ring reset alone in
        mid-frame with frames passing through, and a byte offered in the first
        ring cycle after the reset.
-     - not run yet
+     - Passed: ring_reset run, two ring resets inside frames.
    * - R8
      - A core reset after beat 60 of a 97-beat PRB makes the ingest count beat
        61 as beat 0, so every later PRB is misframed or a stale bank is
@@ -115,7 +127,7 @@ fixes. The outcome column is filled in from the runs.
      - Core_reset run with resets after beats 35 and 60. Malformed run with
        ``s_axis_tlast`` on beats 95 and 97, a missing noise word, and S = 0
        and S = 5. The next good PRB must be bit-exact.
-     - not run yet
+     - Passed: core_reset and malformed runs.
    * - R9
      - Changing L and the modulation takes two ring writes about 33 core
        cycles apart, so a PRB starting between them gets a mixed set (L = 2
@@ -125,7 +137,8 @@ fixes. The outcome column is filled in from the runs.
        step.
      - Config run sweeping the gap between writes across a PRB start. Every
        PRB must match the old or the new set.
-     - not run yet
+     - Passed: config run, 10 PRBs took the old set and 18 the new set, none
+       a mixture.
    * - R10
      - The 5:1 aspect applies to the die, but the core was made 5:1. With a
        1 um margin the die is 379 x 77 um, a ratio of 4.92, which fails the
@@ -135,7 +148,8 @@ fixes. The outcome column is filled in from the runs.
        (about 383.4 x 76.7 um die, 381.2 x 74.5 um core).
      - Floorplan check in CI of the die aspect and utilization. The early and
        the full sign-off runs report ``outline_aspect``.
-     - not run yet
+     - Floorplan check of run ci-1 (commit a16d27e): die 472.5 x 94.5 um,
+       aspect 5.0000. Sign-off ``outline_aspect``: not run.
    * - R11
      - A clock trunk fed from the west edge adds about 40 ps per 100 um, so
        the input-stream and LLR port registers, 220 um apart, fall outside
@@ -146,7 +160,7 @@ fixes. The outcome column is filled in from the runs.
        data-multiplexer enables.
      - Sign-off timing, clock item, at SS, TT and FF. A post-CTS arrival
        report over the port registers.
-     - not run yet
+     - Not run, no clock tree yet.
    * - R12
      - Gating only the engines, the store and the bank data leaves about 4,000
        of 16,000 flip-flops clocked while stalled, about 20% of full-load power
@@ -157,7 +171,7 @@ fixes. The outcome column is filled in from the runs.
        flip-flops) stay clocked.
      - Power-ratio script on the two windows of the workload run, on the
        synthesized netlist and at sign-off on the final netlist.
-     - not run yet
+     - Not run.
    * - R13
      - The size limit of 96,000 cells lets synthesis reach 144,000 logic cells
        and still pass.
@@ -167,7 +181,8 @@ fixes. The outcome column is filled in from the runs.
        engine-count rule against 48,000 cells and reported from the first
        synthesis.
      - Cell count of the first synthesis against 48,000 in the run records.
-     - not run yet
+     - Reported: 129,028 cells (synth-3, seven engines) and 112,105 cells
+       (synth-4, eight engines), 2.3 times the estimate and within 144,000.
    * - R14
      - S changes between PRBs, for example in a 4, 4, 4, 1 slot sent PRB by
        PRB. Static schedules for different S collide in the array, and
@@ -178,7 +193,9 @@ fixes. The outcome column is filled in from the runs.
        schedules of different S, and the build fails when the 4, 4, 4, 1 slot
        needs more than 2,025 cycles per PRB.
      - Slot4441 run
-     - not run yet
+     - Fixed by one S = 4 table at eight engines, so an S change needs no
+       drain. The generator checks every pair of S values for collisions.
+       Slot4441 1,919.6 cycles per PRB.
    * - R15
      - It was not defined which PRB a snapshot applies to. A ``COMMIT`` close to
        a PRB start, or a ring reset while the request is pending, leaves the
@@ -188,4 +205,4 @@ fixes. The outcome column is filled in from the runs.
        beat is held until the snapshot arrives, also through a ring reset,
        after which the defaults are returned.
      - Config and ring_reset runs
-     - not run yet
+     - Fixed, the first beat is held. Config and ring_reset runs pass.

@@ -171,12 +171,14 @@ The Makefile builds these views from the final routed database:
 
 The scan interface has nine chains. Chains 0 to 7 are clocked by ``clk`` and
 chain 8 by ``ring_clk``, and the chain lengths are reported by the scan
-insertion.
+insertion. In the CI flow run ci-1 (commit a16d27e) chains 0 to 7 hold 2,336
+flip-flops each, and 18,812 scan flip-flops are on chains in all.
 
 Not yet delivered
 =================
 
 The views are produced by the later stages of the flow, and none of them
-exists yet. The outline, the cell count, the port timing models and the power
-and IR figures rest on estimates until the first synthesis and the routed
-block replace them.
+exists yet. The outline and the cell count come from synthesis and follow the
+netlist until RTL freeze. The specification gives the current figures. The
+port timing models and the power and IR figures rest on estimates until the
+routed block replaces them.

@@ -422,11 +422,38 @@ first beat requested it. That first beat, and every beat behind it, waits until
 the snapshot has arrived.
 
 A ``COMMIT`` takes effect at the ``ring_clk`` edge that presents its
-acknowledged frame on ``ring_out``. A ``COMMIT`` that takes effect before the
-first beat of PRB n is accepted always reaches PRB n. One that takes effect
-after that beat is accepted, and before the first beat of PRB n+1 is
-accepted, reaches PRB n or PRB n+1, and which one is free. The set of a PRB is
-never a mixture of an old and a new set.
+acknowledged frame on ``ring_out``. The published set changes at that edge.
+Which PRB it reaches depends on when that edge comes after the transfer of the
+PRB's first beat (time 0 below), with ``T_c`` the core period and ``T_r`` the
+ring period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - ``COMMIT`` takes effect
+     - Set of the PRB
+   * - Before ``3 T_c + 2 T_r``
+     - Always the new set
+   * - From ``3 T_c + 2 T_r`` to ``3 T_c + 3 T_r``
+     - Either the old or the new set, decided by the request synchronizer
+   * - After ``3 T_c + 3 T_r``
+     - Never the new set, which then reaches the next PRB
+
+The first beat raises the snapshot request three core cycles after its
+transfer, and the ring domain copies the published set at the second or third
+``ring_clk`` edge after that. The first bound holds in every case. The second
+assumes that the first beat enters an empty input skid and that ``advance``
+stays high, and every stalled cycle moves it one core cycle later. At the
+nominal clocks the bounds are 25.1 and 36.2 core cycles after the first beat.
+The set of a PRB is never a mixture of an old and a new set.
+
+The testbench's config run at commit 53de856 sweeps a ``COMMIT`` across the
+first beat of 28 PRBs. At the nominal clocks the PRBs took the new set up to
++20.3 core cycles and the old set from +31.0 core cycles. With a 40 ns core
+clock the bounds are 3.5 and 3.75 core cycles, and the PRBs took the new set
+up to +3.2 and the old set from +3.7 core cycles. The simulation has no
+metastability, so a ``COMMIT`` inside the window takes the old set there.
 
 While the ring domain is in reset, requests are not answered and the PRB
 waits, also when the ring reset comes after the request. After the ring reset
@@ -489,12 +516,12 @@ Conflicts
        array reads the other, and a bank is written again only after the
        array has released it.
    * - ``COMMIT`` while a snapshot request is pending
-     - The ``COMMIT`` is never lost and does not reach the pending request. The
-       snapshot returns the set published before the ``COMMIT``, and later
-       requests return the new set.
+     - The ``COMMIT`` is never lost. Once the ring domain has copied the
+       published set for the request, the snapshot keeps that set and later
+       requests return the new one.
    * - ``COMMIT`` near the first beat of a PRB
-     - The PRB gets the old or the new set, as described under the
-       configuration snapshot. The order is free.
+     - The PRB gets the old or the new set, by the rule under the
+       configuration snapshot.
    * - Two ring frames to one register
      - They take effect in ring order. The later write wins, and a read returns
        the value left by the frames before it.
