@@ -24,12 +24,19 @@ PLACE_TIMING_DRIVEN ?= 1
 stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) openroad -exit -no_init -threads $(1) \
 	-log $(BUILD)/logs/$(2).log $(3) > /dev/null
 
-.PHONY: ci ci-signoff ci-flow synth floorplan place early check-flow check-floorplan check-floorplan-fails image clean-flow FORCE
+.PHONY: ci ci-signoff ci-flow schedule synth floorplan place early check-flow check-floorplan check-floorplan-fails image clean-flow FORCE
 
-ci: ci-signoff ci-flow
+ci: schedule ci-signoff ci-flow
 
 ci-signoff:
-	signoff run signoff/mud.toml --only lock,design,bench
+	signoff run signoff/mud.toml --only lock,design,bench,mutants -j 8
+
+# the generator fails when a budget is missed, and its table must equal the committed one
+schedule:
+	mkdir -p build/schedule
+	python3 model/qr_schedule.py --engines 8 --output build/schedule/mud_qr_schedule.sv > build/schedule/report.txt
+	grep -A5 "^8 engines" build/schedule/report.txt
+	cmp build/schedule/mud_qr_schedule.sv rtl/mud_qr_schedule.sv
 
 # Synthesis, floorplan, grid, scan and global placement, then the flow and floorplan checks and the early
 # sign-off run. CI places without the timing-driven passes to stay near 20 minutes.
