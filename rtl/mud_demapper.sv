@@ -197,18 +197,22 @@ module mud_demapper
   always_ff @(posedge product_clk[2]) product_u <= product;
 
   // t_d * g = ((u * g) << k) - |t_(d-1) * g|, the LLR terms times the gain without further products
-  function automatic logic signed [40:0] fold(input logic signed [37:0] unit, input logic [1:0] shift,
-                                              input logic signed [40:0] previous);
-    logic signed [40:0] level;
+  function automatic logic signed [40:0] fold(input logic signed [40:0] level, input logic signed [40:0] previous);
+    logic signed [40:0] sum;
+    logic signed [40:0] difference;
 
-    level = 41'(unit) <<< shift;
-    fold = previous < 0 ? level + previous : level - previous;
+    // both results formed side by side and picked by the sign in and-or form, so that synthesis does not
+    // merge them into one adder behind a negation of the previous term
+    sum = level + previous;
+    difference = level - previous;
+    fold = ({41{previous[40]}} & sum) | ({41{!previous[40]}} & difference);
   endfunction
 
   logic signed [40:0] scaled0 [2];
   logic signed [40:0] scaled1 [2];
   logic signed [40:0] scaled2 [2];
   logic signed [40:0] scaled3 [2];
+  logic signed [40:0] level2;
 
   logic s6_tag_clk;
   logic s8_clk;
@@ -227,19 +231,21 @@ module mud_demapper
   always_ff @(posedge s8_clk) begin
     scaled0[0] <= 41'(product_re);
     scaled0[1] <= 41'(product_im);
-    scaled1[0] <= fold(product_u, chain_tag.code, 41'(product_re));
-    scaled1[1] <= fold(product_u, chain_tag.code, 41'(product_im));
+    scaled1[0] <= fold(41'(product_u) <<< chain_tag.code, 41'(product_re));
+    scaled1[1] <= fold(41'(product_u) <<< chain_tag.code, 41'(product_im));
+    level2 <= 41'(product_u) <<< (chain_tag.code - 2'd1);
   end
 
+  // the second level is shifted a cycle early to keep the shift select off the s9 adder
   always_ff @(posedge s9_clk) begin
     for (int d = 0; d < 2; d++) begin
-      scaled2[d] <= fold(product_u, chain_tag.code - 2'd1, scaled1[d]);
+      scaled2[d] <= fold(level2, scaled1[d]);
     end
   end
 
   always_ff @(posedge s10_clk) begin
     for (int d = 0; d < 2; d++) begin
-      scaled3[d] <= fold(product_u, 2'd1, scaled2[d]);
+      scaled3[d] <= fold(41'(product_u) <<< 1, scaled2[d]);
     end
   end
 
