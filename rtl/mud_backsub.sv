@@ -83,6 +83,16 @@ module mud_backsub
     round_scaled = 18'(biased >>> 16);
   endfunction
 
+  function automatic logic signed [17:0] clamp(input logic signed [24:0] value);
+    if (value > 25'sd131071) begin
+      return 18'sd131071;
+    end else if (value < -25'sd131072) begin
+      return -18'sd131072;
+    end else begin
+      return value[17:0];
+    end
+  endfunction
+
   // clock enables
   logic control_enable;
   logic take;
@@ -164,9 +174,9 @@ module mud_backsub
   logic signed [17:0] f2_w01 [2];
   logic signed [17:0] f2_w02 [2];
   logic signed [17:0] f2_w12 [2];
-  logic signed [17:0] f2_z0 [2];
-  logic signed [17:0] f2_z1 [2];
-  logic signed [17:0] f2_z2 [2];
+  logic signed [24:0] f2_z0 [2];
+  logic signed [24:0] f2_z1 [2];
+  logic signed [24:0] f2_z2 [2];
 
   logic               f1_valid;
   logic               f1_parity;
@@ -175,8 +185,8 @@ module mud_backsub
   logic               f1_last;
   logic signed [17:0] f1_u [2];
   logic signed [17:0] f1_w01 [2];
-  logic signed [17:0] f1_z0 [2];
-  logic signed [17:0] f1_z1 [2];
+  logic signed [24:0] f1_z0 [2];
+  logic signed [24:0] f1_z1 [2];
 
   logic               f0_valid;
   logic               f0_parity;
@@ -184,7 +194,7 @@ module mud_backsub
   logic               f0_first;
   logic               f0_last;
   logic signed [17:0] f0_u;
-  logic signed [17:0] f0_z [2];
+  logic signed [24:0] f0_z [2];
 
   // descriptor take
   logic have_desc;
@@ -816,6 +826,7 @@ module mud_backsub
   logic               c0_first;
   logic               c0_last;
   logic signed [17:0] c0_u;
+  logic signed [24:0] c0_wide [2];
   logic signed [17:0] c0_v [2];
   logic [1:0]         c0_layer;
   logic [1:0]         c0_code;
@@ -828,8 +839,8 @@ module mud_backsub
         c0_first = zb_first[step_zb];
         c0_last = zb_last[step_zb];
         c0_u = f3_real[3];
-        c0_v[0] = f3_z[6];
-        c0_v[1] = f3_z[7];
+        c0_wide[0] = 25'(f3_z[6]);
+        c0_wide[1] = 25'(f3_z[7]);
       end
       2'd2: begin
         c0_perm = f2_perm;
@@ -837,8 +848,8 @@ module mud_backsub
         c0_first = f2_first;
         c0_last = f2_last;
         c0_u = f2_u[2];
-        c0_v[0] = f2_z2[0];
-        c0_v[1] = f2_z2[1];
+        c0_wide[0] = f2_z2[0];
+        c0_wide[1] = f2_z2[1];
       end
       2'd1: begin
         c0_perm = f1_perm;
@@ -846,8 +857,8 @@ module mud_backsub
         c0_first = f1_first;
         c0_last = f1_last;
         c0_u = f1_u[1];
-        c0_v[0] = f1_z1[0];
-        c0_v[1] = f1_z1[1];
+        c0_wide[0] = f1_z1[0];
+        c0_wide[1] = f1_z1[1];
       end
       default: begin
         c0_perm = f0_perm;
@@ -855,12 +866,14 @@ module mud_backsub
         c0_first = f0_first;
         c0_last = f0_last;
         c0_u = f0_u;
-        c0_v[0] = f0_z[0];
-        c0_v[1] = f0_z[1];
+        c0_wide[0] = f0_z[0];
+        c0_wide[1] = f0_z[1];
       end
     endcase
   end
 
+  assign c0_v[0] = clamp(c0_wide[0]);
+  assign c0_v[1] = clamp(c0_wide[1]);
   assign c0_layer = c0_perm[2 * slot +: 2];
   assign c0_code = table_modulation[c0_parity][2 * c0_layer +: 2];
 
@@ -1005,11 +1018,13 @@ module mud_backsub
     end
   end
 
+  logic signed [24:0] mac_in_wide [2];
+
   always_comb begin
     mac_in_w[0] = '0;
     mac_in_w[1] = '0;
-    mac_in_z[0] = '0;
-    mac_in_z[1] = '0;
+    mac_in_wide[0] = '0;
+    mac_in_wide[1] = '0;
     case (mac_in_position)
       2'd3: begin
         case (mac_in_row)
@@ -1026,23 +1041,26 @@ module mud_backsub
             mac_in_w[1] = f3_real[9];
           end
         endcase
-        mac_in_z[0] = f3_z[2 * mac_in_row];
-        mac_in_z[1] = f3_z[2 * mac_in_row + 1];
+        mac_in_wide[0] = 25'(f3_z[2 * mac_in_row]);
+        mac_in_wide[1] = 25'(f3_z[2 * mac_in_row + 1]);
       end
       2'd2: begin
         mac_in_w[0] = mac_in_row[0] ? f2_w12[0] : f2_w02[0];
         mac_in_w[1] = mac_in_row[0] ? f2_w12[1] : f2_w02[1];
-        mac_in_z[0] = mac_in_row[0] ? f2_z1[0] : f2_z0[0];
-        mac_in_z[1] = mac_in_row[0] ? f2_z1[1] : f2_z0[1];
+        mac_in_wide[0] = mac_in_row[0] ? f2_z1[0] : f2_z0[0];
+        mac_in_wide[1] = mac_in_row[0] ? f2_z1[1] : f2_z0[1];
       end
       default: begin
         mac_in_w[0] = f1_w01[0];
         mac_in_w[1] = f1_w01[1];
-        mac_in_z[0] = f1_z0[0];
-        mac_in_z[1] = f1_z0[1];
+        mac_in_wide[0] = f1_z0[0];
+        mac_in_wide[1] = f1_z0[1];
       end
     endcase
   end
+
+  assign mac_in_z[0] = clamp(mac_in_wide[0]);
+  assign mac_in_z[1] = clamp(mac_in_wide[1]);
 
   logic               operand_valid;
   logic [1:0]         operand_position;
@@ -1072,7 +1090,7 @@ module mud_backsub
   logic [1:0]         mac_row;
   logic signed [22:0] mac_product [4];
   logic signed [17:0] mac_z [2];
-  logic signed [17:0] mac_result [2];
+  logic signed [24:0] mac_result [2];
 
   assign mac_enable = operand_valid;
 
@@ -1087,21 +1105,10 @@ module mud_backsub
     mac_z <= operand_z;
   end
 
-  always_comb begin
-    logic signed [24:0] difference [2];
-
-    difference[0] = 25'(mac_z[0]) - 25'(mac_product[0]) + 25'(mac_product[1]);
-    difference[1] = 25'(mac_z[1]) - 25'(mac_product[2]) - 25'(mac_product[3]);
-    for (int d = 0; d < 2; d++) begin
-      if (difference[d] > 25'sd131071) begin
-        mac_result[d] = 18'sd131071;
-      end else if (difference[d] < -25'sd131072) begin
-        mac_result[d] = -18'sd131072;
-      end else begin
-        mac_result[d] = difference[d][17:0];
-      end
-    end
-  end
+  // the cancelled observations are stored unsaturated and clamped where they are read, because the
+  // saturation after the three-input sum does not fit in this cycle
+  assign mac_result[0] = 25'(mac_z[0]) - 25'(mac_product[0]) + 25'(mac_product[1]);
+  assign mac_result[1] = 25'(mac_z[1]) - 25'(mac_product[2]) - 25'(mac_product[3]);
 
   // cancelled observations into the next entry
   for (genvar target = 0; target < 6; target++) begin : g_z_gate
