@@ -24,7 +24,7 @@ PLACE_TIMING_DRIVEN ?= 1
 stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) openroad -exit -no_init -threads $(1) \
 	-log $(BUILD)/logs/$(2).log $(3) > /dev/null
 
-.PHONY: ci ci-signoff ci-flow schedule synth floorplan place early check-flow check-floorplan check-floorplan-fails image clean-flow FORCE
+.PHONY: ci ci-signoff ci-flow schedule synth floorplan place early check-flow check-floorplan check-floorplan-fails congestion image clean-flow FORCE
 
 ci: schedule ci-signoff ci-flow
 
@@ -123,6 +123,11 @@ check-floorplan-fails: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_place_gp.odb
 	  fi; \
 	  grep "^FAIL" $(BUILD)/check/$$mutation.txt; \
 	done
+
+# global-route overflow of the placed design
+congestion: $(BUILD)/3_4_place_dp.odb
+	$(call stage,$(PLACE_THREADS),3_4_congestion,flow/congestion.tcl)
+	grep -E "GRT-0096|GRT-0011|Total" $(BUILD)/logs/3_4_congestion.log
 
 # layout picture of the placed design
 image: $(BUILD)/3_4_place_dp.png

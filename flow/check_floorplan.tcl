@@ -45,8 +45,8 @@ set aspect [expr {$die_width / $die_height}]
 result aspect [expr {$aspect >= 4.95 && $aspect <= 5.05}] [format "die %.3f x %.3f um, %.4f" $die_width $die_height $aspect]
 set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
   [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
-set row_pitch [[lindex [$block getRows] 0] getSite]
-set row_height [$row_pitch getHeight]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
 set whole 1
 foreach margin $margins {
   if {$margin % $row_height != 0} {
