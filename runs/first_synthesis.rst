@@ -119,5 +119,10 @@ only.
      - 21,240 um2
      - 17.6%
 
-At eight engines the logic cells (148,944) exceed the limit of 144,000, so
-seven engines stay.
+At eight engines the logic cells (148,944) exceeded the limit of 144,000.
+The schedule was then packed again, and from commit a16d27e the array runs
+eight engines, because the generator finds no table set that meets both the
+S = 4 period and the 4, 4, 4, 1 slot at seven. That netlist (synth-4) has
+112,105 cells, 6,368 of them buffers and ties, 18,812 flip-flops, 15,690 um2 of
+cells and 17.9% SLVT, in 11 min 31 s. A seven-engine synthesis of the same RTL
+was not run, since the generator writes no seven-engine tables for it.

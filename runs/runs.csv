@@ -3,7 +3,8 @@ synth-1,45061fa,synthesis stopped on unmapped memories,,,,,,,,first_synthesis.rs
 synth-2,45061fa,synthesis stopped on the memory report,,,,,,,,first_synthesis.rst
 synth-3,45061fa,synthesis,,,,,,129028,17382,first_synthesis.rst
 synth-3-n8,45061fa,synthesis (NUM_ENGINES 8),,,,,,162146,21240,first_synthesis.rst
-synth-4,a16d27e,synthesis,,,,,,112105,15690,first_synthesis.rst
+synth-4,a16d27e,synthesis (NUM_ENGINES 8),,,,,,112105,15690,first_synthesis.rst
 place-1,45061fa,global placement (timing driven; flow check failed on 86 unconstrained endpoints),-353,-2297,,,,,,ci_flow.rst
 ci-1,a16d27e,global placement (not timing driven) and checks,-177783,-2174300,,0.0996,,112105,15690,ci_flow.rst
-place-2,16532ad,detailed placement (timing-driven global placement; repair of 10% of the endpoints),-80.6,-101.8,-12.4 (ideal clocks),,,128961,26368,place_2.rst
+place-2,16532ad,detailed placement (timing-driven global placement; repair of 10% of the endpoints; global route for overflow stopped unfinished after 37 min),-80.6,-101.8,-12.4 (ideal clocks),0.0999 (placement density),,128961,26368,place_2.rst
+synth-5,16532ad,synthesis (NUM_ENGINES 8),,,,,,114414,15908,place_2.rst
