@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PLACE_TIMING_DRIVEN ?= 1
 
 # openroad stage: $(call stage,threads,log name,script)
-stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(NETLIST) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) openroad -exit -no_init -threads $(1) \
+stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(BUILD)/synth/mud.v PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) openroad -exit -no_init -threads $(1) \
 	-log $(BUILD)/logs/$(2).log $(3) > /dev/null
 
 .PHONY: ci ci-signoff ci-flow schedule synth floorplan place early check-flow check-floorplan check-floorplan-fails congestion image clean-flow FORCE
@@ -68,7 +68,7 @@ $(BUILD)/synth/mud.v: $(NETLIST)
 	grep -A2 "Chip area" $(ORFS_WORK)/reports/asap7/mud/base/synth_stat.txt
 
 # floorplan, power grid and scan flops
-$(BUILD)/floorplan.hash: $(NETLIST) flow/floorplan.tcl flow/libraries.tcl
+$(BUILD)/floorplan.hash: $(BUILD)/synth/mud.v flow/floorplan.tcl flow/libraries.tcl
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.hash
 	$(call stage,$(STAGE_THREADS),2_1_floorplan,flow/floorplan.tcl)
 

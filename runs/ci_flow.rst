@@ -25,7 +25,9 @@ early sign-off run. The run below used the netlist of commit a16d27e.
      - 3 min 08 s
 
 That is about 25 minutes, over the aim of 20. The timing-driven placement of
-the same netlist took 44 minutes, which is why CI leaves it out.
+the same netlist took 44 minutes, which is why CI leaves it out. A later run of
+``make ci-flow`` as one command (ci-2, 130,840 cells after synthesis) took
+28 min 17 s, of which synthesis took 11 min 52 s, and passed every check.
 
 The checks
 ----------
