@@ -846,7 +846,9 @@ with data-multiplexer enables, so their clock arrivals stay within the window
 of 45 ps around the mean arrival.
 
 The power grid has rails on M1 and M2, straps on M5 and M6, and straps on M8
-and M9 that carry no signals. The supply pins of the block are its M9 straps.
+and M9 that carry no signals. M6 and M8 run in the same direction, so sparse M7
+straps every 21.6 um join them. Signal routing on M7 keeps the tracks between
+these straps. The supply pins of the block are its M9 straps.
 Signals use M1 to M7. IR analysis assumes 3 mW for each macro, and the static
 drop must be at most 3% on each rail.
 
