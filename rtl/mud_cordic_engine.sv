@@ -101,22 +101,22 @@ module mud_cordic_engine #(
 
   assign quadrant = operand_vectoring_q ? own_quadrant : broadcast[operand_source_q][1:0];
 
-  // both quadrant turns, chosen last
-  logic signed [21:0] negated_x;
-  logic signed [21:0] negated_y;
-  logic               turn_minus;
-  logic               turn_plus;
-
-  assign negated_x = -entry_x;
-  assign negated_y = -entry_y;
-  assign turn_minus = quadrant == 2'd1;
-  assign turn_plus = quadrant == 2'd2;
-
-  // and-or selects keep synthesis from folding the candidates back into one adder behind the select
-  assign rotated_x = ({22{turn_minus}} & entry_y) | ({22{turn_plus}} & negated_y)
-                   | ({22{!turn_minus && !turn_plus}} & entry_x);
-  assign rotated_y = ({22{turn_minus}} & negated_x) | ({22{turn_plus}} & entry_x)
-                   | ({22{!turn_minus && !turn_plus}} & entry_y);
+  always_comb begin
+    case (quadrant)
+      2'd1: begin
+        rotated_x = entry_y;
+        rotated_y = -entry_x;
+      end
+      2'd2: begin
+        rotated_x = -entry_y;
+        rotated_y = entry_x;
+      end
+      default: begin
+        rotated_x = entry_x;
+        rotated_y = entry_y;
+      end
+    endcase
+  end
 
   mud_clock_gate u_quadrant_gate (
     .clk         (clk),
@@ -164,23 +164,17 @@ module mud_cordic_engine #(
       .gated_clk   (micro_clk)
     );
 
-    // both rotation senses side by side, the direction bit selects last
-    logic signed [21:0] plus_x;
-    logic signed [21:0] plus_y;
-    logic signed [21:0] minus_x;
-    logic signed [21:0] minus_y;
-
-    assign plus_x = stage_x[i] - shifted_y;
-    assign plus_y = stage_y[i] + shifted_x;
-    assign minus_x = stage_x[i] + shifted_y;
-    assign minus_y = stage_y[i] - shifted_x;
-
     always_ff @(posedge micro_clk) begin
       direction_q <= own_direction;
       vectoring_q <= stage_vectoring[i];
       source_q <= stage_source[i];
-      x_q <= ({22{direction}} & plus_x) | ({22{!direction}} & minus_x);
-      y_q <= ({22{direction}} & plus_y) | ({22{!direction}} & minus_y);
+      if (direction) begin
+        x_q <= stage_x[i] - shifted_y;
+        y_q <= stage_y[i] + shifted_x;
+      end else begin
+        x_q <= stage_x[i] + shifted_y;
+        y_q <= stage_y[i] - shifted_x;
+      end
     end
 
     assign stage_x[i+1] = x_q;
