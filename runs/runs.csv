@@ -9,3 +9,4 @@ ci-1,a16d27e,global placement (not timing driven) and checks,-177783,-2174300,,0
 place-2,16532ad,detailed placement (timing-driven global placement; repair of 10% of the endpoints; global route for overflow stopped unfinished after 37 min),-80.6,-101.8,-12.4 (ideal clocks),0.0999 (placement density),,128961,26368,place_2.rst
 synth-5,16532ad,synthesis (NUM_ENGINES 8),,,,,,114414,15908,place_2.rst
 ci-2,8d0b1e9,global placement (not timing driven) and checks; make ci-flow end to end in 28 min 17 s,,,,0.0987 (placement density),,130840,17299,ci_flow.rst
+place-3,8d0b1e9,global placement (timing driven); engine change reverted after it,-291.6,-1094.7,,,,130846,24745,place_3.rst

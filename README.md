@@ -25,7 +25,8 @@ Timing figures are from run place-2 (`runs/place_2.rst`), on the RTL of
 commit 16532ad, with ideal clocks at the slow corner (SS, 0.63 V, 100 C) with
 5% derates and 27 ps of setup uncertainty. Testbench figures are from
 `signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants` on
-commit 8d0b1e9.
+commit 8d0b1e9. After the engine revert (commit 8c3dd1b) the bench and
+mutation checks were run again with the same figures.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -65,9 +66,11 @@ Closed:
 Open:
 
 - Setup timing at placement is -80.6 ps (place-2) against the stage target of
-  -45 ps, and the `direction` group is at -73.8 ps. Three RTL changes made
-  after place-2 aim at these paths (see `runs/place_2.rst`). They have not been
-  placed yet, and before placement they read worse, not better.
+  -45 ps, and the `direction` group is at -73.8 ps. Of three RTL changes aimed
+  at these paths, the late direction select in the CORDIC engine turned every
+  micro-rotation add into a ripple chain at placement (place-3, -291.6 ps at
+  global placement) and was reverted. The other two (demapper fold,
+  back-substitution storage) stay and have not been placed on their own.
 - The design holds 2.7 times the estimated 48,000 cells. The eight CORDIC
   engines account for most of it.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
@@ -81,8 +84,10 @@ Open:
   drop, the stalled-to-full-load power ratio, the scan-shift simulation and
   the four-state reset simulation have not been run. `signoff/pending` lists
   every sign-off check that stays open, with its reason.
-- The CI run takes about 40 minutes, over the aim of 20, mostly in synthesis
-  and the mutation check.
+- The CI run takes about 35 minutes, over the aim of 20, mostly in synthesis,
+  placement and the mutation check.
+- The power grid adds sparse M7 straps to join the M6 and M8 straps, and the
+  M7 to M8 via spacing has not been checked against the DRC deck.
 
 ## Using the repository
 
