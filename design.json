@@ -6,6 +6,10 @@
     "rtl/mud_clock_gate.sv",
     "rtl/mud_sram_64x256.sv",
     "rtl/mud_sram_256x64.sv",
+    "rtl/mud_prefix_adder.sv",
+    "rtl/mud_compressor_tree.sv",
+    "rtl/mud_sum_tree.sv",
+    "rtl/mud_multiplier.sv",
     "rtl/mud_ingest.sv",
     "rtl/mud_input_bank.sv",
     "rtl/mud_cordic_engine.sv",

@@ -75,14 +75,6 @@ module mud_backsub
     endcase
   endfunction
 
-  // the product has the sign of the real because every scale factor is positive
-  function automatic logic signed [17:0] round_scaled(input logic signed [25:0] high, input logic signed [25:0] low,
-                                                       input logic negative);
-    logic signed [33:0] biased;
-    biased = {high, 8'd0} + 34'(low) + (negative ? 34'sd32767 : 34'sd32768);
-    round_scaled = 18'(biased >>> 16);
-  endfunction
-
   function automatic logic signed [17:0] clamp(input logic signed [24:0] value);
     if (value > 25'sd131071) begin
       return 18'sd131071;
@@ -414,6 +406,9 @@ module mud_backsub
     logic               negative;
     logic signed [25:0] low;
     logic signed [25:0] high;
+    logic [25:0]        low_next;
+    logic [25:0]        high_next;
+    logic [33:0]        biased;
 
     mud_clock_gate u_gate_entry (
       .clk         (clk),
@@ -440,18 +435,49 @@ module mud_backsub
     assign lane_enable[lane] = entry_valid;
 
     // split product keeps each stage near half a multiplier deep
+    mud_multiplier #(
+      .MULTIPLICAND_WIDTH (18),
+      .MULTIPLIER_WIDTH   (8),
+      .PRODUCT_WIDTH      (26)
+    ) u_low_multiplier (
+      .multiplicand (entry_value),
+      .multiplier   (entry_scale[7:0]),
+      .product      (low_next)
+    );
+
+    mud_multiplier #(
+      .MULTIPLICAND_WIDTH (18),
+      .MULTIPLIER_WIDTH   (8),
+      .PRODUCT_WIDTH      (26)
+    ) u_high_multiplier (
+      .multiplicand (entry_value),
+      .multiplier   (entry_scale[15:8]),
+      .product      (high_next)
+    );
+
     always_ff @(posedge lane_clk[lane]) begin
       index <= entry_index;
       buffer <= entry_buffer;
       negative <= entry_value[17];
-      low <= entry_value * $signed({1'b0, entry_scale[7:0]});
-      high <= entry_value * $signed({1'b0, entry_scale[15:8]});
+      low <= low_next;
+      high <= high_next;
     end
 
     assign lane_index[lane] = index;
     assign lane_buffer[lane] = buffer;
 
-    assign lane_result[lane] = round_scaled(high, low, negative);
+    // rounding adds 2^15, less one for a negative product, which has the sign of the real because
+    // every scale factor is positive
+    mud_sum_tree #(
+      .WIDTH    (34),
+      .OPERANDS (3)
+    ) u_round (
+      .operands ({{high, 8'd0}, 34'(low), 34'sd32767}),
+      .carry_in (~negative),
+      .sum      (biased)
+    );
+
+    assign lane_result[lane] = biased[33:16];
   end
 
   // slot timing: a step starts every 3 cycles, position p = slot
@@ -928,35 +954,60 @@ module mud_backsub
     );
   end
 
-  // two restoring steps per cycle, the three candidate remainders formed side by side
-  always_comb begin
-    for (int d = 0; d < 2; d++) begin
-      logic signed [24:0] rest;
-      logic signed [24:0] minus_low;
-      logic signed [24:0] minus_high;
-      logic signed [24:0] minus_both;
+  // two restoring steps per cycle, the three candidate remainders (low, high, both) formed side by side
+  for (genvar d = 0; d < 2; d++) begin : g_step
+    logic [24:0]       first_rest;
+    logic [24:0]       second_rest;
+    logic [2:0][24:0]  first_subtrahend;
+    logic [2:0][24:0]  second_subtrahend;
+    logic [2:0][24:0]  first_difference;
+    logic [2:0][24:0]  second_difference;
 
-      rest = 25'(slice0_rest[d]);
-      minus_low = rest - $signed({4'b0000, slice0_u, 3'b000});
-      minus_high = rest - $signed({3'b000, slice0_u, 4'b0000});
-      minus_both = rest - slice0_t24;
-      step1_bits[d][1] = ~minus_high[24];
-      step1_bits[d][0] = step1_bits[d][1] ? ~minus_both[24] : ~minus_low[24];
-      case (step1_bits[d])
-        2'b11:   step1_rest[d] = 24'(minus_both);
-        2'b10:   step1_rest[d] = 24'(minus_high);
-        2'b01:   step1_rest[d] = 24'(minus_low);
-        default: step1_rest[d] = 24'(rest);
-      endcase
+    assign first_rest = 25'(slice0_rest[d]);
+    assign first_subtrahend[0] = {4'b0000, slice0_u, 3'b000};
+    assign first_subtrahend[1] = {3'b000, slice0_u, 4'b0000};
+    assign first_subtrahend[2] = slice0_t24;
 
-      rest = 25'(slice1_rest[d]);
-      minus_low = rest - $signed({6'b000000, slice1_u, 1'b0});
-      minus_high = rest - $signed({5'b00000, slice1_u, 2'b00});
-      minus_both = rest - slice1_t6;
-      step2_count[d][1] = ~minus_high[24];
-      step2_count[d][0] = step2_count[d][1] ? ~minus_both[24] : ~minus_low[24];
-      step2_count[d][3:2] = slice_high[d];
+    assign second_rest = 25'(slice1_rest[d]);
+    assign second_subtrahend[0] = {6'b000000, slice1_u, 1'b0};
+    assign second_subtrahend[1] = {5'b00000, slice1_u, 2'b00};
+    assign second_subtrahend[2] = slice1_t6;
+
+    for (genvar candidate = 0; candidate < 3; candidate++) begin : g_candidate
+      mud_prefix_adder #(
+        .WIDTH (25)
+      ) u_first (
+        .a        (first_rest),
+        .b        (~first_subtrahend[candidate]),
+        .carry_in (1'b1),
+        .sum      (first_difference[candidate])
+      );
+
+      mud_prefix_adder #(
+        .WIDTH (25)
+      ) u_second (
+        .a        (second_rest),
+        .b        (~second_subtrahend[candidate]),
+        .carry_in (1'b1),
+        .sum      (second_difference[candidate])
+      );
     end
+
+    assign step1_bits[d][1] = ~first_difference[1][24];
+    assign step1_bits[d][0] = step1_bits[d][1] ? ~first_difference[2][24] : ~first_difference[0][24];
+
+    always_comb begin
+      case (step1_bits[d])
+        2'b11:   step1_rest[d] = first_difference[2][23:0];
+        2'b10:   step1_rest[d] = first_difference[1][23:0];
+        2'b01:   step1_rest[d] = first_difference[0][23:0];
+        default: step1_rest[d] = first_rest[23:0];
+      endcase
+    end
+
+    assign step2_count[d][1] = ~second_difference[1][24];
+    assign step2_count[d][0] = step2_count[d][1] ? ~second_difference[2][24] : ~second_difference[0][24];
+    assign step2_count[d][3:2] = slice_high[d];
   end
 
   always_comb begin
@@ -972,19 +1023,52 @@ module mud_backsub
     end
   end
 
+  logic [24:0] t24_next;
+  logic [24:0] t6_next;
+  logic [23:0] rest_next [2];
+
+  mud_prefix_adder #(
+    .WIDTH (25)
+  ) u_t24 (
+    .a        ({3'b000, c0_u, 4'b0000}),
+    .b        ({4'b0000, c0_u, 3'b000}),
+    .carry_in (1'b0),
+    .sum      (t24_next)
+  );
+
+  mud_prefix_adder #(
+    .WIDTH (25)
+  ) u_t6 (
+    .a        ({5'b00000, slice0_u, 2'b00}),
+    .b        ({6'b000000, slice0_u, 1'b0}),
+    .carry_in (1'b0),
+    .sum      (t6_next)
+  );
+
+  for (genvar d = 0; d < 2; d++) begin : g_rest
+    mud_prefix_adder #(
+      .WIDTH (24)
+    ) u_rest (
+      .a        (24'(c0_v[d])),
+      .b        ({2'b00, c0_u, 4'b0000}),
+      .carry_in (1'b0),
+      .sum      (rest_next[d])
+    );
+  end
+
   always_ff @(posedge slice_clk[0]) begin
     slice0_code <= c0_code;
     slice0_u <= c0_u;
-    slice0_t24 <= $signed({3'b000, c0_u, 4'b0000}) + $signed({4'b0000, c0_u, 3'b000});
+    slice0_t24 <= t24_next;
     for (int d = 0; d < 2; d++) begin
-      slice0_rest[d] <= 24'(c0_v[d]) + $signed({2'b00, c0_u, 4'b0000});
+      slice0_rest[d] <= rest_next[d];
     end
   end
 
   always_ff @(posedge slice_clk[1]) begin
     slice1_code <= slice0_code;
     slice1_u <= slice0_u;
-    slice1_t6 <= $signed({5'b00000, slice0_u, 2'b00}) + $signed({6'b000000, slice0_u, 1'b0});
+    slice1_t6 <= t6_next;
     slice1_rest <= step1_rest;
     slice_high <= step1_bits;
   end
@@ -1091,24 +1175,54 @@ module mud_backsub
   logic signed [22:0] mac_product [4];
   logic signed [17:0] mac_z [2];
   logic signed [24:0] mac_result [2];
+  logic [22:0]        product_next [4];
 
   assign mac_enable = operand_valid;
 
   // products w_re*m_I, w_im*m_Q, w_re*m_Q, w_im*m_I
+  for (genvar product = 0; product < 4; product++) begin : g_product
+    mud_multiplier #(
+      .MULTIPLICAND_WIDTH (18),
+      .MULTIPLIER_WIDTH   (5),
+      .PRODUCT_WIDTH      (23),
+      .SIGNED_MULTIPLIER  (1'b1)
+    ) u_multiplier (
+      .multiplicand (operand_w[product % 2]),
+      .multiplier   (operand_level[(product == 1 || product == 2) ? 1 : 0]),
+      .product      (product_next[product])
+    );
+  end
+
   always_ff @(posedge mac_clk) begin
     mac_position <= operand_position;
     mac_row <= operand_row;
-    mac_product[0] <= operand_w[0] * operand_level[0];
-    mac_product[1] <= operand_w[1] * operand_level[1];
-    mac_product[2] <= operand_w[0] * operand_level[1];
-    mac_product[3] <= operand_w[1] * operand_level[0];
+    mac_product[0] <= product_next[0];
+    mac_product[1] <= product_next[1];
+    mac_product[2] <= product_next[2];
+    mac_product[3] <= product_next[3];
     mac_z <= operand_z;
   end
 
-  // the cancelled observations are stored unsaturated and clamped where they are read, because the
-  // saturation after the three-input sum does not fit in this cycle
-  assign mac_result[0] = 25'(mac_z[0]) - 25'(mac_product[0]) + 25'(mac_product[1]);
-  assign mac_result[1] = 25'(mac_z[1]) - 25'(mac_product[2]) - 25'(mac_product[3]);
+  // The cancelled observations are stored unsaturated and clamped where they are read, because the
+  // saturation after the three-input sum does not fit in this cycle. Each subtracted product is
+  // inverted and its +1 goes in as a carry or a constant row.
+  mud_sum_tree #(
+    .WIDTH    (25),
+    .OPERANDS (3)
+  ) u_cancel_re (
+    .operands ({25'(mac_z[0]), ~25'(mac_product[0]), 25'(mac_product[1])}),
+    .carry_in (1'b1),
+    .sum      (mac_result[0])
+  );
+
+  mud_sum_tree #(
+    .WIDTH    (25),
+    .OPERANDS (4)
+  ) u_cancel_im (
+    .operands ({25'(mac_z[1]), ~25'(mac_product[2]), ~25'(mac_product[3]), 25'd1}),
+    .carry_in (1'b1),
+    .sum      (mac_result[1])
+  );
 
   // cancelled observations into the next entry
   for (genvar target = 0; target < 6; target++) begin : g_z_gate

@@ -72,6 +72,7 @@ module mud_demapper
 
   logic in_tag_clk;
   logic in_data_clk;
+  logic [23:0] weight_scaled;
 
   mud_clock_gate u_gate_in_tag (.clk(clk), .enable(advance & strobe[0]), .test_enable(scan_en), .gated_clk(in_tag_clk));
   mud_clock_gate u_gate_in_data (.clk(clk), .enable(advance & strobe[0] & ls_used), .test_enable(scan_en), .gated_clk(in_data_clk));
@@ -81,19 +82,32 @@ module mud_demapper
                 first: ls_prb_first_re, last: ls_prb_last_re};
   end
 
+  mud_multiplier #(
+    .MULTIPLICAND_WIDTH (17),
+    .MULTIPLIER_WIDTH   (8),
+    .PRODUCT_WIDTH      (24)
+  ) u_weight_multiplier (
+    .multiplicand ({1'b0, ls_weight_mant}),
+    .multiplier   (ls_llr_scale),
+    .product      (weight_scaled)
+  );
+
   always_ff @(posedge in_data_clk) begin
     in_u <= ls_u;
     in_v[0] <= ls_re;
     in_v[1] <= ls_im;
-    in_ws <= ls_weight_mant * ls_llr_scale;
+    in_ws <= weight_scaled;
     in_exp <= ls_weight_exp;
   end
 
   // gain g = min(2^18 - 1, rhaz(u * W * LLR_SCALE * 2^E, 20))
   logic [29:0] gain_low;
   logic [29:0] gain_high;
-  logic [41:0] gain_product;
+  logic [37:0] gain_shifted;
   logic [17:0] gain_next;
+  logic [29:0] gain_low_next;
+  logic [29:0] gain_high_next;
+  logic [41:0] gain_sum;
 
   logic s1_clk;
   logic s2_clk;
@@ -101,30 +115,70 @@ module mud_demapper
   mud_clock_gate u_gate_s1 (.clk(clk), .enable(advance & strobe[1] & in_tag.used), .test_enable(scan_en), .gated_clk(s1_clk));
   mud_clock_gate u_gate_s2 (.clk(clk), .enable(advance & strobe[2] & in_tag.used), .test_enable(scan_en), .gated_clk(s2_clk));
 
+  mud_multiplier #(
+    .MULTIPLICAND_WIDTH (19),
+    .MULTIPLIER_WIDTH   (12),
+    .PRODUCT_WIDTH      (30)
+  ) u_gain_low_multiplier (
+    .multiplicand ({1'b0, in_u}),
+    .multiplier   (in_ws[11:0]),
+    .product      (gain_low_next)
+  );
+
+  mud_multiplier #(
+    .MULTIPLICAND_WIDTH (19),
+    .MULTIPLIER_WIDTH   (12),
+    .PRODUCT_WIDTH      (30)
+  ) u_gain_high_multiplier (
+    .multiplicand ({1'b0, in_u}),
+    .multiplier   (in_ws[23:12]),
+    .product      (gain_high_next)
+  );
+
   always_ff @(posedge s1_clk) begin
-    gain_low <= in_u * in_ws[11:0];
-    gain_high <= in_u * in_ws[23:12];
+    gain_low <= gain_low_next;
+    gain_high <= gain_high_next;
   end
+
+  mud_prefix_adder #(
+    .WIDTH (42)
+  ) u_gain_adder (
+    .a        ({gain_high, 12'd0}),
+    .b        (42'(gain_low)),
+    .carry_in (1'b0),
+    .sum      (gain_sum)
+  );
+
+  // the product is shifted by the exponent in s2, and only bit 19 upwards matters to the rounding
+  logic [56:0] gain_scaled;
+
+  assign gain_scaled = 57'(gain_sum) << in_exp;
 
   always_ff @(posedge s2_clk) begin
-    gain_product <= {gain_high, 12'd0} + 42'(gain_low);
+    gain_shifted <= gain_scaled[56:19];
   end
 
-  always_comb begin
-    logic [56:0] shifted;
-    logic [36:0] whole;
+  // adding 2^19 before the shift by 20 only carries bit 19 into the kept bits
+  logic [36:0] gain_whole;
 
-    shifted = (57'(gain_product) << in_exp) + 57'd524288;
-    whole = 37'(shifted >> 20);
-    gain_next = |whole[36:18] ? 18'h3ffff : whole[17:0];
-  end
+  mud_prefix_adder #(
+    .WIDTH (37)
+  ) u_gain_round (
+    .a        (gain_shifted[37:1]),
+    .b        ('0),
+    .carry_in (gain_shifted[0]),
+    .sum      (gain_whole)
+  );
+
+  assign gain_next = |gain_whole[36:18] ? 18'h3ffff : gain_whole[17:0];
 
   // operands held for the three product cycles
   tag_t               g_tag;
   tag_t               chain_tag;
   tag_t               out_tag;
   logic [17:0]        gain;
-  logic signed [18:0] operand_hold [3];
+  logic signed [18:0] operand_im;
+  logic signed [18:0] operand_u;
 
   logic s3_tag_clk;
   logic s3_clk;
@@ -138,25 +192,35 @@ module mud_demapper
 
   always_ff @(posedge s3_clk) begin
     gain <= gain_next;
-    operand_hold[0] <= 19'(in_v[0]);
-    operand_hold[1] <= 19'(in_v[1]);
-    operand_hold[2] <= $signed({1'b0, in_u});
+    operand_im <= 19'(in_v[1]);
+    operand_u <= $signed({1'b0, in_u});
   end
 
-  // one multiplier: v_I * g, v_Q * g, u * g in cycles s4, s5, s6
-  logic [1:0]         product_index;
+  // one multiplier: v_I * g, v_Q * g, u * g in cycles s4, s5, s6, each operand registered the cycle before
   logic signed [18:0] operand;
+  logic               operand_clk;
   logic signed [28:0] product_low;
   logic signed [28:0] product_high;
   logic signed [37:0] product;
+  logic [28:0]        product_low_next;
+  logic [28:0]        product_high_next;
 
-  always_comb begin
-    if (strobe[5]) product_index = 2'd1;
-    else if (strobe[6]) product_index = 2'd2;
-    else product_index = 2'd0;
+  mud_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (advance & (strobe[3] & in_tag.used | (strobe[4] | strobe[5]) & g_tag.used)),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (strobe[3]) begin
+      operand <= 19'(in_v[0]);
+    end else if (strobe[4]) begin
+      operand <= operand_im;
+    end else begin
+      operand <= operand_u;
+    end
   end
-
-  assign operand = operand_hold[product_index];
 
   logic multiply_clk;
 
@@ -167,12 +231,39 @@ module mud_demapper
     .gated_clk   (multiply_clk)
   );
 
+  mud_multiplier #(
+    .MULTIPLICAND_WIDTH (19),
+    .MULTIPLIER_WIDTH   (9),
+    .PRODUCT_WIDTH      (29)
+  ) u_low_multiplier (
+    .multiplicand (operand),
+    .multiplier   (gain[8:0]),
+    .product      (product_low_next)
+  );
+
+  mud_multiplier #(
+    .MULTIPLICAND_WIDTH (19),
+    .MULTIPLIER_WIDTH   (9),
+    .PRODUCT_WIDTH      (29)
+  ) u_high_multiplier (
+    .multiplicand (operand),
+    .multiplier   (gain[17:9]),
+    .product      (product_high_next)
+  );
+
   always_ff @(posedge multiply_clk) begin
-    product_low <= operand * $signed({1'b0, gain[8:0]});
-    product_high <= operand * $signed({1'b0, gain[17:9]});
+    product_low <= product_low_next;
+    product_high <= product_high_next;
   end
 
-  assign product = {product_high, 9'd0} + 38'(product_low);
+  mud_prefix_adder #(
+    .WIDTH (38)
+  ) u_product_adder (
+    .a        ({product_high, 9'd0}),
+    .b        (38'(product_low)),
+    .carry_in (1'b0),
+    .sum      (product)
+  );
 
   // products land at the ends of s5, s6, s7
   logic signed [37:0] product_re;
@@ -196,23 +287,44 @@ module mud_demapper
   always_ff @(posedge product_clk[1]) product_im <= product;
   always_ff @(posedge product_clk[2]) product_u <= product;
 
-  // t_d * g = ((u * g) << k) - |t_(d-1) * g|, the LLR terms times the gain without further products
-  function automatic logic signed [40:0] fold(input logic signed [40:0] level, input logic signed [40:0] previous);
-    logic signed [40:0] sum;
-    logic signed [40:0] difference;
-
-    // both results formed side by side and picked by the sign in and-or form, so that synthesis does not
-    // merge them into one adder behind a negation of the previous term
-    sum = level + previous;
-    difference = level - previous;
-    fold = ({41{previous[40]}} & sum) | ({41{!previous[40]}} & difference);
-  endfunction
-
   logic signed [40:0] scaled0 [2];
   logic signed [40:0] scaled1 [2];
   logic signed [40:0] scaled2 [2];
   logic signed [40:0] scaled3 [2];
   logic signed [40:0] level2;
+
+  // t_d * g = ((u * g) << k) - |t_(d-1) * g|, the LLR terms times the gain without further products
+  logic [40:0] fold_level [3];
+  logic [40:0] fold_previous [3][2];
+  logic [40:0] fold_result [3][2];
+
+  assign fold_level[0] = 41'(product_u) <<< chain_tag.code;
+  assign fold_level[1] = level2;
+  assign fold_level[2] = 41'(product_u) <<< 1;
+  assign fold_previous[0][0] = 41'(product_re);
+  assign fold_previous[0][1] = 41'(product_im);
+  assign fold_previous[1][0] = scaled1[0];
+  assign fold_previous[1][1] = scaled1[1];
+  assign fold_previous[2][0] = scaled2[0];
+  assign fold_previous[2][1] = scaled2[1];
+
+  // a positive previous term is subtracted, a negative one added
+  for (genvar stage = 0; stage < 3; stage++) begin : g_fold
+    for (genvar d = 0; d < 2; d++) begin : g_dimension
+      logic positive;
+
+      assign positive = ~fold_previous[stage][d][40];
+
+      mud_prefix_adder #(
+        .WIDTH (41)
+      ) u_adder (
+        .a        (fold_level[stage]),
+        .b        (fold_previous[stage][d] ^ {41{positive}}),
+        .carry_in (positive),
+        .sum      (fold_result[stage][d])
+      );
+    end
+  end
 
   logic s6_tag_clk;
   logic s8_clk;
@@ -231,47 +343,63 @@ module mud_demapper
   always_ff @(posedge s8_clk) begin
     scaled0[0] <= 41'(product_re);
     scaled0[1] <= 41'(product_im);
-    scaled1[0] <= fold(41'(product_u) <<< chain_tag.code, 41'(product_re));
-    scaled1[1] <= fold(41'(product_u) <<< chain_tag.code, 41'(product_im));
+    scaled1[0] <= fold_result[0][0];
+    scaled1[1] <= fold_result[0][1];
     level2 <= 41'(product_u) <<< (chain_tag.code - 2'd1);
   end
 
   // the second level is shifted a cycle early to keep the shift select off the s9 adder
   always_ff @(posedge s9_clk) begin
     for (int d = 0; d < 2; d++) begin
-      scaled2[d] <= fold(level2, scaled1[d]);
+      scaled2[d] <= fold_result[1][d];
     end
   end
 
   always_ff @(posedge s10_clk) begin
     for (int d = 0; d < 2; d++) begin
-      scaled3[d] <= fold(41'(product_u) <<< 1, scaled2[d]);
+      scaled3[d] <= fold_result[2][d];
     end
   end
 
   // rounding, symmetric 6-bit saturation and NR bit order
   logic [47:0] llr_next;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic signed [40:0] value;
-      logic signed [40:0] biased;
-      logic signed [16:0] rounded;
-      logic [5:0]         llr;
+  // adding 2^23, less one for a negative term, carries into bit 24 when bit 23 is set and, for a
+  // negative term, any lower bit too
+  for (genvar b = 0; b < 8; b++) begin : g_llr
+    logic [40:0]        value;
+    logic               round_up;
+    logic signed [16:0] rounded;
+    logic [5:0]         llr;
 
-      case (b / 2)
-        0: value = scaled0[b % 2];
-        1: value = scaled1[b % 2];
-        2: value = scaled2[b % 2];
-        default: value = scaled3[b % 2];
-      endcase
-      biased = value + 41'sd8388608 - {40'd0, value[40]};
-      rounded = 17'(biased >>> 24);
+    if (b / 2 == 0) begin : g_term0
+      assign value = scaled0[b % 2];
+    end else if (b / 2 == 1) begin : g_term1
+      assign value = scaled1[b % 2];
+    end else if (b / 2 == 2) begin : g_term2
+      assign value = scaled2[b % 2];
+    end else begin : g_term3
+      assign value = scaled3[b % 2];
+    end
+
+    assign round_up = value[23] & (~value[40] | (|value[22:0]));
+
+    mud_prefix_adder #(
+      .WIDTH (17)
+    ) u_round (
+      .a        (value[40:24]),
+      .b        ('0),
+      .carry_in (round_up),
+      .sum      (rounded)
+    );
+
+    always_comb begin
       if (rounded > 17'sd31) llr = 6'd31;
       else if (rounded < -17'sd31) llr = 6'h21;
       else llr = rounded[5:0];
-      llr_next[6 * b +: 6] = (b / 2 <= int'(out_tag.code)) ? llr : 6'd0;
     end
+
+    assign llr_next[6 * b +: 6] = (b / 2 <= int'(out_tag.code)) ? llr : 6'd0;
   end
 
   logic s9_tag_clk;

@@ -335,7 +335,8 @@ module mud_ingest
     logic [15:0]        real_part;
     logic [15:0]        imag_part;
     logic [18:0]        partial;
-    logic [18:0]        row_norm;
+    logic               used;
+    logic [18:0]        column_norm;
     logic [19:0]        key_q;
     logic [1:0]         index_q;
 
@@ -343,12 +344,23 @@ module mud_ingest
     assign from_left = column > 0 & swap[LEFT];
     assign from_right = column < 3 & swap[column < 3 ? column : 0];
 
-    // |x| is formed as (x xor sign) + sign, with both signs as carry-ins of one sum
+    // |x| is formed as (x xor sign) + sign, with one sign as a row and the other as the carry-in
     assign real_part = head_data[32 * column +: 16];
     assign imag_part = head_data[32 * column + 16 +: 16];
-    assign row_norm = 19'(real_part ^ {16{real_part[15]}}) + 19'(imag_part ^ {16{imag_part[15]}})
-                    + 19'(real_part[15]) + 19'(imag_part[15]);
     assign partial = row == 2'd0 ? 19'd0 : key_q[18:0];
+    assign used = column_used[column];
+
+    mud_sum_tree #(
+      .WIDTH    (19),
+      .OPERANDS (4)
+    ) u_norm (
+      .operands ({partial,
+                  {3'b000, (real_part ^ {16{real_part[15]}}) & {16{used}}},
+                  {3'b000, (imag_part ^ {16{imag_part[15]}}) & {16{used}}},
+                  {18'd0, real_part[15] & used}}),
+      .carry_in (imag_part[15] & used),
+      .sum      (column_norm)
+    );
 
     mud_clock_gate u_key_gate (
       .clk         (clk),
@@ -365,7 +377,7 @@ module mud_ingest
         key_q <= key[RIGHT];
         index_q <= index[RIGHT];
       end else begin
-        key_q <= {column_used[column], partial + (row_norm & {19{column_used[column]}})};
+        key_q <= {used, column_norm};
         index_q <= 2'(column);
       end
     end
