@@ -146,6 +146,8 @@ module mud_cordic_engine #(
     logic                   direction;
     logic signed [21:0]     shifted_x;
     logic signed [21:0]     shifted_y;
+    logic [21:0]            sum_x;
+    logic [21:0]            sum_y;
     logic                   direction_q;
     logic signed [21:0]     x_q;
     logic signed [21:0]     y_q;
@@ -164,17 +166,31 @@ module mud_cordic_engine #(
       .gated_clk   (micro_clk)
     );
 
+    // the direction inverts the subtracted operand and supplies its carry
+    mud_prefix_adder #(
+      .WIDTH (22)
+    ) u_adder_x (
+      .a        (stage_x[i]),
+      .b        (shifted_y ^ {22{direction}}),
+      .carry_in (direction),
+      .sum      (sum_x)
+    );
+
+    mud_prefix_adder #(
+      .WIDTH (22)
+    ) u_adder_y (
+      .a        (stage_y[i]),
+      .b        (shifted_x ^ {22{~direction}}),
+      .carry_in (~direction),
+      .sum      (sum_y)
+    );
+
     always_ff @(posedge micro_clk) begin
       direction_q <= own_direction;
       vectoring_q <= stage_vectoring[i];
       source_q <= stage_source[i];
-      if (direction) begin
-        x_q <= stage_x[i] - shifted_y;
-        y_q <= stage_y[i] + shifted_x;
-      end else begin
-        x_q <= stage_x[i] + shifted_y;
-        y_q <= stage_y[i] - shifted_x;
-      end
+      x_q <= sum_x;
+      y_q <= sum_y;
     end
 
     assign stage_x[i+1] = x_q;
@@ -184,23 +200,35 @@ module mud_cordic_engine #(
     assign directions[i+2] = direction_q;
   end
 
-  // gain correction by 39797 = 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1, exact product
+  // Gain correction by 39797 = 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1, exact product. The seven
+  // shifted terms are compressed to two rows in the first cycle and added with the rounding in the second.
   logic signed [21:0] final_x;
   logic signed [21:0] final_y;
-  logic signed [37:0] wide_x;
-  logic signed [37:0] wide_y;
+  logic [37:0]        wide [2];
+  logic [37:0]        terms_first [2];
+  logic [37:0]        terms_second [2];
   logic               gain_clk;
-  logic signed [37:0] upper_x_q;
-  logic signed [37:0] upper_y_q;
-  logic signed [37:0] lower_x_q;
-  logic signed [37:0] lower_y_q;
-  logic               negative_x_q;
-  logic               negative_y_q;
+  logic [37:0]        first_q [2];
+  logic [37:0]        second_q [2];
+  logic               negative_q [2];
 
   assign final_x = stage_x[MICRO_ROTATIONS];
   assign final_y = stage_y[MICRO_ROTATIONS];
-  assign wide_x = 38'(final_x);
-  assign wide_y = 38'(final_y);
+  assign wide[0] = 38'(final_x);
+  assign wide[1] = 38'(final_y);
+
+  // each subtracted term is inverted, and the three +1 form one constant row
+  for (genvar axis = 0; axis < 2; axis++) begin : g_terms
+    mud_compressor_tree #(
+      .WIDTH    (38),
+      .OPERANDS (8)
+    ) u_terms (
+      .operands   ({wide[axis] << 15, wide[axis] << 13, ~(wide[axis] << 10), ~(wide[axis] << 7),
+                    ~(wide[axis] << 4), wide[axis] << 2, wide[axis], 38'd3}),
+      .first_row  (terms_first[axis]),
+      .second_row (terms_second[axis])
+    );
+  end
 
   mud_clock_gate u_gain_gate (
     .clk         (clk),
@@ -210,18 +238,27 @@ module mud_cordic_engine #(
   );
 
   always_ff @(posedge gain_clk) begin
-    upper_x_q <= (wide_x <<< 15) + (wide_x <<< 13) - (wide_x <<< 10) - (wide_x <<< 7);
-    upper_y_q <= (wide_y <<< 15) + (wide_y <<< 13) - (wide_y <<< 10) - (wide_y <<< 7);
-    lower_x_q <= wide_x + (wide_x <<< 2) - (wide_x <<< 4);
-    lower_y_q <= wide_y + (wide_y <<< 2) - (wide_y <<< 4);
-    negative_x_q <= final_x[21];
-    negative_y_q <= final_y[21];
+    first_q <= terms_first;
+    second_q <= terms_second;
+    negative_q[0] <= final_x[21];
+    negative_q[1] <= final_y[21];
   end
 
   // rounding half away from zero: add 2^17, less one for a negative product
   logic               round_clk;
-  logic signed [19:0] rounded_x_q;
-  logic signed [19:0] rounded_y_q;
+  logic [37:0]        biased [2];
+  logic signed [19:0] rounded_q [2];
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_round
+    mud_sum_tree #(
+      .WIDTH    (38),
+      .OPERANDS (3)
+    ) u_round (
+      .operands ({first_q[axis], second_q[axis], 38'd131071}),
+      .carry_in (~negative_q[axis]),
+      .sum      (biased[axis])
+    );
+  end
 
   mud_clock_gate u_round_gate (
     .clk         (clk),
@@ -231,8 +268,8 @@ module mud_cordic_engine #(
   );
 
   always_ff @(posedge round_clk) begin
-    rounded_x_q <= 20'((upper_x_q + lower_x_q + 38'sd131071 + 38'(!negative_x_q)) >>> 18);
-    rounded_y_q <= 20'((upper_y_q + lower_y_q + 38'sd131071 + 38'(!negative_y_q)) >>> 18);
+    rounded_q[0] <= biased[0][37:18];
+    rounded_q[1] <= biased[1][37:18];
   end
 
   // saturation
@@ -247,7 +284,7 @@ module mud_cordic_engine #(
   endfunction
 
   assign result_valid = valid_q[MICRO_ROTATIONS+3];
-  assign result_x = saturate(rounded_x_q);
-  assign result_y = saturate(rounded_y_q);
+  assign result_x = saturate(rounded_q[0]);
+  assign result_y = saturate(rounded_q[1]);
 
 endmodule
