@@ -204,7 +204,7 @@ module mud_cordic_engine #(
   // shifted terms are compressed to two rows in the first cycle and added with the rounding in the second.
   logic signed [21:0] final_x;
   logic signed [21:0] final_y;
-  logic [37:0]        wide [2];
+  logic [21:0]        wide [2];
   logic [37:0]        terms_first [2];
   logic [37:0]        terms_second [2];
   logic               gain_clk;
@@ -214,17 +214,29 @@ module mud_cordic_engine #(
 
   assign final_x = stage_x[MICRO_ROTATIONS];
   assign final_y = stage_y[MICRO_ROTATIONS];
-  assign wide[0] = 38'(final_x);
-  assign wide[1] = 38'(final_y);
+  assign wide[0] = final_x;
+  assign wide[1] = final_y;
 
-  // each subtracted term is inverted, and the three +1 form one constant row
+  // The terms are not sign-extended. A term's sign bit is inverted and its weight taken away again in
+  // the constant row, and a subtracted term inverts its low bits instead and gets its +1 there too.
+  localparam longint CORRECTION = (longint'(1) << 10) + (longint'(1) << 7) + (longint'(1) << 4)
+                                - (longint'(1) << 36) - (longint'(1) << 34) - (longint'(1) << 31)
+                                - (longint'(1) << 28) - (longint'(1) << 25) - (longint'(1) << 23)
+                                - (longint'(1) << 21);
+
   for (genvar axis = 0; axis < 2; axis++) begin : g_terms
+    logic [21:0] added;
+    logic [21:0] subtracted;
+
+    assign added = {~wide[axis][21], wide[axis][20:0]};
+    assign subtracted = {wide[axis][21], ~wide[axis][20:0]};
+
     mud_compressor_tree #(
       .WIDTH    (38),
       .OPERANDS (8)
     ) u_terms (
-      .operands   ({wide[axis] << 15, wide[axis] << 13, ~(wide[axis] << 10), ~(wide[axis] << 7),
-                    ~(wide[axis] << 4), wide[axis] << 2, wide[axis], 38'd3}),
+      .operands   ({38'(added) << 15, 38'(added) << 13, 38'(subtracted) << 10, 38'(subtracted) << 7,
+                    38'(subtracted) << 4, 38'(added) << 2, 38'(added), 38'(CORRECTION)}),
       .first_row  (terms_first[axis]),
       .second_row (terms_second[axis])
     );
