@@ -468,14 +468,7 @@ module mud_backsub
 
     // rounding adds 2^15, less one for a negative product, which has the sign of the real because
     // every scale factor is positive
-    mud_sum_tree #(
-      .WIDTH    (34),
-      .OPERANDS (3)
-    ) u_round (
-      .operands ({{high, 8'd0}, 34'(low), 34'sd32767}),
-      .carry_in (~negative),
-      .sum      (biased)
-    );
+    assign biased = {high, 8'd0} + 34'(low) + 34'(negative ? 32767 : 32768);
 
     assign lane_result[lane] = biased[33:16];
   end
@@ -954,60 +947,35 @@ module mud_backsub
     );
   end
 
-  // two restoring steps per cycle, the three candidate remainders (low, high, both) formed side by side
-  for (genvar d = 0; d < 2; d++) begin : g_step
-    logic [24:0]       first_rest;
-    logic [24:0]       second_rest;
-    logic [2:0][24:0]  first_subtrahend;
-    logic [2:0][24:0]  second_subtrahend;
-    logic [2:0][24:0]  first_difference;
-    logic [2:0][24:0]  second_difference;
+  // two restoring steps per cycle, the three candidate remainders formed side by side
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      logic signed [24:0] rest;
+      logic signed [24:0] minus_low;
+      logic signed [24:0] minus_high;
+      logic signed [24:0] minus_both;
 
-    assign first_rest = 25'(slice0_rest[d]);
-    assign first_subtrahend[0] = {4'b0000, slice0_u, 3'b000};
-    assign first_subtrahend[1] = {3'b000, slice0_u, 4'b0000};
-    assign first_subtrahend[2] = slice0_t24;
-
-    assign second_rest = 25'(slice1_rest[d]);
-    assign second_subtrahend[0] = {6'b000000, slice1_u, 1'b0};
-    assign second_subtrahend[1] = {5'b00000, slice1_u, 2'b00};
-    assign second_subtrahend[2] = slice1_t6;
-
-    for (genvar candidate = 0; candidate < 3; candidate++) begin : g_candidate
-      mud_prefix_adder #(
-        .WIDTH (25)
-      ) u_first (
-        .a        (first_rest),
-        .b        (~first_subtrahend[candidate]),
-        .carry_in (1'b1),
-        .sum      (first_difference[candidate])
-      );
-
-      mud_prefix_adder #(
-        .WIDTH (25)
-      ) u_second (
-        .a        (second_rest),
-        .b        (~second_subtrahend[candidate]),
-        .carry_in (1'b1),
-        .sum      (second_difference[candidate])
-      );
-    end
-
-    assign step1_bits[d][1] = ~first_difference[1][24];
-    assign step1_bits[d][0] = step1_bits[d][1] ? ~first_difference[2][24] : ~first_difference[0][24];
-
-    always_comb begin
+      rest = 25'(slice0_rest[d]);
+      minus_low = rest - $signed({4'b0000, slice0_u, 3'b000});
+      minus_high = rest - $signed({3'b000, slice0_u, 4'b0000});
+      minus_both = rest - slice0_t24;
+      step1_bits[d][1] = ~minus_high[24];
+      step1_bits[d][0] = step1_bits[d][1] ? ~minus_both[24] : ~minus_low[24];
       case (step1_bits[d])
-        2'b11:   step1_rest[d] = first_difference[2][23:0];
-        2'b10:   step1_rest[d] = first_difference[1][23:0];
-        2'b01:   step1_rest[d] = first_difference[0][23:0];
-        default: step1_rest[d] = first_rest[23:0];
+        2'b11:   step1_rest[d] = 24'(minus_both);
+        2'b10:   step1_rest[d] = 24'(minus_high);
+        2'b01:   step1_rest[d] = 24'(minus_low);
+        default: step1_rest[d] = 24'(rest);
       endcase
-    end
 
-    assign step2_count[d][1] = ~second_difference[1][24];
-    assign step2_count[d][0] = step2_count[d][1] ? ~second_difference[2][24] : ~second_difference[0][24];
-    assign step2_count[d][3:2] = slice_high[d];
+      rest = 25'(slice1_rest[d]);
+      minus_low = rest - $signed({6'b000000, slice1_u, 1'b0});
+      minus_high = rest - $signed({5'b00000, slice1_u, 2'b00});
+      minus_both = rest - slice1_t6;
+      step2_count[d][1] = ~minus_high[24];
+      step2_count[d][0] = step2_count[d][1] ? ~minus_both[24] : ~minus_low[24];
+      step2_count[d][3:2] = slice_high[d];
+    end
   end
 
   always_comb begin
@@ -1023,52 +991,19 @@ module mud_backsub
     end
   end
 
-  logic [24:0] t24_next;
-  logic [24:0] t6_next;
-  logic [23:0] rest_next [2];
-
-  mud_prefix_adder #(
-    .WIDTH (25)
-  ) u_t24 (
-    .a        ({3'b000, c0_u, 4'b0000}),
-    .b        ({4'b0000, c0_u, 3'b000}),
-    .carry_in (1'b0),
-    .sum      (t24_next)
-  );
-
-  mud_prefix_adder #(
-    .WIDTH (25)
-  ) u_t6 (
-    .a        ({5'b00000, slice0_u, 2'b00}),
-    .b        ({6'b000000, slice0_u, 1'b0}),
-    .carry_in (1'b0),
-    .sum      (t6_next)
-  );
-
-  for (genvar d = 0; d < 2; d++) begin : g_rest
-    mud_prefix_adder #(
-      .WIDTH (24)
-    ) u_rest (
-      .a        (24'(c0_v[d])),
-      .b        ({2'b00, c0_u, 4'b0000}),
-      .carry_in (1'b0),
-      .sum      (rest_next[d])
-    );
-  end
-
   always_ff @(posedge slice_clk[0]) begin
     slice0_code <= c0_code;
     slice0_u <= c0_u;
-    slice0_t24 <= t24_next;
+    slice0_t24 <= $signed({3'b000, c0_u, 4'b0000}) + $signed({4'b0000, c0_u, 3'b000});
     for (int d = 0; d < 2; d++) begin
-      slice0_rest[d] <= rest_next[d];
+      slice0_rest[d] <= 24'(c0_v[d]) + $signed({2'b00, c0_u, 4'b0000});
     end
   end
 
   always_ff @(posedge slice_clk[1]) begin
     slice1_code <= slice0_code;
     slice1_u <= slice0_u;
-    slice1_t6 <= t6_next;
+    slice1_t6 <= $signed({5'b00000, slice0_u, 2'b00}) + $signed({6'b000000, slice0_u, 1'b0});
     slice1_rest <= step1_rest;
     slice_high <= step1_bits;
   end

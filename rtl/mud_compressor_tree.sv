@@ -46,9 +46,9 @@ module mud_compressor_tree #(
         logic [WIDTH-1:0] second;
         logic [WIDTH-1:0] third;
 
-        // Compressor outputs are kept as nets so that the mapper cannot rebuild the tree as a chain where
+        // Compressor carries are kept as nets so that the mapper cannot rebuild the tree as a chain where
         // the netlist has slack to a deeper path elsewhere.
-        (* keep *) logic [WIDTH-1:0] parity;
+        logic [WIDTH-1:0]            parity;
         (* keep *) logic [WIDTH-2:0] majority;
 
         assign first = g_level[level-1].rows[3 * group];

@@ -140,14 +140,7 @@ module mud_demapper
     gain_high <= gain_high_next;
   end
 
-  mud_prefix_adder #(
-    .WIDTH (42)
-  ) u_gain_adder (
-    .a        ({gain_high, 12'd0}),
-    .b        (42'(gain_low)),
-    .carry_in (1'b0),
-    .sum      (gain_sum)
-  );
+  assign gain_sum = {gain_high, 12'd0} + 42'(gain_low);
 
   // the product is shifted by the exponent in s2, and only bit 19 upwards matters to the rounding
   logic [56:0] gain_scaled;
@@ -161,14 +154,7 @@ module mud_demapper
   // adding 2^19 before the shift by 20 only carries bit 19 into the kept bits
   logic [36:0] gain_whole;
 
-  mud_prefix_adder #(
-    .WIDTH (37)
-  ) u_gain_round (
-    .a        (gain_shifted[37:1]),
-    .b        ('0),
-    .carry_in (gain_shifted[0]),
-    .sum      (gain_whole)
-  );
+  assign gain_whole = gain_shifted[37:1] + 37'(gain_shifted[0]);
 
   assign gain_next = |gain_whole[36:18] ? 18'h3ffff : gain_whole[17:0];
 
@@ -256,14 +242,7 @@ module mud_demapper
     product_high <= product_high_next;
   end
 
-  mud_prefix_adder #(
-    .WIDTH (38)
-  ) u_product_adder (
-    .a        ({product_high, 9'd0}),
-    .b        (38'(product_low)),
-    .carry_in (1'b0),
-    .sum      (product)
-  );
+  assign product = {product_high, 9'd0} + 38'(product_low);
 
   // products land at the ends of s5, s6, s7
   logic signed [37:0] product_re;
@@ -315,14 +294,7 @@ module mud_demapper
 
       assign positive = ~fold_previous[stage][d][40];
 
-      mud_prefix_adder #(
-        .WIDTH (41)
-      ) u_adder (
-        .a        (fold_level[stage]),
-        .b        (fold_previous[stage][d] ^ {41{positive}}),
-        .carry_in (positive),
-        .sum      (fold_result[stage][d])
-      );
+      assign fold_result[stage][d] = fold_level[stage] + (fold_previous[stage][d] ^ {41{positive}}) + 41'(positive);
     end
   end
 
@@ -384,14 +356,7 @@ module mud_demapper
 
     assign round_up = value[23] & (~value[40] | (|value[22:0]));
 
-    mud_prefix_adder #(
-      .WIDTH (17)
-    ) u_round (
-      .a        (value[40:24]),
-      .b        ('0),
-      .carry_in (round_up),
-      .sum      (rounded)
-    );
+    assign rounded = value[40:24] + 17'(round_up);
 
     always_comb begin
       if (rounded > 17'sd31) llr = 6'd31;
