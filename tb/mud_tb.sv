@@ -361,10 +361,13 @@ module mud_tb;
   bit prb_took_alt [MAX_PRB];
   bit commit_timed [MAX_PRB];
   bit commit_early [MAX_PRB];
+  bit commit_late [MAX_PRB];
   real commit_cycles [MAX_PRB];
   real commit_period [MAX_PRB];
   int timed_old = 0;
   int timed_new = 0;
+  int timed_early = 0;
+  int timed_late = 0;
   realtime first_time [MAX_PRB];
   realtime last_time [MAX_PRB];
   int input_sequence = -1;
@@ -377,6 +380,7 @@ module mud_tb;
       prb_took_alt[i] = 1'b0;
       commit_timed[i] = 1'b0;
       commit_early[i] = 1'b0;
+      commit_late[i] = 1'b0;
       first_time[i] = 0.0;
       last_time[i] = 0.0;
     end
@@ -1125,8 +1129,16 @@ module mud_tb;
       timed_old++;
     else
       timed_new++;
+    if (commit_early[prb])
+      timed_early++;
     if (commit_early[prb] && prb_took_alt[prb])
-      fail($sformatf("PRB %0d took the old set, but the COMMIT took effect before its first beat was accepted", prb));
+      fail($sformatf("PRB %0d took the old set, but the COMMIT took effect %0.1f cycles after its first beat, within 3 core and 2 ring cycles",
+                     prb, commit_cycles[prb]));
+    if (commit_late[prb])
+      timed_late++;
+    if (commit_late[prb] && !prb_took_alt[prb])
+      fail($sformatf("PRB %0d took the new set, but the COMMIT took effect %0.1f cycles after its first beat, past 3 core and 3 ring cycles",
+                     prb, commit_cycles[prb]));
   endfunction
 
   task automatic send_timed_first(input logic [143:0] record, input logic [143:0] commit);
@@ -1134,6 +1146,7 @@ module mud_tb;
     int number;
     int waited;
     int prb;
+    int ready_low_before;
     realtime accepted;
     realtime effect;
     offset = int'($signed(commit[31:16]));
@@ -1150,6 +1163,7 @@ module mud_tb;
     end
 
     ring_acquire();
+    ready_low_before = ready_low_cycles;
     fork
       begin
         if (offset > 0)
@@ -1183,7 +1197,10 @@ module mud_tb;
     effect = ring_return_time[number % RING_SLOTS];
 
     commit_timed[prb] = 1'b1;
-    commit_early[prb] = effect < accepted;
+    commit_early[prb] = effect < accepted + 3.0 * clk_period + 2.0 * ring_period;
+
+    // the late bound assumes an idle input stream, as here, and no stall, because every stalled cycle moves it
+    commit_late[prb] = effect > accepted + 3.0 * clk_period + 3.0 * ring_period && ready_low_cycles == ready_low_before;
     commit_cycles[prb] = (effect - accepted) / clk_period;
     commit_period[prb] = clk_period;
     repeat (20) core_step();
@@ -1381,7 +1398,8 @@ module mud_tb;
       report_symbol_figures();
     $display("bench: %0d PRBs completed, %0d taken from out_alt.hex", prbs_completed, count_alt());
     if (timed_old + timed_new > 0)
-      $display("bench: timed COMMIT sweep, %0d PRBs took the old set and %0d the new set", timed_old, timed_new);
+      $display("bench: timed COMMIT sweep, %0d PRBs took the old set and %0d the new set, %0d bound to the new and %0d to the old by their timing",
+               timed_old, timed_new, timed_early, timed_late);
     if (random_ready)
       $display("bench: m_axis_tready low in %0d of %0d cycles, in %0d drops, %0d aligned sweeps",
                ready_low_cycles, run_cycles, ready_drops, aligned_sweeps);
