@@ -100,19 +100,30 @@ def main():
         fail(name, f"iverilog failed, see {compile_log}")
     print(f"built in {time.time() - began:.0f} s")
 
+    # both release orders run side by side
+    started = time.time()
+    runs = {}
+    for order in ORDERS:
+        log_file = work / f"order_{order}.log"
+        with open(log_file, "w") as log:
+            runs[order] = subprocess.Popen(["vvp", "-n", str(work / "reset_x.vvp"), f"+order={order}"],
+                                           stdout=log, stderr=subprocess.STDOUT)
+    returns = {}
+    for order, run in runs.items():
+        try:
+            returns[order] = run.wait(timeout=max(1, SIMULATION_SECONDS - (time.time() - started)))
+        except subprocess.TimeoutExpired:
+            for other in runs.values():
+                other.kill()
+            fail(name, f"simulation with +order={order} ran past {SIMULATION_SECONDS} s")
+    print(f"simulated in {time.time() - started:.0f} s")
+
     problems = []
     for order in ORDERS:
         log_file = work / f"order_{order}.log"
-        started = time.time()
-        try:
-            with open(log_file, "w") as log:
-                result = subprocess.run(["vvp", "-n", str(work / "reset_x.vvp"), f"+order={order}"],
-                                        stdout=log, stderr=subprocess.STDOUT, timeout=SIMULATION_SECONDS)
-        except subprocess.TimeoutExpired:
-            fail(name, f"simulation with +order={order} ran past {SIMULATION_SECONDS} s")
         text = log_file.read_text()
         summary = re.search(r"reset_x_bench: order (\w+), (\d+) unknown samples, finished at ([\d.]+) ns", text)
-        if result.returncode != 0 or summary is None:
+        if returns[order] != 0 or summary is None:
             fail(name, f"simulation with +order={order} did not finish, see {log_file}")
 
         # first unknown sample of each port in each phase
@@ -124,11 +135,10 @@ def main():
             first.setdefault(key, f"{bits} at {at} ns")
         if sum(counts.values()) != int(summary.group(2)):
             fail(name, f"{log_file} lists {sum(counts.values())} unknown samples of {summary.group(2)}")
-        for line in re.findall(r"reset_x_bench: (?:s_axis|ring_in)_\S+ .*", text):
+        for line in re.findall(r"reset_x_bench: ((?:s_axis|ring_in)_\S+ .*)", text):
             if " is " not in line:
-                print(f"order {order}, final values: {line}")
-        print(f"order {order}: {summary.group(3)} ns simulated in {time.time() - started:.0f} s, "
-              f"{summary.group(2)} unknown samples")
+                print(f"order {order}, last values: {line}")
+        print(f"order {order}: {summary.group(3)} ns, {summary.group(2)} unknown samples")
         for (port, phase), count in counts.items():
             print(f"  {port} unknown in {count} samples during {phase}, first {first[(port, phase)]}")
         ports = sorted({port for port, _ in counts})
