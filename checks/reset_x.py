@@ -151,4 +151,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        fail("reset_x", f"{type(error).__name__}: {error}")

@@ -26,20 +26,26 @@ def is_inverter(master):
     return master.startswith("INV")
 
 
-# nets that carry scan_en through buffers
+# nets that carry scan_en through buffers and pairs of inverters
 def enable_nets(netlist):
-    start = netlist.net("scan_en")
+    start = (netlist.net("scan_en"), 0)
     found = {start}
     pending = [start]
     while pending:
-        net = pending.pop()
+        net, inversions = pending.pop()
         for instance, pin in netlist.loads.get(net, []):
-            if instance != "port" and is_buffer(instance.master):
-                output = netlist.net(instance.pins["Y"])
-                if output not in found:
-                    found.add(output)
-                    pending.append(output)
-    return found
+            if instance == "port" or pin != "A":
+                continue
+            if is_buffer(instance.master):
+                output = (netlist.net(instance.pins["Y"]), inversions)
+            elif is_inverter(instance.master):
+                output = (netlist.net(instance.pins["Y"]), 1 - inversions)
+            else:
+                continue
+            if output not in found:
+                found.add(output)
+                pending.append(output)
+    return {net for net, inversions in found if inversions == 0}
 
 
 # the clock port behind a register, through buffers, inverters and clock gates
@@ -264,4 +270,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        fail(f"{type(error).__name__}: {error}")
