@@ -1,5 +1,4 @@
 import argparse
-import os
 import random
 import re
 import subprocess
@@ -151,7 +150,7 @@ def stream(index, length):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default=os.environ.get("NETLIST", str(ROOT / "build/flow/final/mud.v")))
+    parser.add_argument("--netlist", default=str(ROOT / "build/flow/final/mud.v"))
     parser.add_argument("--work", default=str(ROOT / "build/checks-scan/scan_shift"))
     arguments = parser.parse_args()
     work = Path(arguments.work)
