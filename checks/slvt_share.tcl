@@ -1,11 +1,15 @@
-# usage: ODB=build/flow/final/mud.odb [SLVT_LIMIT=32] openroad -exit -no_init checks/slvt_share.tcl
+# usage: [ODB=build/flow/final/mud.odb] [SLVT_LIMIT=32] openroad -exit -no_init checks/slvt_share.tcl
 proc fail {reason} {
   puts "CHECK slvt_share FAIL: $reason"
   exit 1
 }
 
-if {![info exists ::env(ODB)] || ![file isfile $::env(ODB)]} {
-  fail "no database at '[expr {[info exists ::env(ODB)] ? $::env(ODB) : ""}]' (set ODB)"
+set odb build/flow/final/mud.odb
+if {[info exists ::env(ODB)]} {
+  set odb $::env(ODB)
+}
+if {![file isfile $odb]} {
+  fail "no database at $odb"
 }
 set limit 32
 if {[info exists ::env(SLVT_LIMIT)]} {
@@ -14,12 +18,12 @@ if {[info exists ::env(SLVT_LIMIT)]} {
 if {![string is double -strict $limit]} {
   fail "limit '$limit' is not a number"
 }
-if {[catch {read_db $::env(ODB)} message]} {
-  fail "cannot read $::env(ODB): $message"
+if {[catch {read_db $odb} message]} {
+  fail "cannot read $odb: $message"
 }
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
-  fail "$::env(ODB) holds no block"
+  fail "$odb holds no block"
 }
 
 # Fill, decap, taps, end caps and antenna diodes are physical only and are not counted. Tie cells drive
@@ -48,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 
 set total [expr {[dict get $counts SL] + [dict get $counts R] + [dict get $counts L]}]
-puts "database $::env(ODB)"
+puts "database $odb"
 puts "physical-only cells $physical, macros $macros (not counted)"
 foreach flavour {SL R L} label {SLVT RVT LVT} {
   set count [dict get $counts $flavour]
@@ -60,7 +64,7 @@ if {[llength $unknown] > 0} {
   fail "[llength $unknown] cells of no known threshold flavour, first [lindex $unknown 0]"
 }
 if {$total == 0} {
-  fail "no standard cells in $::env(ODB)"
+  fail "no standard cells in $odb"
 }
 set share [expr {100.0 * [dict get $counts SL] / $total}]
 if {$share > $limit} {
