@@ -13,7 +13,7 @@ module reset_x_bench;
   always #0.4521 clk = ~clk;
   always #5 ring_clk = ~ring_clk;
 
-  // The streams and the ring stay idle. Every input that a valid qualifies, and the scan inputs, is
+  // the streams and the ring stay idle. Every input that a valid qualifies, and the scan inputs, is
   // unknown, so that no control output can depend on them.
   logic         s_axis_tready;
   logic [63:0]  m_axis_tdata;
@@ -54,7 +54,7 @@ module reset_x_bench;
     .scan_out       (scan_out)
   );
 
-  // Control outputs by domain. Only m_axis_tdata is pure data. ring_out_data carries the hop count,
+  // control outputs by domain. Only m_axis_tdata is pure data. ring_out_data carries the hop count,
   // the read bit and the acknowledge of a frame, and scan_out is held low by scan_en, which the core
   // domain's checks cover.
   bit    core_checked = 1'b0;
@@ -87,7 +87,7 @@ module reset_x_bench;
     end
   end
 
-  // A reset pin is asynchronous, so it changes away from the clock edges. It is held low for the
+  // a reset pin is asynchronous, so it changes away from the clock edges. It is held low for the
   // documented minimum of four edges of its own clock, and the domain is checked from the fourth.
   task automatic core_reset();
     rst_n = 1'b0;
@@ -103,7 +103,7 @@ module reset_x_bench;
     #2 ring_rst_n = 1'b1;
   endtask
 
-  // Both resets are low from power-up, and either is released first.
+  // both resets are low from power-up, and either is released first
   string order;
 
   initial begin

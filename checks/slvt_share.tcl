@@ -26,7 +26,7 @@ if {$block eq "NULL"} {
   fail "$odb holds no block"
 }
 
-# Fill, decap, taps, end caps and antenna diodes are physical only and are not counted. Tie cells drive
+# fill, decap, taps, end caps and antenna diodes are physical only and are not counted. Tie cells drive
 # logic nets, so they count like any other cell.
 set counts {SL 0 R 0 L 0}
 set physical 0
