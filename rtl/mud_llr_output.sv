@@ -178,6 +178,9 @@ module mud_llr_output
   logic [7:0]  tail_user;
   logic        tail_last;
 
+  logic load_beat;
+  logic load_tail;
+
   assign pop = m_axis_tvalid & m_axis_tready;
 
   always_comb begin
@@ -198,15 +201,28 @@ module mud_llr_output
     end
   end
 
+  assign load_beat = (occupancy == 2'd0 || (occupancy == 2'd1 && pop)) && push;
+  assign load_tail = occupancy == 2'd2 && pop;
+
+  // the sideband is reset so that the stream's control outputs are known from the first cycle
   always_ff @(posedge clk) begin
-    if ((occupancy == 2'd0 || (occupancy == 2'd1 && pop)) && push) begin
-      m_axis_tdata <= beat_data;
+    if (core_reset) begin
+      m_axis_tuser <= '0;
+      m_axis_tlast <= 1'b0;
+    end else if (load_beat) begin
       m_axis_tuser <= beat_user;
       m_axis_tlast <= beat_last;
-    end else if (occupancy == 2'd2 && pop) begin
-      m_axis_tdata <= tail_data;
+    end else if (load_tail) begin
       m_axis_tuser <= tail_user;
       m_axis_tlast <= tail_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_beat) begin
+      m_axis_tdata <= beat_data;
+    end else if (load_tail) begin
+      m_axis_tdata <= tail_data;
     end
 
     if (occupancy == 2'd1 && push && !pop) begin
