@@ -107,6 +107,12 @@ synchronizers themselves start unknown. The two resets can be released in
 either order. Until the ring domain is out of reset the core cannot take its
 first configuration snapshot, so ``s_axis_tready`` stays low until then.
 
+``ring_rst_n`` is also synchronized to ``clk`` by a third pair of flip-flops.
+The core takes no snapshot while it sees that pin low, because the ring
+registers are unknown at power-up until their own reset arrives, two or three
+``ring_clk`` edges after the pin falls. A core released long before the ring
+therefore still waits for the ring's defaults.
+
 Either reset can also be applied alone in operation. A core reset drops the
 PRBs in flight and cuts the LLR packet in progress, and the LDPC decoder
 resynchronizes on the first-beat flag ``m_axis_tuser[4]``. A ring reset

@@ -465,6 +465,9 @@ Resets
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset, and
 ``ring_in_ready`` and ``ring_out_valid`` are low during a ring reset.
+``m_axis_tlast`` and ``m_axis_tuser`` are also zero during a core reset.
+``m_axis_tdata`` is not reset and has no meaning while ``m_axis_tvalid`` is
+low.
 
 .. list-table::
    :header-rows: 1
@@ -480,13 +483,16 @@ No port accepts a transfer while the logic behind it is in reset.
        the registers and frames passing through are not affected.
      - ``s_axis_tready`` stays low until the first snapshot has arrived. Input
        beats are then discarded until a beat with ``s_axis_tuser[0]``.
-       ``m_axis_tvalid`` stays low until the first LLR beat of a PRB accepted
-       after the reset, which has ``m_axis_tuser[4]`` high.
+       ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` stay low
+       until the first LLR beat of a PRB accepted after the reset, which has
+       ``m_axis_tuser[4]`` high.
    * - Ring alone (``ring_rst_n``)
      - The shadows and the published set return to their defaults and
        ``STATUS`` to 0x01. A frame held in the node is lost, and a frame being
        sent on ``ring_out`` is cut. The core keeps running, and PRBs that have
-       their snapshot are not affected.
+       their snapshot are not affected. From the fifth ``clk`` edge after
+       ``ring_rst_n`` falls the core takes no snapshot, even one that the ring
+       answered just before its own reset.
      - ``ring_in_ready`` stays low through the reset synchronizer's release and
        rises no earlier than the third ``ring_clk`` edge after ``ring_rst_n``
        rises. A byte offered before that is not taken. A PRB waiting for its

@@ -51,6 +51,16 @@ module mud
     .sync_out (ring_reset)
   );
 
+  // ring reset pin in the core domain
+  logic ring_reset_core;
+
+  mud_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ring_reset_core_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (~ring_rst_n),
+    .sync_out (ring_reset_core)
+  );
+
   // stall enable
   logic advance;
 
@@ -294,21 +304,22 @@ module mud
   );
 
   mud_config u_config (
-    .clk            (clk),
-    .core_reset     (core_reset),
-    .ring_clk       (ring_clk),
-    .ring_reset     (ring_reset),
-    .reg_valid      (reg_valid),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_rdata      (reg_rdata),
-    .cfg_request    (cfg_request),
-    .cfg_ready      (cfg_ready),
-    .cfg_layers     (cfg_layers),
-    .cfg_modulation (cfg_modulation),
-    .cfg_llr_scale  (cfg_llr_scale),
-    .status_dropped (status_dropped)
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .ring_clk        (ring_clk),
+    .ring_reset      (ring_reset),
+    .ring_reset_core (ring_reset_core),
+    .reg_valid       (reg_valid),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .cfg_request     (cfg_request),
+    .cfg_ready       (cfg_ready),
+    .cfg_layers      (cfg_layers),
+    .cfg_modulation  (cfg_modulation),
+    .cfg_llr_scale   (cfg_llr_scale),
+    .status_dropped  (status_dropped)
   );
 
   mud_ring_node u_ring_node (

@@ -5,6 +5,7 @@ module mud_config
   input  logic       core_reset,
   input  logic       ring_clk,
   input  logic       ring_reset,
+  input  logic       ring_reset_core,
   input  logic       reg_valid,
   input  logic       reg_write,
   input  logic [7:0] reg_addr,
@@ -122,8 +123,8 @@ module mud_config
   // a COMMIT during a request updates the published set at once, while the snapshot in
   // flight keeps the old set here, which is the same outcome as deferring the commit
   // until the acknowledge has fallen
-  // the hold register is left out of the ring reset because the core may still be
-  // sampling it when the reset clears the acknowledge
+  // the hold register needs no reset, because the core reads it only after an
+  // acknowledge that follows a capture here
   always_ff @(posedge ring_clk) begin
     if (request_ring && !ack_q) begin
       hold_layers_q <= published_layers_q;
@@ -135,13 +136,16 @@ module mud_config
   // snapshot, core side
   // the acknowledge synchroniser is kept out of the core reset so that a request
   // after a reset in mid-handshake still waits for the old acknowledge to fall
+  // it is cleared while the ring reset pin is low, because the ring registers take
+  // their reset only two or three ring cycles after the pin, and until then the
+  // acknowledge can be anything
   logic ack_core;
   logic capture;
   logic ready_q;
 
   mud_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_ack_sync (
     .clk      (clk),
-    .reset    (1'b0),
+    .reset    (ring_reset_core),
     .async_in (ack_q),
     .sync_out (ack_core)
   );
