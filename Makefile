@@ -19,12 +19,16 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(SYNTH_THREADS)
 
 PLACE_TIMING_DRIVEN ?= 1
+ROUTE_THREADS ?= 8
+ROUTE_ADJUSTMENT ?= 0.25
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # openroad stage: $(call stage,threads,log name,script)
-stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(BUILD)/synth/mud.v PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) openroad -exit -no_init -threads $(1) \
+stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(BUILD)/synth/mud.v PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
+	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) openroad -exit -no_init -threads $(1) \
 	-log $(BUILD)/logs/$(2).log $(3) > /dev/null
 
-.PHONY: ci ci-signoff ci-flow schedule synth floorplan place early check-flow check-floorplan check-floorplan-fails congestion image clean-flow FORCE
+.PHONY: ci ci-signoff ci-flow schedule synth floorplan place cts route final gds early check-flow check-floorplan check-floorplan-fails congestion image clean-flow FORCE
 
 ci: schedule ci-signoff ci-flow
 
@@ -101,6 +105,60 @@ $(BUILD)/3_4_place_dp.odb: $(BUILD)/detail_place.hash
 	$(call stage,$(PLACE_THREADS),3_4_place_dp,flow/detail_place.tcl)
 
 place: $(BUILD)/3_4_place_dp.odb
+
+# clock gates split by location, then the clock tree with timing repair against it
+$(BUILD)/clock_gates.hash: $(BUILD)/3_4_place_dp.odb flow/clock_gates.tcl flow/libraries.tcl
+$(BUILD)/3_5_clock_gates.odb: $(BUILD)/clock_gates.hash
+	$(call stage,$(STAGE_THREADS),3_5_clock_gates,flow/clock_gates.tcl)
+
+$(BUILD)/cts.hash: $(BUILD)/3_5_clock_gates.odb flow/cts.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(BUILD)/4_1_cts.odb: $(BUILD)/cts.hash
+	$(call stage,$(PLACE_THREADS),4_1_cts,flow/cts.tcl)
+
+cts: $(BUILD)/4_1_cts.odb
+
+# routing, fill and the timing ECO on the routed database
+SETTINGS_global_route = adjustment $(ROUTE_ADJUSTMENT)
+$(BUILD)/global_route.hash: $(BUILD)/4_1_cts.odb flow/global_route.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(BUILD)/5_1_grt.odb: $(BUILD)/global_route.hash
+	$(call stage,$(ROUTE_THREADS),5_1_grt,flow/global_route.tcl)
+
+$(BUILD)/detail_route.hash: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/libraries.tcl
+$(BUILD)/5_2_route.odb: $(BUILD)/detail_route.hash
+	$(call stage,$(ROUTE_THREADS),5_2_route,flow/detail_route.tcl)
+
+$(BUILD)/fill.hash: $(BUILD)/5_2_route.odb flow/fill.tcl flow/libraries.tcl
+$(BUILD)/5_3_fill.odb: $(BUILD)/fill.hash
+	$(call stage,$(STAGE_THREADS),5_3_fill,flow/fill.tcl)
+
+$(BUILD)/eco.hash: $(BUILD)/5_3_fill.odb flow/eco.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(BUILD)/5_4_eco.odb: $(BUILD)/eco.hash
+	$(call stage,$(ROUTE_THREADS),5_4_eco,flow/eco.tcl)
+
+route: $(BUILD)/5_4_eco.odb
+
+# final database, DEF, netlist, parasitics and GDS
+$(BUILD)/final.hash: $(BUILD)/5_4_eco.odb flow/final.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(BUILD)/final/mud.odb: $(BUILD)/final.hash
+	$(call stage,$(STAGE_THREADS),6_final,flow/final.tcl)
+
+final: $(BUILD)/final/mud.odb
+
+# The layout's LEF paths are written relative to the DEF's folder, or KLayout streams the cells without
+# their vias and only warns.
+$(BUILD)/final/mud.gds: $(BUILD)/final/mud.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mud -rd in_def=$(BUILD)/final/mud.def \
+	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$(BUILD)/final/mud_stream.gds -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1
+	mv $(BUILD)/final/mud_stream.gds $@
+
+gds: $(BUILD)/final/mud.gds
 
 # unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies
 check-flow: $(BUILD)/3_2_place_gp.odb

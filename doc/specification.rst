@@ -613,7 +613,7 @@ These registers are not gated by ``advance`` (about 300 flip-flops):
   ``mud_ingest``,
 * the output skid, its handshake control, the registered ``m_axis_tready`` and
   ``advance_q`` in ``mud_llr_output``,
-* the two reset synchronizers,
+* the three reset synchronizers,
 * the synchronizers of the configuration and status crossings,
 * every register of the ring domain.
 
@@ -645,6 +645,9 @@ FF for hold, with 5% OCV and 10% on the typical-only SRAM views.
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is synchronized
 by two flip-flops in its own domain (``u_core_reset_sync`` and
 ``u_ring_reset_sync``) into the active-high ``core_reset`` and ``ring_reset``.
+A third synchronizer (``u_ring_reset_core_sync``) brings ``ring_rst_n`` into the
+``clk`` domain, where it clears the acknowledge synchronizer of the snapshot
+handshake while the ring domain is in reset.
 Every flip-flop resets synchronously because the ASAP7 scan flip-flops have no
 asynchronous reset. A clock gate in front of registers that reset includes
 ``core_reset`` in its enable so that the reset edge arrives.
@@ -811,20 +814,29 @@ The strip is arranged along the data flow, from west to east:
    * - 0 to 10 um
      - Clock, reset, scan and ring-in pins, reset synchronizers, ring node and
        configuration registers
-   * - 10 to 170 um
+   * - 10 to 200 um
      - The four input-bank macros on the south edge in two facing pairs, one
        pair per bank, with their read and write registers in each pair's pin
-       channel. Ingest and sort in the north band, with the input stream pins
-       and capture registers at its east end near x = 170 um.
-   * - 170 to 230 um
+       channel (28.5 um wide). Ingest and sort in the north band, with the
+       input stream pins and capture registers at its east end near x = 200 um.
+   * - 200 to 210 um
+     - A column with no macro, so that every routing layer is open for the
+       traffic that runs east past the two macro rows.
+   * - 210 to 270 um
      - The two factor-bank macros on the north edge. Back-substitution, the
        demapper and the output skid to the south, the LLR pins on the south
        edge, and the source of ``advance``.
-   * - 230 to 470 um
+   * - 270 to 470 um
      - The rotation array at full height. The working store and schedule sit
        at its west end next to the factor-bank macros, and the engines run as
        horizontal lanes with stage ``i`` of every engine at the same x. The
        ring-out pins are on the east edge.
+
+The plan's section boundaries (170 and 230 um) were set for a smaller die.
+Global routing of the first placements overflowed in the 13.5 um pin channels
+of the input-bank pairs and at x = 170 um, where the input-bank and
+factor-bank macros left only M5 to M7 for the eastward traffic, so the
+sections were widened in proportion to the die.
 
 The input stream is on the north edge and the LLR stream on the south edge.
 Clocks, resets, scan and ring-in are on the west edge, and ring-out is on the

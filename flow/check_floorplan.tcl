@@ -79,10 +79,10 @@ foreach inst $macros {
   result "inside $name" [expr {$inside && [$inst isFixed]}] "[$inst getPlacementStatus], inside the core $inside"
   if {$master eq "fakeram7_64x256"} {
     set edge [expr {[$box yMin] - [$core yMin] < [$row_height]}]
-    result "place $name" [expr {$edge && $x0 >= 10.0 - 0.1 && $x1 <= 170.0 + 0.1}] [format "south edge, x %.2f to %.2f um" $x0 $x1]
+    result "place $name" [expr {$edge && $x0 >= 10.0 - 0.1 && $x1 <= 200.0 + 0.1}] [format "south edge, x %.2f to %.2f um" $x0 $x1]
   } else {
     set edge [expr {[$core yMax] - [$box yMax] < [$row_height]}]
-    result "place $name" [expr {$edge && $x0 >= 170.0 - 0.1 && $x1 <= 230.0 + 0.1}] [format "north edge, x %.2f to %.2f um" $x0 $x1]
+    result "place $name" [expr {$edge && $x0 >= 210.0 - 0.1 && $x1 <= 270.0 + 0.1}] [format "north edge, x %.2f to %.2f um" $x0 $x1]
   }
 
   # keep-out: a halo, no row under it, and a soft blockage in front of the pins
@@ -169,7 +169,7 @@ foreach term [$block getBTerms] {
   }
 }
 result "port edges" [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] ? [lrange $misplaced 0 4] : "every signal port on its edge, M7 or below"}]
-result "input stream" [expr {abs($stream_in_east - 170.0) <= 5.0}] [format "east end at x = %.2f um of the core" $stream_in_east]
+result "input stream" [expr {abs($stream_in_east - 200.0) <= 5.0}] [format "east end at x = %.2f um of the core" $stream_in_east]
 set middle [expr {([tcl::mathfunc::min {*}$stream_out] + [tcl::mathfunc::max {*}$stream_out]) / 2}]
 result "llr stream" [expr {abs($middle - $die_width / 2) <= 5.0}] [format "centred at %.2f um, die middle %.2f um" $middle [expr {$die_width / 2}]]
 

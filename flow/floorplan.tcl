@@ -79,20 +79,26 @@ set factor_master [[$block findInst [lindex $factor_macros 0]] getMaster]
 set input_width [microns [$input_master getWidth]]
 set factor_width [microns [$factor_master getWidth]]
 set factor_height [microns [$factor_master getHeight]]
-set pair_channel [expr {(160.0 - 4 * $input_width) / 2}]
+# Sections along the strip, from the core's west edge. A free column between the input and factor sections
+# keeps every layer open for the traffic that runs east past the two macro rows.
+set input_west 10.0
+set input_east 200.0
+set factor_west 210.0
+set factor_east 270.0
+set pair_channel [expr {($input_east - $input_west - 4 * $input_width) / 2}]
 
 # the macro pins land on M4 tracks when y is a whole number of M4 pitches
 set pin_pitch 0.048
 set input_y [expr {ceil($margin / $pin_pitch) * $pin_pitch}]
 foreach {west east} $input_macros bank {0 1} {
-  set pair_x [expr {$margin + 10.0 + $bank * (2 * $input_width + $pair_channel)}]
+  set pair_x [expr {$margin + $input_west + $bank * (2 * $input_width + $pair_channel)}]
   place_macro -macro_name $west -location [list $pair_x $input_y] -orientation MY
   place_macro -macro_name $east -location [list [expr {$pair_x + $input_width + $pair_channel}] $input_y] -orientation R0
 }
 set factor_y [expr {floor(($margin + $core_height - $factor_height) / $pin_pitch) * $pin_pitch}]
 lassign $factor_macros west east
-place_macro -macro_name $west -location [list [expr {$margin + 170.0}] $factor_y] -orientation MY
-place_macro -macro_name $east -location [list [expr {$margin + 230.0 - $factor_width}] $factor_y] -orientation R0
+place_macro -macro_name $west -location [list [expr {$margin + $factor_west}] $factor_y] -orientation MY
+place_macro -macro_name $east -location [list [expr {$margin + $factor_east - $factor_width}] $factor_y] -orientation R0
 
 # Keep-outs. Rows stop one site-row short of every macro edge so that the M4 pins stay reachable, and a soft
 # blockage in front of each pin edge keeps global placement out of the room for about five hold buffers on
@@ -134,7 +140,7 @@ tapcell -distance 25 \
   -halo_width_y $halo
 
 # Pins. Each group is spread evenly at a fixed pitch on its edge, vertical pins on M5 at the north and south
-# edges and horizontal pins on M4 at the west and east edges. The input stream ends near x = 170 um of the
+# edges and horizontal pins on M4 at the west and east edges. The input stream ends near x = 200 um of the
 # core, the LLR stream is centred on the south edge, and the west edge is centred on the clock. Pins that
 # land between tracks are moved to the nearest one without further notice.
 suppress_message PPL 70
@@ -189,7 +195,7 @@ proc place_row {names edge layer start pitch} {
 
 set stream_in [ports s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast s_axis_tready]
 set pitch 0.192
-set start [expr {$margin + 170.0 - [llength $stream_in] * $pitch}]
+set start [expr {$margin + $input_east - [llength $stream_in] * $pitch}]
 place_row $stream_in north M5 $start $pitch
 
 set stream_out [ports m_axis_tdata* m_axis_tuser* m_axis_tvalid m_axis_tlast m_axis_tready]

@@ -1,0 +1,109 @@
+source flow/libraries.tcl
+read_db build/flow/3_4_place_dp.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Clock gates are split by location before the tree is built. The tree builder balances each gate as a sink
+# with the insertion delay of the branch below it, and a gate that drives hundreds of registers across the
+# strip gets a branch several buffers deep, so its enable has to arrive that much earlier. Each copy drives
+# one compact group of registers from next to it, which keeps the branch under every gate to about one level.
+set group_limit 24
+
+proc location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+# halves a list of sink pins along the wider side of their bounding box until each group is small enough
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [location $iterm] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $sinks]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set gates 0
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  incr gates
+  if {[llength $sinks] <= $group_limit} {
+    continue
+  }
+
+  set groups [split_sinks $sinks $group_limit]
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set clock [[$inst findITerm CLK] getNet]
+  set enable [[$inst findITerm ENA] getNet]
+  set test [[$inst findITerm SE] getNet]
+
+  # the first group stays on the gate itself, which moves to its centre
+  $inst setLocation {*}[centre [lindex $groups 0]]
+  $inst setPlacementStatus PLACED
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block $master "${name}_split$index"]
+    [$copy findITerm CLK] connect $clock
+    [$copy findITerm ENA] connect $enable
+    [$copy findITerm SE] connect $test
+    set branch [odb::dbNet_create $block "[$net getName]_split$index"]
+    [$copy findITerm GCLK] connect $branch
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $copy setLocation {*}[centre $group]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "clock gates: $gates, $copies copies added"
+
+global_connect
+detailed_placement
+check_placement -verbose
+write_db build/flow/3_5_clock_gates.odb

@@ -1,0 +1,78 @@
+source flow/libraries.tcl
+read_db build/flow/5_3_fill.odb
+set ::clock_tree_built 1
+read_sdc constraints/mud_flow.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports build/flow/reports
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
+
+if {$setup < 0 || $hold < 0} {
+  set fill {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+  # every cell as routed, so that the nets of new, resized and moved cells can be found afterwards
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin 4
+
+  # Only new and resized cells may move, so the unchanged ones are locked around legalisation.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # the wires of every net that touches a new, resized or moved cell are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
+  detailed_route -output_drc $reports/5_4_route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  filler_placement $fill
+  global_connect
+  check_placement -verbose
+}
+
+write_db build/flow/5_4_eco.odb

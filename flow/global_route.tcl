@@ -1,0 +1,42 @@
+source flow/libraries.tcl
+read_db build/flow/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/mud_flow.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_propagated_clock [all_clocks]
+set reports build/flow/reports
+
+# M1 is left to the cells' pins, and M8 and M9 carry only the supply
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair against the routed wire lengths, then legalise and reroute what moved
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp
+repair_timing -hold -hold_margin 8
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+global_connect
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing to repair; it stays in for the record
+repair_antennas
+check_antennas
+
+estimate_parasitics -global_routing
+write_db build/flow/5_1_grt.odb
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+foreach group {advance direction} {
+  report_checks -path_group $group -path_delay max -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 5 -format full -digits 1 > $reports/5_1_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full -digits 1 > $reports/5_1_hold_paths.txt
+report_design_area

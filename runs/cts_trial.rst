@@ -1,0 +1,67 @@
+Clock tree trial on the place-2 database (cts-trial)
+====================================================
+
+The clock-tree stage (``flow/cts.tcl`` as first written) was run on a copy of
+the legalized place-2 database (RTL of commit 16532ad) at four threads, to
+find what the tree does to timing before the real design reaches it. The
+stage builds the trees with BUFx12f at the root, M5 wire estimates and sink
+clustering, reads the constraints again with the tree built, repairs setup
+and hold at both corners and legalizes.
+
+The tree builder treats every clock gate as a sink with its own insertion
+delay. It built one tree for the 518 gates and a second for the 273 free
+registers, and delayed the second to match::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 518 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 273 sinks.
+   [INFO CTS-0098] Clock net "clk"
+   [INFO CTS-0101]  Average sink wire length 456.60 um
+   [INFO CTS-0102]  Path depth 7 - 7
+   [INFO CTS-0036]  inserted 263 delay buffers
+
+The registers' clock arrives between 282 ps (the SRAM clock, behind its own
+gate with one sink) and 661 ps, and the clock gates' clock 300 to 440 ps::
+
+   282.3   661.2 latency
+           378.8 skew
+
+Timing after the tree and its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ideal clocks (place-2)
+     - After the tree and repair
+   * - Setup worst slack
+     - -80.6 ps
+     - -457.1 ps
+   * - Setup total slack
+     - -101.8 ns
+     - -2,467.8 ns
+   * - Hold worst slack
+     - -12.4 ps
+     - -54.0 ps after 12,085 hold buffers
+   * - ``advance`` group
+     - +48.8 ps
+     - -270.8 ps
+
+Three causes stand out in the worst paths:
+
+- The ``advance`` register is a free register at 581 ps, and the gates that
+  it enables take their clock at 296 to 440 ps. Every gating check loses the
+  depth of the tree under the gate, about 285 ps, on top of the 85 ps setup
+  of ICGx1 at the slow corner.
+- The ``direction`` paths run between gated stages of different engines,
+  whose arrivals differ by up to 130 ps (launch 582 ps, capture 453 ps).
+- ``scan_en`` was timed at the core period with the flow's constraints, to
+  ``scan_out[8]`` at -457.1 ps and into the ring-domain registers at
+  -326 ps. It switches only in shift mode, whose period is 10 ns.
+
+Fixes taken into the flow at once: the flow's constraints bound ``scan_en`` to
+the shift period, and the tree builder balances levels across the gates.
+Fixes that need more work: gates placed next to their registers with the
+branch under each gate kept to one level (cloned gates where a gate has
+hundreds of registers), and a ``advance`` fan-out that reaches the gates early
+enough, for example by copies of the ``advance`` register near each group of
+gates. This run changed nothing in the repository's results.
