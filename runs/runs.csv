@@ -10,3 +10,7 @@ place-2,16532ad,detailed placement (timing-driven global placement; repair of 10
 synth-5,16532ad,synthesis (NUM_ENGINES 8),,,,,,114414,15908,place_2.rst
 ci-2,8d0b1e9,global placement (not timing driven) and checks; make ci-flow end to end in 28 min 17 s,,,,0.0987 (placement density),,130840,17299,ci_flow.rst
 place-3,8d0b1e9,global placement (timing driven); engine change reverted after it,-291.6,-1094.7,,,,130846,24745,place_3.rst
+place-4,05ce1f1,detailed placement (timing-driven global placement and repair),-176.6,-183.4,-10.0 (ideal clocks),,,128593,26312,place_4.rst
+cts-trial,16532ad,clock tree and repair on the place-2 database (4 threads),-457.1,-2467.8,-54.0 (12085 hold buffers),,,,28140,cts_trial.rst
+grt-trial-1,16532ad,global route of the place-2 database (adjustment 0.25; 10 iterations),,,,9169,,,,route_trial.rst
+grt-trial-2,16532ad,global route of the place-2 database (adjustment 0.10; 30 iterations; 62 min),,,,553,,,,route_trial.rst
