@@ -34,7 +34,7 @@ if {${-spef} ne "estimate" && ![file readable ${-spef}]} {
 file mkdir ${-work} [file dirname ${-table}]
 
 # must-fail inputs
-# A copy of the SDC whose advance group names a register that does not exist, or whose core period is cut
+# a copy of the SDC whose advance group names a register that does not exist, or whose core period is cut
 # to a third, must fail.
 set mutations [dict create \
   group [list {(group_path -name advance -from \[get_cells -hierarchical \{)[^\}]*} {\1u_output.no_such_register*}] \

@@ -18,7 +18,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(ODB)
 
 # parasitics
-# Before routing, wires are estimated from placement with the clock wires on M5, as the clock tree stage does.
+# before routing, wires are estimated from placement with the clock wires on M5, as the clock tree stage does.
 proc load_parasitics {} {
   global platform
   if {$::env(SPEF) eq "estimate"} {
@@ -31,7 +31,7 @@ proc load_parasitics {} {
 }
 load_parasitics
 
-# Port budgets follow the built tree. The SDC's load on the outputs comes after the parasitics, which are
+# port budgets follow the built tree. The SDC's load on the outputs comes after the parasitics, which are
 # read again so that it is timed.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -36,7 +36,7 @@ if {${-spef} ne "estimate" && ![file readable ${-spef}]} {
 file mkdir ${-work} [file dirname ${-table}]
 
 # must-fail input
-# With -mutate late, the clock of a flip-flop that captures s_axis_tvalid passes ten more buffers,
+# with -mutate late, the clock of a flip-flop that captures s_axis_tvalid passes ten more buffers,
 # so that register must fall outside the window.
 switch ${-mutate} {
   none {
@@ -79,7 +79,7 @@ foreach corner $corners {
   }
 }
 
-# The window is 5% of the clock period or 30 ps around the mean arrival of all the clock's registers,
+# the window is 5% of the clock period or 30 ps around the mean arrival of all the clock's registers,
 # whichever is wider.
 set table [open ${-table} w]
 puts $table "corner,clock,register,direction,arrival_ps,deviation_ps,bound_ps"

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] group_slack_load.tcl]
 
-# A register's clock arrival is taken midway between its early and late clock paths. Every register of
+# a register's clock arrival is taken midway between its early and late clock paths. Every register of
 # this design takes the rising edge.
 proc clock_arrival {clock_pin} {
   set early [get_property $clock_pin arrival_min_rise]
@@ -12,7 +12,7 @@ proc clock_arrival {clock_pin} {
 }
 
 # must-fail input
-# The clock of a flip-flop that captures s_axis_tvalid is taken through a chain of buffers placed on
+# the clock of a flip-flop that captures s_axis_tvalid is taken through a chain of buffers placed on
 # the register.
 if {$::env(LATE_BUFFERS) > 0} {
   foreach end [find_timing_paths -from [get_ports s_axis_tvalid] -path_delay max -group_path_count 1000] {

@@ -81,8 +81,8 @@ if {${-activity} eq "simulate"} {
     --modelled ICGx1_ASAP7_75t_R --modelled fakeram7_64x256 --modelled fakeram_256x64 {*}$liberty
 
   # gate-level testbench
-  # Verilator's gate pass fails on this testbench once signals are traced (V3Localize: AstVarRef not under
-  # function), so it is turned off. Signals that start with an underscore are traced as well, because most
+  # the gate pass of Verilator fails on this testbench once signals are traced (V3Localize: AstVarRef not
+  # under function), so it is turned off. Signals that start with an underscore are traced as well, because most
   # cell instances have such names.
   file delete -force ${-work}/obj
   puts "power_ratio: building the gate-level testbench"
@@ -94,7 +94,7 @@ if {${-activity} eq "simulate"} {
     $checks/power_ratio_main.cpp
   puts "power_ratio: built in [expr {[clock seconds] - $start}] s"
 
-  # The first run finds the two windows, and the second traces them. The bench has no random input in
+  # the first run finds the two windows, and the second traces them. The bench has no random input in
   # this test, so both runs must print the same figures.
   set start [clock seconds]
   run ${-work}/windows.log timeout 7200 ${-work}/obj/mud_gate +test=workload +cases=${-cases}/

@@ -55,7 +55,7 @@ def read_cells(paths, wanted):
 
 
 def expression(function):
-    # Liberty uses ! for not, * for and, + for or
+    # the Liberty functions use ! for not, * for and, + for or
     if not re.fullmatch(r"[A-Za-z0-9_ ()!*+^]+", function):
         raise ValueError(f"unsupported function {function}")
     return function.replace("!", "~").replace("*", "&").replace("+", "|")

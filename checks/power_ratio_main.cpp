@@ -8,7 +8,7 @@
 #include <string>
 #include <vector>
 
-// Each window is traced by two dumps that open together at its start. One closes at once and the other at
+// each window is traced by two dumps that open together at its start. One closes at once and the other at
 // the window's end, and the difference of the two holds the window alone. Verilator's dump counts a first
 // transition for every bit that is high when it opens, and it counts the time before it opened as low time.
 // Only the opening dumps of the two overlap, because a second dump taken in the same time step misses
