@@ -98,7 +98,7 @@ foreach corner $corners {
       lappend problems "no $clock summary at the $corner corner"
       continue
     }
-    lassign [lindex $summary 0] - - - mean period port_count
+    lassign [lindex $summary 0] - - - mean period others
     if {![string is double -strict $mean] || $mean == 0.0} {
       lappend problems "$clock has no propagated mean arrival at the $corner corner"
       continue
@@ -136,9 +136,9 @@ foreach corner $corners {
       continue
     }
     set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "%-8s %-9s %4d port registers  mean of all registers %7.1f ps  of port registers %7.1f ps  \
-                  spread %7.1f to %7.1f ps  worst deviation %+6.1f ps (bound %.1f ps) at %s" \
-            $corner $clock [llength $arrivals] $mean $port_mean [tcl::mathfunc::min {*}$arrivals] \
+    puts [format "%-8s %-9s %4d port registers (%d other cells left out)  mean of all registers %7.1f ps  \
+                  of port registers %7.1f ps  spread %7.1f to %7.1f ps  worst deviation %+6.1f ps (bound %.1f ps) at %s" \
+            $corner $clock [llength $arrivals] $others $mean $port_mean [tcl::mathfunc::min {*}$arrivals] \
             [tcl::mathfunc::max {*}$arrivals] $worst $bound $worst_name]
     if {abs($worst) > $bound} {
       lappend problems [format "%s at the %s corner: %s arrives %+.1f ps from the mean, beyond %.1f ps" \

@@ -43,19 +43,24 @@ if {$::env(LATE_BUFFERS) > 0} {
 
 set result [open $::env(RESULT) w]
 foreach clock {clk ring_clk} patterns [list $::env(CLK_PORTS) $::env(RING_PORTS)] {
-  set ports [get_ports $patterns]
   set inputs [get_ports $patterns -filter "direction==input"]
   set outputs [get_ports $patterns -filter "direction==output"]
   set registers {}
+  set others 0
 
-  # registers that capture from the input ports
+  # registers that capture from the input ports, leaving out clock gates
   if {[llength $inputs]} {
     foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
       set endpoint [get_property $end endpoint]
       if {[get_property $end endpoint_clock] ne [get_clocks $clock] || [get_property $endpoint is_port]} {
         continue
       }
-      dict set registers [get_full_name [get_cells -of_objects $endpoint]] input
+      set cell [get_cells -of_objects $endpoint]
+      if {![llength [get_pins -of_objects $cell -filter "is_register_clock==1"]]} {
+        incr others
+        continue
+      }
+      dict set registers [get_full_name $cell] input
     }
   }
 
@@ -67,7 +72,12 @@ foreach clock {clk ring_clk} patterns [list $::env(CLK_PORTS) $::env(RING_PORTS)
       if {[get_property $startpoint is_port]} {
         continue
       }
-      set name [get_full_name [get_cells -of_objects $startpoint]]
+      set cell [get_cells -of_objects $startpoint]
+      if {![llength [get_pins -of_objects $cell -filter "is_register_clock==1"]]} {
+        incr others
+        continue
+      }
+      set name [get_full_name $cell]
       if {[dict exists $registers $name] && [dict get $registers $name] eq "input"} {
         dict set registers $name both
       } else {
@@ -77,7 +87,7 @@ foreach clock {clk ring_clk} patterns [list $::env(CLK_PORTS) $::env(RING_PORTS)
   }
 
   set period [get_property [get_clocks $clock] period]
-  puts $result [list clock $::env(CORNER) $clock [mean_clock_arrival $clock] $period [llength $ports]]
+  puts $result [list clock $::env(CORNER) $clock [mean_clock_arrival $clock] $period $others]
   dict for {name direction} $registers {
     set cell [get_cells $name]
     set clock_pin [lindex [get_pins -of_objects $cell -filter "is_register_clock==1"] 0]
