@@ -198,3 +198,82 @@ early: $(BUILD)/3_2_place_gp.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# The project's own checks beside the sign-off command. Each one is also run on a bad input, on which it
+# must fail.
+FINAL := $(BUILD)/final
+CHECKS := $(BUILD)/checks
+
+.PHONY: signoff own-checks check-scan check-reset check-slvt check-final-floorplan check-groups check-arrival check-power
+
+signoff: $(FINAL)/mud.gds own-checks
+	signoff run signoff/mud.toml -j 8
+
+own-checks: check-scan check-reset check-slvt check-final-floorplan check-groups check-arrival check-power
+
+check-scan: $(FINAL)/mud.odb
+	mkdir -p $(CHECKS)
+	python3 checks/scan_shift.py --netlist $(FINAL)/mud.v --work $(CHECKS)/scan
+	for mode in swap enable open; do \
+	  python3 checks/scan_shift_mutate.py --netlist $(FINAL)/mud.v --mode $$mode --output $(CHECKS)/scan_$$mode.v; \
+	  if python3 checks/scan_shift.py --netlist $(CHECKS)/scan_$$mode.v --work $(CHECKS)/scan_$$mode; then \
+	    echo "the scan shift check passed a netlist with a broken chain ($$mode)"; exit 1; \
+	  fi; \
+	done
+
+check-reset: $(FINAL)/mud.odb
+	mkdir -p $(CHECKS)
+	python3 checks/reset_x.py --work $(CHECKS)/reset_rtl
+	python3 checks/reset_x.py --netlist $(FINAL)/mud.v --work $(CHECKS)/reset_netlist
+	if python3 checks/reset_x.py --remove-reset mud_ring_node.sv:in_ready_q --work $(CHECKS)/reset_removed \
+	    > $(CHECKS)/reset_removed.log; then \
+	  echo "the reset check passed a register without its reset"; exit 1; \
+	fi
+	grep "^CHECK reset_x FAIL: .*ring_in_ready" $(CHECKS)/reset_removed.log
+
+check-slvt: $(FINAL)/mud.odb
+	mkdir -p $(CHECKS)
+	ODB=$(FINAL)/mud.odb openroad -exit -no_init checks/slvt_share.tcl
+	SOURCE_ODB=$(FINAL)/mud.odb TARGET_ODB=$(CHECKS)/slvt_mutated.odb openroad -exit -no_init checks/slvt_share_mutate.tcl
+	if ODB=$(CHECKS)/slvt_mutated.odb openroad -exit -no_init checks/slvt_share.tcl; then \
+	  echo "the SLVT check passed a database with 33% SLVT"; exit 1; \
+	fi
+
+# starting utilization, pin sides, macro orientation and keep-outs on the final database
+check-final-floorplan: $(FINAL)/mud.odb
+	mkdir -p $(CHECKS)
+	$(call CHECK,$(FINAL)/mud.odb) | tee $(CHECKS)/floorplan_final.txt | grep -E "^(PASS|FAIL|FLOORPLAN)"
+
+# slack of the advance and direction groups at every corner, one session a corner
+check-groups: $(FINAL)/mud.odb
+	mkdir -p $(CHECKS)
+	tclsh checks/group_slack.tcl -odb $(FINAL)/mud.odb -spef $(FINAL)/mud.spef -sdc constraints/mud_func.sdc \
+	  -table $(CHECKS)/group_slack.csv -work $(CHECKS)/group_slack
+	for mutation in group period; do \
+	  if tclsh checks/group_slack.tcl -mutate $$mutation -table $(CHECKS)/group_slack_$$mutation.csv \
+	      -work $(CHECKS)/group_slack_$$mutation; then \
+	    echo "the group slack check passed a mutated constraint ($$mutation)"; exit 1; \
+	  fi; \
+	done
+
+# clock arrival of the port registers after the tree and on the final database
+check-arrival: $(BUILD)/4_1_cts.odb $(FINAL)/mud.odb
+	mkdir -p $(CHECKS)
+	tclsh checks/port_arrival.tcl -odb $(BUILD)/4_1_cts.odb -spef estimate \
+	  -table $(CHECKS)/port_arrival_cts.csv -work $(CHECKS)/port_arrival_cts
+	tclsh checks/port_arrival.tcl -odb $(FINAL)/mud.odb -spef $(FINAL)/mud.spef \
+	  -table $(CHECKS)/port_arrival_final.csv -work $(CHECKS)/port_arrival_final
+	if tclsh checks/port_arrival.tcl -odb $(BUILD)/4_1_cts.odb -spef estimate -mutate late \
+	    -table $(CHECKS)/port_arrival_late.csv -work $(CHECKS)/port_arrival_late; then \
+	  echo "the arrival check passed a port register with a late clock"; exit 1; \
+	fi
+
+# stalled-to-full-load standard-cell power from the workload on the final netlist
+check-power: $(FINAL)/mud.odb
+	mkdir -p $(CHECKS)
+	tclsh checks/power_ratio.tcl -netlist $(FINAL)/mud.v -spef $(FINAL)/mud.spef -sdc constraints/mud_func.sdc \
+	  -threads 4 -work $(CHECKS)/power -table $(CHECKS)/power_ratio.csv
+	if tclsh checks/power_ratio.tcl -netlist $(FINAL)/mud.v -spef $(FINAL)/mud.spef -work $(CHECKS)/power \
+	    -activity reuse -mutate swap -table $(CHECKS)/power_ratio_swap.csv; then \
+	  echo "the power check passed a stall window with full-load activity"; exit 1; \
+	fi

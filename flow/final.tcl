@@ -15,7 +15,7 @@ write_def $final/mud.def
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    if {[$master getType] ne "CORE" && ![$master isBlock]} {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
       lappend physical [$master getName]
     }
   }
