@@ -3,9 +3,9 @@ Design review
 =============
 
 The architecture of the block was reviewed before design work began, from the
-requirements and the architecture alone, by reviewers who had no part in it.
-They worked concrete cases through it, recomputed its budgets, and reported
-only the faults they could show with a failing case. Later changes to the
+requirements and the architecture alone. The review worked concrete cases
+through it, recomputed its budgets, and reports only the faults that it could
+show with a failing case. Later changes to the
 schedule and to the configuration snapshot were reviewed in the same way
 (R14 and R15). The specification and the interface document carry the fixes.
 The outcomes come from the testbench runs at commit 53de856 with assertions
@@ -160,7 +160,11 @@ named in the rows.
        data-multiplexer enables.
      - Sign-off timing, clock item, at SS, TT and FF. A post-CTS arrival
        report over the port registers.
-     - Not run, no clock tree yet.
+     - Open. On a trial tree built on the place-2 database with estimated
+       parasitics, the arrival check finds the LLR output registers 89 ps
+       (SS), 62 ps (TT) and 46 ps (FF) before the mean, against a bound of
+       45.2 ps. The flow's own tree has not reached sign-off
+       (``runs/cts_trial.rst``).
    * - R12
      - Gating only the engines, the store and the bank data leaves about 4,000
        of 16,000 flip-flops clocked while stalled, about 20% of full-load power
@@ -171,7 +175,10 @@ named in the rows.
        flip-flops) stay clocked.
      - Power-ratio script on the two windows of the workload run, on the
        synthesized netlist and at sign-off on the final netlist.
-     - Not run.
+     - On the netlist of a trial tree (place-2 database, estimated
+       parasitics, typical corner) the stalled window draws 6.3 mW of
+       standard-cell power against 84.5 mW at full load, 7.4%. Not yet run on
+       a final netlist.
    * - R13
      - The size limit of 96,000 cells lets synthesis reach 144,000 logic cells
        and still pass.
