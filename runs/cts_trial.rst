@@ -65,3 +65,49 @@ branch under each gate kept to one level (cloned gates where a gate has
 hundreds of registers), and a ``advance`` fan-out that reaches the gates early
 enough, for example by copies of the ``advance`` register near each group of
 gates. This run changed nothing in the repository's results.
+
+Second trial: split clock gates (cts-trial-2)
+---------------------------------------------
+
+The same database went through the new gate-split stage
+(``flow/clock_gates.tcl``: 516 gates, 495 copies, at most 24 registers a
+gate, placed at the centre of their group) and the clock-tree stage with
+``-balance_levels`` and with ``scan_en`` bounded to the shift period::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 1013 sinks.
+   [INFO CTS-0036]  inserted 323 delay buffers
+   [INFO RSZ-0032] Inserted 11925 hold buffers.
+   worst slack max -133.9
+   tns max -153820.0
+   worst slack min -24.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the tree and repair
+     - cts-trial
+     - cts-trial-2
+   * - Setup worst slack
+     - -457.1 ps
+     - -133.9 ps
+   * - Setup total slack
+     - -2,467.8 ns
+     - -153.8 ns
+   * - Hold worst slack
+     - -54.0 ps
+     - -24.0 ps
+   * - ``advance`` group
+     - -270.8 ps
+     - -57.4 ps
+   * - ``direction`` group
+     - -158.3 ps
+     - -109.9 ps
+
+The latency still runs from 292 ps (SRAM clock) to 664 ps, and the gates
+still take their clock about 160 ps before the registers of the ``advance``
+source (450 against 612 ps). Launch and capture of the worst ``direction``
+path differ by 90 ps (619 and 529 ps). The tree's top level, which reaches the
+gates, is seven buffers deep with 457 um of wire to the average sink on a
+476 um strip, so the tree itself, not the gates' branches, now sets the
+spread. The next step is a trunk along the strip's middle with taps for
+each section, so that the gates and the free registers sit at the same depth.

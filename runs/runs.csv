@@ -14,3 +14,4 @@ place-4,05ce1f1,detailed placement (timing-driven global placement and repair),-
 cts-trial,16532ad,clock tree and repair on the place-2 database (4 threads),-457.1,-2467.8,-54.0 (12085 hold buffers),,,,28140,cts_trial.rst
 grt-trial-1,16532ad,global route of the place-2 database (adjustment 0.25; 10 iterations),,,,9169,,,,route_trial.rst
 grt-trial-2,16532ad,global route of the place-2 database (adjustment 0.10; 30 iterations; 62 min),,,,553,,,,route_trial.rst
+cts-trial-2,16532ad,split clock gates and the clock tree with repair on the place-2 database (4 threads),-133.9,-153.8,-24.0 (11925 hold buffers),,,,,cts_trial.rst
