@@ -851,11 +851,14 @@ because their pins are on M4 on one side edge. Their halos leave room for about
 five hold buffers per pin. They block M1 to M4, so signals cross them on M5 to
 M7.
 
-The clock enters on the west edge and runs unloaded to a single root near
-x = 190 um, between the two stream port groups, from which a balanced tree
-is built in both directions. The registers on port paths sit on ungated leaves
-with data-multiplexer enables, so their clock arrivals stay within the window
-of 45 ps around the mean arrival.
+The clock enters on the west edge and runs unloaded to the root of the tree,
+which the tree builder places at the middle of the sinks, about x = 238 um,
+and from which the tree is balanced in both directions. Before the tree is
+built, every clock gate that drives more than 24 registers is split by
+location into copies with the same enable, each next to its own group of
+registers, so that the branch under a gate stays short. The registers on
+port paths sit on ungated leaves with data-multiplexer enables, so their
+clock arrivals must stay within the window of 45 ps around the mean arrival.
 
 The power grid has rails on M1 and M2, straps on M5 and M6, and straps on M8
 and M9 that carry no signals. M6 and M8 run in the same direction, so sparse M7
