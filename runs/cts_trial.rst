@@ -111,3 +111,25 @@ gates, is seven buffers deep with 457 um of wire to the average sink on a
 476 um strip, so the tree itself, not the gates' branches, now sets the
 spread. The next step is a trunk along the strip's middle with taps for
 each section, so that the gates and the free registers sit at the same depth.
+
+The worst ``advance`` path of cts-trial-2, with the clock expanded, shows
+where the latency comes from. The free registers' branch carries 17 delay
+buffers of 18 ps each ahead of its own five levels, and the gate's branch
+carries nine, both put in by the tree builder's latency balancing::
+
+   0.0   55.8 ^ clk (in)
+  30.3   86.2 ^ wire45321/Y (BUFx12f_ASAP7_75t_SL)
+  25.1  111.3 ^ delaybuf_306_clk/Y (BUFx12f_ASAP7_75t_L)
+   ...                                   (delaybuf_307 to delaybuf_322)
+  17.6  414.6 ^ clkbuf_regs_0_clk/Y (BUFx12f_ASAP7_75t_L)
+  72.4  610.0 ^ clkbuf_leaf_9_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+   1.7  611.7 ^ u_output.advance$_SDFF_PP1_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+        1354.2 ^ u_array.u_schedule.g_store4_y[6].u_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+ -91.1  1245.8   library setup time
+        -57.4   slack (VIOLATED)
+
+A sweep of 19,826 clock pins on this database gives the gates a mean arrival
+of 534 ps (standard deviation 22 ps) and the registers 615 ps (45 ps). The
+padding follows the deepest branch under any gate, so the gates' own branches
+have to become shallow and alike before the trunk can be short.
