@@ -67,3 +67,15 @@ and 100 excepted endpoints::
 Setup slack after this placement is not meaningful: without repair the
 ``scan_en`` net drives 18,812 scan enables through one port buffer, and the
 worst slack reads -178 ns.
+
+Run ci-3
+--------
+
+A fresh clone of commit c6cc346 (the merged arithmetic, the widened
+floorplan and the flow after placement) ran ``.ci/run`` with an empty HOME
+and CI set, from 07:50 to 08:28 on a machine that was also running two
+placements: exit 0. The mutants took 465 s. Synthesis gave 144,008 cells
+(131,440 logic cells by sign-off's count, buffers and ties aside), the floor-
+plan check passed on the 502.20 x 100.44 um outline, both mutated copies were
+rejected, and the early sign-off passed placement, sdc, constrained and
+exceptions.

@@ -16,3 +16,4 @@ grt-trial-1,16532ad,global route of the place-2 database (adjustment 0.25; 10 it
 grt-trial-2,16532ad,global route of the place-2 database (adjustment 0.10; 30 iterations; 62 min),,,,553,,,,route_trial.rst
 cts-trial-2,16532ad,split clock gates and the clock tree with repair on the place-2 database (4 threads),-133.9,-153.8,-24.0 (11925 hold buffers),,,,,cts_trial.rst
 place-5,071ca84,detailed placement on the widened floorplan (flow b7b8ba1),-122.4,-174.5,-11.9 (ideal clocks),,,134569,,place_5.rst
+ci-3,c6cc346,fresh-clone .ci/run with an empty HOME (make ci: schedule; signoff lock design bench mutants; synthesis through global placement; flow and floorplan checks; early sign-off) in 38 min,,,,,,144008,,ci_flow.rst
