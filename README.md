@@ -11,9 +11,12 @@ scale. The block is one flat level, `mud`, in ASAP7 at 1105.92 MHz (904.2 ps),
 with six SRAM macros.
 
 **Status: not signed off.** The RTL, the reference model and the testbench are
-complete and agree bit for bit. The flow reaches placement. Clock tree,
-routing, GDS and the full sign-off run are the next work, and setup timing
-at placement is not met.
+complete and agree bit for bit. The flow is scripted from synthesis to GDS
+(clock-gate split, clock tree, global and detailed routing, fill, ECO, final
+views and stream-out), and it has been run through the clock tree and into
+global routing. Detailed routing, the GDS and the full sign-off run have not
+been reached: the clock tree costs about 100 ps of setup slack and adds over
+11,000 hold buffers, and that is being fixed first.
 
 ![placed layout: input-bank macros on the south edge at the west end, factor-bank macros on the north edge, rotation array to the east](runs/mud_placed.png)
 
@@ -21,29 +24,32 @@ The picture is the legalized placement of run place-2 (RTL of commit 16532ad): c
 
 ## Targets and measured results
 
-Timing figures are from run place-2 (`runs/place_2.rst`), on the RTL of
-commit 16532ad, with ideal clocks at the slow corner (SS, 0.63 V, 100 C) with
-5% derates and 27 ps of setup uncertainty. Testbench figures are from
+Timing figures are from the runs named in the last column, at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup uncertainty;
+placement figures are with ideal clocks. Testbench figures are from
 `signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants` on
-commit 8d0b1e9. After the engine revert (commit 8c3dd1b) the bench and
-mutation checks were run again with the same figures.
+commit 3515e8d (the arithmetic rewrite) and again on 071ca84 (the reset fixes),
+with the same figures. `runs/runs.csv` lists every run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup | 904.2 ps, slack >= 0 | -80.6 ps worst, -101.8 ns total, after detailed placement | place-2 |
-| `advance` path group | slack >= 0, no exception | +48.8 ps | place-2 |
-| `direction` path group | slack >= 0, no exception | -73.8 ps | place-2 |
-| hold | 8 ps uncertainty, at SS and FF | -12.4 ps at SS before hold repair and clock tree | place-2 |
+| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -122.4 ps worst, -174.5 ns total | place-5 (RTL 071ca84) |
+| core clock, setup after the clock tree | slack >= 0 | -229.9 ps worst, -363.5 ns total | cts-1 (place-5) |
+| `advance` path group | slack >= 0, no exception | +39.1 ps at placement, -114.2 ps after the tree | place-5, cts-1 |
+| `direction` path group | slack >= 0, no exception | -120.5 ps at placement | place-5 |
+| hold | 8 ps uncertainty, at SS and FF | -38.8 ps after 11,527 hold buffers | cts-1 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
-| size | about 48,000 cells (estimate), at most 144,000 logic cells | 128,961 standard cells after placement repair | place-2 |
-| SLVT share | at most 32% of cells | 14.7% | place-2 |
-| starting utilization | 54% | 53.88% | place-2 |
-| die outline | 5:1 | 473.85 x 94.77 um (5.0000) | place-2 |
+| size | about 48,000 cells (estimate), at most 144,000 logic cells | 131,440 logic cells (144,008 with buffers) | sign-off size check, RTL c6cc346 |
+| SLVT share | at most 32% of cells | 12.1% | place-5 |
+| starting utilization | 54% | 53.98% | place-5 |
+| die outline | 5:1 | 476.55 x 95.31 um (place-5); 502.20 x 100.44 um for the RTL of c6cc346 | floorplan check |
 | line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check |
+| stalled-to-full-load power | at most 18% | 7.4% on a trial tree's netlist (not the final one) | power-ratio check, trial |
+| four-state reset | no control output unknown | passes on the RTL | reset check |
+| scan shift | every chain | passes on a placed netlist (not the final one) | scan check |
 | static IR drop | at most 3% per rail | not run | |
-| stalled-to-full-load power | at most 18% | not measured | |
 | sign-off | SIGNOFF PASS | not run in full: every check after placement is pending | `signoff/pending` |
 
 
@@ -55,36 +61,44 @@ Closed:
   review table (`doc/`), with the outcome of each review finding.
 - The bit-exact reference model, the schedule generator and the case
   generator (`model/`), and the ten testbench cases (`tests/cases/`).
-- The complete RTL at eight CORDIC engines. Seven engines cannot meet the
-  4, 4, 4, 1 slot with a collision-free schedule, as the generator shows.
+- The complete RTL at eight CORDIC engines, with explicit prefix and
+  carry-save arithmetic on the long paths (commits f1a294a to 3515e8d):
+  before placement the worst slack went from -94.4 ps to +112.6 ps.
 - The self-checking testbench: all ten runs pass bit-exactly, and the
   coverage and mutation checks pass.
-- Constraints for the `func` and `shift` modes, and the flow through detailed
-  placement with the floorplan, power grid, scan flops and nine chains. The
-  floorplan check passes on the placed database.
+- Constraints for the `func` and `shift` modes, and the flow from synthesis
+  to GDS as the project's own Tcl stages, with the floorplan and scan check.
+- The project's own checks beside the sign-off command (`checks/`, run by
+  `make signoff`), each seen to fail on a bad input.
 
 Open:
 
-- Setup timing at placement is -80.6 ps (place-2) against the stage target of
-  -45 ps, and the `direction` group is at -73.8 ps. Of three RTL changes aimed
-  at these paths, the late direction select in the CORDIC engine turned every
-  micro-rotation add into a ripple chain at placement (place-3, -291.6 ps at
-  global placement) and was reverted. The other two (demapper fold,
-  back-substitution storage) stay and have not been placed on their own.
-- The design holds 2.7 times the estimated 48,000 cells. The eight CORDIC
-  engines account for most of it.
+- Setup timing. The arithmetic rewrite (RTL 3515e8d, merged at c6cc346) is
+  being placed as run place-6; until it lands, the placed figure is place-5's
+  -122.4 ps against the stage target of -45 ps.
+- The clock tree (`runs/cts_trial.rst`). The tree builder balances every
+  clock gate with the branch under it and pads the free registers to match,
+  so latencies reach 600 ps and the gates take their clock 90 to 160 ps
+  before the `advance` register. Splitting the gates by location took a
+  trial from -457 to -134 ps. A trunk along the strip with shallow, equal
+  gate branches comes next. The LLR port registers arrived 89 ps before the
+  mean on a trial tree, against a window of 45 ps.
+- Routing. The first floorplan overflowed global routing at the input-bank
+  pin channels and at the 170 um column (`runs/route_trial.rst`); the
+  floorplan was widened and its global route is being measured.
+- Detailed routing, GDS, the full sign-off run in both modes, static IR drop,
+  and the own checks on a final netlist have not been run. `signoff/pending`
+  lists every sign-off check that stays open, with its reason.
+- The design holds 2.7 times the estimated 48,000 cells, and the logic-cell
+  count is 91% of the size bar.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
   needs its own channel update. The slot budget of 2,025 cycles per PRB is
   met.
-- Two mutants survive. One needs a rule in the interface for the latest
-  moment at which a COMMIT still reaches a PRB (the testbench accepts either
-  set in that window). The other, in the back-substitution copy enable, shows
-  no effect at the ports in any run tried.
-- Clock tree, routing, GDS, the full sign-off run in both modes, static IR
-  drop, the stalled-to-full-load power ratio, the scan-shift simulation and
-  the four-state reset simulation have not been run. `signoff/pending` lists
-  every sign-off check that stays open, with its reason.
-- The CI run takes about 35 minutes, over the aim of 20, mostly in synthesis,
+- Two mutants survive. One in the back-substitution copy enable changes an
+  internal register for one cycle in which nothing reads it; the other, in
+  the configuration capture, copies the held set every cycle instead of once
+  and changes no output. Neither has a testbench answer.
+- The CI run takes about 38 minutes, over the aim of 20, mostly in synthesis,
   placement and the mutation check.
 - The power grid adds sparse M7 straps to join the M6 and M8 straps, and the
   M7 to M8 via spacing has not been checked against the DRC deck.
@@ -102,7 +116,11 @@ then synthesizes, floorplans, places globally and runs the floorplan check
 | `make synth` | ORFS synthesis at the slow corner |
 | `make floorplan` | outline, macros, pins, power grid, scan flops |
 | `make place` | chain stitching, global placement, repair, detailed placement |
-| `make ci` | all of the above through global placement, with the checks |
+| `make cts` | clock-gate split, clock tree, repair against the built tree |
+| `make route` | global and detailed routing, fill, ECO on the routed database |
+| `make gds` | final database, DEF, netlist, parasitics and the GDS |
+| `make signoff` | the full sign-off run and the project's own checks |
+| `make ci` | synthesis through global placement, with the checks |
 
 Every stage hashes its inputs, so it is redone when their content changes.
 Build results go to `build/`.
@@ -119,6 +137,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `tb/`, `tests/cases/` | self-checking testbench and the cases that the model writes |
 | `sim/` | simulation models of the two SRAM macros (plain writes) and of the clock-gate cell |
 | `constraints/` | SDC for the `func` and `shift` modes and the flow |
+| `checks/` | the project's own checks beside the sign-off command |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages and checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
