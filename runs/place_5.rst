@@ -50,3 +50,46 @@ The floorplan check passed every item on the legalized database, among them::
 The arithmetic is that of place-4, so the ``direction`` group and the engine
 paths stay where they were. The run carries on to the clock tree and global
 route, to judge the floorplan's congestion.
+
+Clock tree (cts-1)
+------------------
+
+The place-5 database went through the gate split (516 gates, 514 copies) and
+the clock-tree stage with its repair, at eight threads, in 73 minutes::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 1033 sinks.
+   [INFO CTS-0036]  inserted 305 delay buffers
+     292.4   667.6 latency
+             375.2 skew
+   [INFO RSZ-0032] Inserted 11527 hold buffers.
+   worst slack max -229.9
+   tns max -363491.0
+   worst slack min -38.8
+   Design area 28929 um^2 65% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-5, ideal clocks
+     - cts-1, after the tree and repair
+   * - Setup worst slack
+     - -122.4 ps
+     - -229.9 ps
+   * - Setup total slack
+     - -174.5 ns
+     - -363.5 ns
+   * - ``advance`` group
+     - +39.1 ps
+     - -114.2 ps
+   * - ``direction`` group
+     - -120.5 ps
+     - -183.0 ps
+   * - Hold worst slack
+     - -11.9 ps
+     - -38.8 ps
+
+The tree behaves as in cts-trial-2 (``cts_trial.rst``): the gates take their
+clock well before the ``advance`` register, and engines' stages differ by up
+to about 100 ps. The run goes on to global route only to judge the widened
+floorplan's congestion.
