@@ -18,3 +18,4 @@ cts-trial-2,16532ad,split clock gates and the clock tree with repair on the plac
 place-5,071ca84,detailed placement on the widened floorplan (flow b7b8ba1),-122.4,-174.5,-11.9 (ideal clocks),,,134569,,place_5.rst
 ci-3,c6cc346,fresh-clone .ci/run with an empty HOME (make ci: schedule; signoff lock design bench mutants; synthesis through global placement; flow and floorplan checks; early sign-off) in 38 min,,,,,,144008,,ci_flow.rst
 cts-1,071ca84,clock-gate split and clock tree with repair on the place-5 database (8 threads; 73 min),-229.9,-363.5,-38.8 (11527 hold buffers),,,,28929,place_5.rst
+place-6,c6cc346,detailed placement (timing-driven global placement and repair; widened floorplan),-10.7,-0.083,-12.2 (ideal clocks),,,146641,28517,place_6.rst

@@ -20,7 +20,7 @@ been reached: the clock tree costs about 100 ps of setup slack and adds over
 
 ![placed layout: input-bank macros on the south edge at the west end, factor-bank macros on the north edge, rotation array to the east](runs/mud_placed.png)
 
-The picture is the legalized placement of run place-2 (RTL of commit 16532ad): cell density in blue, the six macros in orange.
+The picture is the legalized placement of run place-6 (commit c6cc346): cell density in blue, the six macros in orange.
 
 ## Targets and measured results
 
@@ -33,17 +33,17 @@ with the same figures. `runs/runs.csv` lists every run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -122.4 ps worst, -174.5 ns total | place-5 (RTL 071ca84) |
-| core clock, setup after the clock tree | slack >= 0 | -229.9 ps worst, -363.5 ns total | cts-1 (place-5) |
-| `advance` path group | slack >= 0, no exception | +39.1 ps at placement, -114.2 ps after the tree | place-5, cts-1 |
-| `direction` path group | slack >= 0, no exception | -120.5 ps at placement | place-5 |
-| hold | 8 ps uncertainty, at SS and FF | -38.8 ps after 11,527 hold buffers | cts-1 |
+| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -10.7 ps worst, -0.083 ns total | place-6 (c6cc346) |
+| core clock, setup after the clock tree | slack >= 0 | -229.9 ps worst, -363.5 ns total, on the older arithmetic | cts-1 (place-5, RTL 071ca84) |
+| `advance` path group | slack >= 0, no exception | +98.9 ps at placement; -114.2 ps after the tree of cts-1 | place-6, cts-1 |
+| `direction` path group | slack >= 0, no exception | -10.7 ps at placement | place-6 |
+| hold | 8 ps uncertainty, at SS and FF | -12.2 ps at placement with ideal clocks (place-6); -38.8 ps after 11,527 hold buffers (cts-1) | place-6, cts-1 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
 | size | about 48,000 cells (estimate), at most 144,000 logic cells | 131,440 logic cells (144,008 with buffers) | sign-off size check, RTL c6cc346 |
-| SLVT share | at most 32% of cells | 12.1% | place-5 |
-| starting utilization | 54% | 53.98% | place-5 |
-| die outline | 5:1 | 476.55 x 95.31 um (place-5); 502.20 x 100.44 um for the RTL of c6cc346 | floorplan check |
+| SLVT share | at most 32% of cells | 12.8% | place-6 |
+| starting utilization | 54% | 53.93% | place-6 |
+| die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check, place-6 |
 | line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check |
 | stalled-to-full-load power | at most 18% | 7.4% on a trial tree's netlist (not the final one) | power-ratio check, trial |
@@ -73,9 +73,9 @@ Closed:
 
 Open:
 
-- Setup timing. The arithmetic rewrite (RTL 3515e8d, merged at c6cc346) is
-  being placed as run place-6; until it lands, the placed figure is place-5's
-  -122.4 ps against the stage target of -45 ps.
+- Setup timing after the clock tree. Placement meets the stage target
+  (place-6, -10.7 ps), but the only tree built so far (cts-1, on the older
+  arithmetic of place-5) cost 107 ps of setup slack.
 - The clock tree (`runs/cts_trial.rst`). The tree builder balances every
   clock gate with the branch under it and pads the free registers to match,
   so latencies reach 600 ps and the gates take their clock 90 to 160 ps
