@@ -63,3 +63,7 @@ prefix adder, and the rounding add of the engine's gain stage (-7.5 ps).
 Once the clock tree is fixed, the broadcast path is the first candidate for
 a select after the adders, now that the adders keep their structure.
 The layout picture in ``mud_placed.png`` is of this run.
+
+The message of commit fac877d quotes the figures of another synthesis variant
+(+160.4 ps, 157,782 cells). Its own netlist measured +53.3 ps before
+placement with 147,727 cells, as the message of 7a18462 says.
