@@ -67,3 +67,12 @@ The layout picture in ``mud_placed.png`` is of this run.
 The message of commit fac877d quotes the figures of another synthesis variant
 (+160.4 ps, 157,782 cells). Its own netlist measured +53.3 ps before
 placement with 147,727 cells, as the message of 7a18462 says.
+
+The scan shift check ran on a netlist written from this database (physical
+cells removed): every chain shifted its patterns with no wrong or unknown
+bit::
+
+   chain 8: 124 flops, 124 inversions, clock ring_clk, first u_ring_node.reg_addr[6]$_SDFFE_PP0P_, last u_config.shadow_llr_scale_q[5]$_SDFFE_PP0P_
+   19127 registers, 19127 on a chain
+   scan_out[8]: 2421 bits compared, 0 wrong, 0 unknown
+   CHECK scan_shift PASS
