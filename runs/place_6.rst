@@ -76,3 +76,9 @@ bit::
    19127 registers, 19127 on a chain
    scan_out[8]: 2421 bits compared, 0 wrong, 0 unknown
    CHECK scan_shift PASS
+
+The four-state reset check also passed on that netlist, in both release
+orders::
+
+   order ring: 6355.1 ns, 0 unknown samples
+   CHECK reset_x_netlist PASS

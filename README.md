@@ -47,7 +47,7 @@ with the same figures. `runs/runs.csv` lists every run.
 | line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check |
 | stalled-to-full-load power | at most 18% | 7.4% on a trial tree's netlist (not the final one) | power-ratio check, trial |
-| four-state reset | no control output unknown | passes on the RTL | reset check |
+| four-state reset | no control output unknown | passes on the RTL and on the netlist of place-6 (both release orders) | reset check |
 | scan shift | every chain | passes on the netlist of place-6 (19,127 registers in 9 chains; not the final netlist) | scan check |
 | static IR drop | at most 3% per rail | not run | |
 | sign-off | SIGNOFF PASS | not run in full: every check after placement is pending | `signoff/pending` |
