@@ -41,7 +41,7 @@ with the same figures. `runs/runs.csv` lists every run.
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
 | size | about 48,000 cells (estimate), at most 144,000 logic cells | 131,440 logic cells (144,008 with buffers) | sign-off size check, RTL c6cc346 |
-| SLVT share | at most 32% of cells | 12.8% | place-6 |
+| SLVT share | at most 32% of cells | 12.66% of 148,240 cells (SLVT check) | place-6 |
 | starting utilization | 54% | 53.93% | place-6 |
 | die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check, place-6 |
 | line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check |
