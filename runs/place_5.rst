@@ -93,3 +93,14 @@ The tree behaves as in cts-trial-2 (``cts_trial.rst``): the gates take their
 clock well before the ``advance`` register, and engines' stages differ by up
 to about 100 ps. The run goes on to global route only to judge the widened
 floorplan's congestion.
+
+Global route (grt-1, stopped)
+-----------------------------
+
+The global-route stage on the cts-1 database (adjustment 0.20 on M2 to M7,
+30 extra iterations, eight threads) was still in its first routing pass after
+74 minutes and was stopped. Its log was empty, since the tool had not yet
+written it out, so the run gives no overflow figure. The widened floorplan's
+congestion stays unmeasured; the next global route should run on a clock
+tree that no longer adds 11,500 hold buffers, with the log written as it
+goes.

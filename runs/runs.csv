@@ -19,3 +19,4 @@ place-5,071ca84,detailed placement on the widened floorplan (flow b7b8ba1),-122.
 ci-3,c6cc346,fresh-clone .ci/run with an empty HOME (make ci: schedule; signoff lock design bench mutants; synthesis through global placement; flow and floorplan checks; early sign-off) in 38 min,,,,,,144008,,ci_flow.rst
 cts-1,071ca84,clock-gate split and clock tree with repair on the place-5 database (8 threads; 73 min),-229.9,-363.5,-38.8 (11527 hold buffers),,,,28929,place_5.rst
 place-6,c6cc346,detailed placement (timing-driven global placement and repair; widened floorplan),-10.7,-0.083,-12.2 (ideal clocks),,,146641,28517,place_6.rst
+grt-1,071ca84,global route of the cts-1 database (adjustment 0.20; 30 iterations); stopped after 74 min in the first pass with no report,,,,,,,,place_5.rst

@@ -14,8 +14,8 @@ with six SRAM macros.
 complete and agree bit for bit. The flow is scripted from synthesis to GDS
 (clock-gate split, clock tree, global and detailed routing, fill, ECO, final
 views and stream-out), and it has been run through the clock tree and into
-global routing. Detailed routing, the GDS and the full sign-off run have not
-been reached: the clock tree costs about 100 ps of setup slack and adds over
+a first global route, which was stopped. Detailed routing, the GDS and the
+full sign-off run have not been reached: the clock tree costs about 100 ps of setup slack and adds over
 11,000 hold buffers, and that is being fixed first.
 
 ![placed layout: input-bank macros on the south edge at the west end, factor-bank macros on the north edge, rotation array to the east](runs/mud_placed.png)
@@ -84,8 +84,10 @@ Open:
   gate branches comes next. The LLR port registers arrived 89 ps before the
   mean on a trial tree, against a window of 45 ps.
 - Routing. The first floorplan overflowed global routing at the input-bank
-  pin channels and at the 170 um column (`runs/route_trial.rst`); the
-  floorplan was widened and its global route is being measured.
+  pin channels and at the 170 um column (`runs/route_trial.rst`), and the
+  floorplan was widened. Its first global route, on the cts-1 database, was
+  stopped after 74 minutes in the first pass with no report, so the widened
+  floorplan's congestion is not yet measured.
 - Detailed routing, GDS, the full sign-off run in both modes, static IR drop,
   and the own checks on a final netlist have not been run. `signoff/pending`
   lists every sign-off check that stays open, with its reason.
