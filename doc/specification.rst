@@ -640,7 +640,8 @@ clock uncertainty is 27 ps for setup and 8 ps for hold. Crossings and the
 asynchronous reset inputs are bounded by ``set_max_delay
 -ignore_clock_latency`` of at most one core period, with ``set_false_path
 -hold``. Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at
-FF for hold, with 5% OCV and 10% on the typical-only SRAM views.
+FF for hold, with 5% OCV and 10% on the typical-only SRAM views. The block is one flat
+level with no hardened partition, so its sign-off timing is flat timing.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is synchronized
 by two flip-flops in its own domain (``u_core_reset_sync`` and

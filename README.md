@@ -8,15 +8,17 @@ pipelined CORDIC engines, detects the layers by division-free back-substitution
 and returns 6-bit max-log LLRs on a 64-bit AXI4-Stream. A byte-serial register
 ring on its own 100 MHz clock sets the layer count, the modulations and the LLR
 scale. The block is one flat level, `mud`, in ASAP7 at 1105.92 MHz (904.2 ps),
-with six SRAM macros.
+with six SRAM macros. Since the block is one flat level, the sign-off command's
+timing of it is flat timing.
 
 **Status: not signed off.** The RTL, the reference model and the testbench are
 complete and agree bit for bit. The flow is scripted from synthesis to GDS
 (clock-gate split, clock tree, global and detailed routing, fill, ECO, final
 views and stream-out), and it has been run through the clock tree and into
 a first global route, which was stopped. Detailed routing, the GDS and the
-full sign-off run have not been reached: the clock tree costs about 100 ps of setup slack and adds over
-11,000 hold buffers, and that is being fixed first.
+full sign-off run have not been reached: the clock tree costs about 100 ps
+of setup slack and adds over 11,000 hold buffers, and that is being fixed
+first.
 
 ![placed layout: input-bank macros on the south edge at the west end, factor-bank macros on the north edge, rotation array to the east](runs/mud_placed.png)
 
