@@ -24,9 +24,11 @@ ROUTE_ADJUSTMENT ?= 0.25
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # openroad stage: $(call stage,threads,log name,script)
+# The log is written line by line (the tool's own -log file is written only at exit), and its tail is shown
+# when the stage fails.
 stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(BUILD)/synth/mud.v PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
-	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) openroad -exit -no_init -threads $(1) \
-	-log $(BUILD)/logs/$(2).log $(3) > /dev/null
+	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) stdbuf -oL -eL openroad -exit -no_init -threads $(1) \
+	$(3) > $(BUILD)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(2).log; exit 1; }
 
 .PHONY: ci ci-signoff ci-flow schedule synth floorplan place cts route final gds early check-flow check-floorplan check-floorplan-fails congestion image clean-flow FORCE
 
