@@ -33,3 +33,34 @@ reason = "scan flops and chains are inserted after placement; the RTL ties scan_
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "asynchronous core reset pin, asserted at once and released through a two-stage synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_core_sync.stage1_q"]
+modes = ["func"]
+reason = "asynchronous ring reset pin, released on ring_clk for the ring, and on clk for the clear of the acknowledge synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_request_q", "u_ingest.status_dropped", "u_core_reset_sync.sync_out"]
+reason = "snapshot request and the two status bits (dropped PRB, core in reset), each a level held for many ring cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack_q"]
+gated_by = ["u_ring_reset_core_sync.sync_out"]
+reason = "snapshot acknowledge, a level; the synchroniser is cleared while the ring reset pin is low, since the ring registers take their reset only a few ring cycles later"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.hold_layers_q", "u_config.hold_modulation_q", "u_config.hold_llr_scale_q"]
+to = ["u_config.cfg_layers", "u_config.cfg_modulation", "u_config.cfg_llr_scale"]
+reason = "snapshot words, held on the ring side from the request until the acknowledge falls; the core loads them only on an acknowledge that has passed its synchroniser"
