@@ -19,15 +19,14 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(SYNTH_THREADS)
 
 PLACE_TIMING_DRIVEN ?= 1
-ROUTE_THREADS ?= 8
-ROUTE_ADJUSTMENT ?= 0.25
+ROUTE_THREADS ?= 12
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # openroad stage: $(call stage,threads,log name,script)
 # The log is written line by line (the tool's own -log file is written only at exit), and its tail is shown
 # when the stage fails.
 stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(BUILD)/synth/mud.v PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
-	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) stdbuf -oL -eL openroad -exit -no_init -threads $(1) \
+	stdbuf -oL -eL openroad -exit -no_init -threads $(1) \
 	$(3) > $(BUILD)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(2).log; exit 1; }
 
 .PHONY: ci ci-signoff ci-flow schedule synth floorplan place cts route final gds early check-flow check-floorplan check-floorplan-fails congestion image clean-flow FORCE
@@ -120,7 +119,6 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/cts.hash
 cts: $(BUILD)/4_1_cts.odb
 
 # routing, fill and the timing ECO on the routed database
-SETTINGS_global_route = adjustment $(ROUTE_ADJUSTMENT)
 $(BUILD)/global_route.hash: $(BUILD)/4_1_cts.odb flow/global_route.tcl flow/libraries.tcl $(CONSTRAINTS)
 $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.hash
 	$(call stage,$(ROUTE_THREADS),5_1_grt,flow/global_route.tcl)

@@ -78,7 +78,8 @@ if {${-activity} eq "simulate"} {
     }
   }
   run ${-work}/cells.log python3 $checks/power_ratio_cells.py --netlist ${-netlist} --output ${-work}/cells.v \
-    --modelled ICGx1_ASAP7_75t_R --modelled fakeram7_64x256 --modelled fakeram_256x64 {*}$liberty
+    --modelled ICGx1_ASAP7_75t_R --modelled ICGx2_ASAP7_75t_R --modelled ICGx4_ASAP7_75t_R \
+    --modelled fakeram7_64x256 --modelled fakeram_256x64 {*}$liberty
 
   # gate-level testbench
   # the gate pass of Verilator fails on this testbench once signals are traced (V3Localize: AstVarRef not
@@ -89,7 +90,7 @@ if {${-activity} eq "simulate"} {
   set start [clock seconds]
   run ${-work}/build.log timeout 10800 verilator --cc --exe --build --timing --trace-saif --trace-underscore \
     -O2 -fno-gate -j ${-threads} --top-module mud_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --Mdir ${-work}/obj -o mud_gate ${-work}/cells.v $project/sim/ICGx1_ASAP7_75t_R.sv \
+    --Mdir ${-work}/obj -o mud_gate ${-work}/cells.v $project/sim/clock_gate_cells.sv \
     $project/sim/fakeram7_64x256.sv $project/sim/fakeram_256x64.sv ${-netlist} $project/tb/mud_tb.sv \
     $checks/power_ratio_main.cpp
   puts "power_ratio: built in [expr {[clock seconds] - $start}] s"

@@ -7,7 +7,7 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIBRARY_GROUPS = ["AO_{}_211120.lib.gz", "INVBUF_{}_220122.lib.gz", "OA_{}_211120.lib.gz",
                   "SEQ_{}_220123.lib", "SIMPLE_{}_211120.lib.gz"]
-PROJECT_MODELS = [ROOT / "sim" / "ICGx1_ASAP7_75t_R.sv", ROOT / "sim" / "fakeram7_64x256.sv",
+PROJECT_MODELS = [ROOT / "sim" / "clock_gate_cells.sv", ROOT / "sim" / "fakeram7_64x256.sv",
                   ROOT / "sim" / "fakeram_256x64.sv"]
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")

@@ -8,17 +8,17 @@ set dbu [$block getDefUnits]
 # strip gets a branch several buffers deep, so its enable has to arrive that much earlier. Each copy drives
 # one compact group of registers from next to it, which keeps the branch under every gate to about one level.
 set group_limit 24
+# half-perimeter of a group's box, in database units
+set span_limit [expr {30 * $dbu}]
 
 proc location {iterm} {
   lassign [[$iterm getInst] getLocation] x y
   return [list $x $y]
 }
 
-# halves a list of sink pins along the wider side of their bounding box until each group is small enough
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# halves a list of sink pins along the wider side of their bounding box until each group is small enough,
+# both in count and in span
+proc split_sinks {sinks limit span} {
   set xs {}
   set ys {}
   foreach iterm $sinks {
@@ -28,6 +28,9 @@ proc split_sinks {sinks limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $span} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach iterm $sinks {
@@ -38,8 +41,8 @@ proc split_sinks {sinks limit} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 proc centre {sinks} {
@@ -69,11 +72,11 @@ foreach inst [$block getInsts] {
     }
   }
   incr gates
-  if {[llength $sinks] <= $group_limit} {
+  set groups [split_sinks $sinks $group_limit $span_limit]
+  if {[llength $groups] == 1} {
     continue
   }
 
-  set groups [split_sinks $sinks $group_limit]
   set name [$inst getName]
   set master [$inst getMaster]
   set clock [[$inst findITerm CLK] getNet]
@@ -102,6 +105,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock gates: $gates, $copies copies added"
+
+# Each gate drives its registers directly, with no buffer below it (see the clock-tree stage), so every gate
+# gets the drive for its load.
+set sized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  set strength [expr {$loads > 9 ? "x4" : "x2"}]
+  regsub {^ICGx[0-9]+} [$master getName] "ICG$strength" name
+  $inst swapMaster [[ord::get_db] findMaster $name]
+  incr sized
+}
+puts "clock gates sized: $sized"
 
 global_connect
 detailed_placement

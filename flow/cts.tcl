@@ -10,19 +10,57 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # clock trees
-# The tree builder roots each tree at the middle of its sinks, so the run from the west pin is one unloaded
-# trunk and the strip is balanced both ways from its middle.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+# The trees are built on the two root nets only, so every clock gate takes its clock at the depth of a free
+# register and drives its registers directly. Left to itself the builder hung a tree under each gate and
+# padded the free registers to match (runs cts-1 and cts-2: latency 212 to 715 ps).
+clock_tree_synthesis -clk_nets {clk ring_clk} -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -no_insertion_delay \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 40 -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# Stream port registers run free, so they take their clock a gate delay before the registers behind the
+# clock gates (about 60 ps in a trial of this tree). Two buffers on their clock put them back near the mean arrival,
+# which sets the port budgets (R11).
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast m_axis_tready}]
+set stream_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* s_axis_tready}]
+set port_pins [dict create]
+proc add_port_register {point} {
+  if {[get_property $point is_port]} {
+    return
+  }
+  foreach clock_pin [get_pins -of_objects [get_cells -of_objects $point] -filter "is_register_clock==1"] {
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    if {![string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      dict set ::port_pins [$net getName] $clock_pin 1
+    }
+  }
+}
+# path ends are read before the next search, which frees them
+foreach end [find_timing_paths -from $stream_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  add_port_register [get_property $end endpoint]
+}
+foreach end [find_timing_paths -to $stream_outputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  add_port_register [get_property $end startpoint]
+}
+set index 0
+dict for {net pins} $port_pins {
+  foreach stage {a b} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [dict keys $pins] \
+      -buffer_name port_clock_${stage}_$index -net_name port_clock_${stage}_$index
+  }
+  incr index
+}
+puts "port registers: [llength [concat {*}[lmap {net pins} $port_pins {dict keys $pins}]]] on $index clock nets"
 detailed_placement
 estimate_parasitics -placement
 
 report_clock_skew -digits 1
 report_clock_latency -digits 1
+write_db build/flow/4_0_tree.odb
 
 # Port budgets follow the built tree, so the constraints are read again once it exists.
 set ::clock_tree_built 1

@@ -9,8 +9,13 @@ set reports build/flow/reports
 
 # M1 is left to the cells' pins, and M8 and M9 carry only the supply
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
-global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+# The horizontal layers run out where the input-bank macros block M2 to M4 (x = 80 to 140 um): at 0.25 on
+# M2 to M4 and 0.10 above, 30 rounds left 12,282 overflow there and almost none elsewhere.
+set_global_routing_layer_adjustment M2-M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.05
+# The stage ends with whatever overflow is left, so that the figure is reported and judged before detailed
+# routing; the Makefile stops there when any is left.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -21,7 +26,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repaired.rpt
 global_connect
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing to repair; it stays in for the record
