@@ -20,3 +20,10 @@ ci-3,c6cc346,fresh-clone .ci/run with an empty HOME (make ci: schedule; signoff 
 cts-1,071ca84,clock-gate split and clock tree with repair on the place-5 database (8 threads; 73 min),-229.9,-363.5,-38.8 (11527 hold buffers),,,,28929,place_5.rst
 place-6,c6cc346,detailed placement (timing-driven global placement and repair; widened floorplan),-10.7,-0.083,-12.2 (ideal clocks),,,146641,28517,place_6.rst
 grt-1,071ca84,global route of the cts-1 database (adjustment 0.20; 30 iterations); stopped after 74 min in the first pass with no report,,,,,,,,place_5.rst
+ci-5,21dfc7b,fresh-clone .ci/run with an empty HOME (make ci) in 22 min 53 s,,,,,,144008,,cts_3.rst
+place-7,c6cc346,detailed placement (same flow as place-6 on a new machine),-43.3,-1.50,-13.4 (ideal clocks),,,147230,28570,cts_3.rst
+grt-trial-3,c6cc346,global route of the place-7 database without rip-up rounds (adjustment 0.25),,,,105360,,,,cts_3.rst
+grt-trial-4,c6cc346,global route of the place-7 database (adjustment 0.25; 50 rounds); stopped in round 33 after an hour,,,,,,,,cts_3.rst
+grt-trial-5,c6cc346,global route of the place-7 database (0.25 on M2-M4; 0.10 on M5-M7; 30 rounds; 42 min),,,,12282,,,,cts_3.rst
+cts-2,c6cc346,clock tree with insertion-delay balancing off (gates with their own branches); stopped in setup repair,-262.8,,,,,,,cts_3.rst
+cts-3,c6cc346,clock tree on the root nets with gates split by span and port registers delayed; repair (flow cf35cfb; 23 min),-34.3,-2.98,8.0 (12152 hold buffers),,,,30009,cts_3.rst
