@@ -1,36 +1,15 @@
-set options [dict create \
+source [file join [file dirname [info script]] corner_runs.tcl]
+
+set options [read_options group_slack [dict create \
   -odb build/flow/final/mud.odb \
   -spef build/flow/final/mud.spef \
   -sdc constraints/mud_func.sdc \
   -table build/checks-power/group_slack.csv \
   -work build/checks-power/group_slack \
-  -mutate none]
-foreach {key value} $argv {
-  if {![dict exists $options $key]} {
-    puts "usage: tclsh checks/group_slack.tcl [join [lmap {key value} $options {list $key $value}]]"
-    exit 2
-  }
-  dict set options $key $value
-}
+  -mutate none]]
 dict with options {}
 
-proc finish {message} {
-  if {$message eq ""} {
-    puts "CHECK group_slack PASS"
-    exit 0
-  }
-  puts "CHECK group_slack FAIL: $message"
-  exit 1
-}
-
-foreach input [list ${-odb} ${-sdc}] {
-  if {![file readable $input]} {
-    finish "$input is missing"
-  }
-}
-if {${-spef} ne "estimate" && ![file readable ${-spef}]} {
-  finish "${-spef} is missing"
-}
+require_inputs ${-odb} ${-sdc} ${-spef}
 file mkdir ${-work} [file dirname ${-table}]
 
 # must-fail inputs
@@ -57,45 +36,20 @@ if {${-mutate} ne "none"} {
   puts "group_slack: mutated constraints in ${-sdc}"
 }
 
-# one openroad session per corner, run side by side
-set corners {slow typical fast}
 set ::env(ODB) ${-odb}
 set ::env(SPEF) ${-spef}
 set ::env(SDC) ${-sdc}
-set script [file join [file dirname [info script]] group_slack_corner.tcl]
-foreach corner $corners {
-  set ::env(CORNER) $corner
-  set ::env(RESULT) [file join ${-work} $corner.txt]
-  file delete $::env(RESULT)
-  set log [file join ${-work} $corner.log]
-  set runs($corner) [open "|timeout 7200 openroad -no_init -exit -threads 1 $script >& $log" w]
-}
-set problems {}
-foreach corner $corners {
-  if {[catch {close $runs($corner)}]} {
-    set log [file join ${-work} $corner.log]
-    set file [open $log]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^(\[ERROR .*|Error: .*)$} $text -> line]} {
-      set line "see $log"
-    }
-    lappend problems "openroad failed at the $corner corner: $line"
-  }
-}
+set corners {slow typical fast}
+set problems [run_corners [file join [file dirname [info script]] group_slack_corner.tcl] ${-work} $corners]
 
 # table
 set table [open ${-table} w]
 puts $table "corner,group,setup_ps,hold_ps,setup_endpoint,hold_endpoint"
 foreach corner $corners {
-  set result [file join ${-work} $corner.txt]
-  if {![file readable $result]} {
+  if {![read_rows ${-work} $corner rows]} {
     lappend problems "no slack report at the $corner corner"
     continue
   }
-  set file [open $result]
-  set rows [split [string trim [read $file]] \n]
-  close $file
   foreach group {advance direction all} {
     set row [lsearch -inline -index 1 $rows $group]
     if {$row eq ""} {

@@ -1,4 +1,6 @@
-set options [dict create \
+source [file join [file dirname [info script]] corner_runs.tcl]
+
+set options [read_options port_arrival [dict create \
   -odb build/flow/4_1_cts.odb \
   -spef estimate \
   -sdc constraints/mud_func.sdc \
@@ -6,33 +8,10 @@ set options [dict create \
   -work build/checks-power/port_arrival \
   -clk_ports {s_axis_* m_axis_*} \
   -ring_ports {ring_in_* ring_out_*} \
-  -mutate none]
-foreach {key value} $argv {
-  if {![dict exists $options $key]} {
-    puts "usage: tclsh checks/port_arrival.tcl [join [lmap {key value} $options {list $key $value}]]"
-    exit 2
-  }
-  dict set options $key $value
-}
+  -mutate none]]
 dict with options {}
 
-proc finish {message} {
-  if {$message eq ""} {
-    puts "CHECK port_arrival PASS"
-    exit 0
-  }
-  puts "CHECK port_arrival FAIL: $message"
-  exit 1
-}
-
-foreach input [list ${-odb} ${-sdc}] {
-  if {![file readable $input]} {
-    finish "$input is missing"
-  }
-}
-if {${-spef} ne "estimate" && ![file readable ${-spef}]} {
-  finish "${-spef} is missing"
-}
+require_inputs ${-odb} ${-sdc} ${-spef}
 file mkdir ${-work} [file dirname ${-table}]
 
 # must-fail input
@@ -50,48 +29,23 @@ switch ${-mutate} {
   }
 }
 
-# one openroad session per corner, run side by side
-set corners {slow typical fast}
 set ::env(ODB) ${-odb}
 set ::env(SPEF) ${-spef}
 set ::env(SDC) ${-sdc}
 set ::env(CLK_PORTS) ${-clk_ports}
 set ::env(RING_PORTS) ${-ring_ports}
-set script [file join [file dirname [info script]] port_arrival_corner.tcl]
-foreach corner $corners {
-  set ::env(CORNER) $corner
-  set ::env(RESULT) [file join ${-work} $corner.txt]
-  file delete $::env(RESULT)
-  set log [file join ${-work} $corner.log]
-  set runs($corner) [open "|timeout 7200 openroad -no_init -exit -threads 1 $script >& $log" w]
-}
-set problems {}
-foreach corner $corners {
-  if {[catch {close $runs($corner)}]} {
-    set log [file join ${-work} $corner.log]
-    set file [open $log]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^(\[ERROR .*|Error: .*)$} $text -> line]} {
-      set line "see $log"
-    }
-    lappend problems "openroad failed at the $corner corner: $line"
-  }
-}
+set corners {slow typical fast}
+set problems [run_corners [file join [file dirname [info script]] port_arrival_corner.tcl] ${-work} $corners]
 
 # the window is 5% of the clock period or 30 ps around the mean arrival of all the clock's registers,
 # whichever is wider.
 set table [open ${-table} w]
 puts $table "corner,clock,register,direction,arrival_ps,deviation_ps,bound_ps"
 foreach corner $corners {
-  set result [file join ${-work} $corner.txt]
-  if {![file readable $result]} {
+  if {![read_rows ${-work} $corner rows]} {
     lappend problems "no arrival report at the $corner corner"
     continue
   }
-  set file [open $result]
-  set rows [split [string trim [read $file]] \n]
-  close $file
   foreach clock {clk ring_clk} {
     set summary [lsearch -inline -all -index 2 [lsearch -inline -all -index 0 $rows clock] $clock]
     if {[llength $summary] != 1} {
