@@ -125,6 +125,8 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.hash
 
 $(BUILD)/detail_route.hash: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/libraries.tcl
 $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.hash
+	@overflow=$$(grep -E "^Total +[0-9]+" $(BUILD)/logs/5_1_grt.log | tail -n 1 | awk '{print $$NF}'); \
+	if [ "$$overflow" != 0 ]; then echo "global route left an overflow of $${overflow:-unknown}: no detailed routing"; exit 1; fi
 	$(call stage,$(ROUTE_THREADS),5_2_route,flow/detail_route.tcl)
 
 $(BUILD)/fill.hash: $(BUILD)/5_2_route.odb flow/fill.tcl flow/libraries.tcl

@@ -1,5 +1,7 @@
-# usage: ODB=placed.odb IMAGE=out.png WIDTH=pixels openroad -python -exit flow/layout_image.py
-# Standard-cell density in blue, macros in orange, ports in red, on a white die.
+# usage: ODB=placed.odb IMAGE=out.png WIDTH=pixels [CONGESTION=report] openroad -python -exit flow/layout_image.py
+# Standard-cell density in blue, macros in orange, ports in red, on a white die. With a global router's
+# congestion report, each overflowing gcell is drawn on top, darker red for more overflow.
+import re
 import os
 import struct
 import zlib
@@ -40,6 +42,18 @@ for box in macros:
             edge = row in (int(box.yMin() * scale), int(box.yMax() * scale) - 1) or \
                 column in (int(box.xMin() * scale), int(box.xMax() * scale) - 1)
             image[row][column] = (140, 80, 20) if edge else (235, 170, 90)
+if "CONGESTION" in os.environ:
+    microns = block.getDbUnitsPerMicron() * scale
+    report = open(os.environ["CONGESTION"]).read()
+    pattern = r"overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+    for match in re.finditer(pattern, report):
+        overflow = int(match.group(1))
+        x0, y0, x1, y1 = (float(match.group(index)) for index in range(2, 6))
+        shade = min(1.0, overflow / 10.0)
+        colour = (int(255 - 75 * shade), int(120 - 120 * shade), int(120 - 120 * shade))
+        for row in range(int(y0 * microns), min(height, int(y1 * microns) + 1)):
+            for column in range(int(x0 * microns), min(width, int(x1 * microns) + 1)):
+                image[row][column] = colour
 for term in block.getBTerms():
     if term.getSigType() in ("POWER", "GROUND"):
         continue

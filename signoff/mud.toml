@@ -34,6 +34,11 @@ workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[48]", "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]", "m_axis_tuser[5]", "m_axis_tuser[6]", "m_axis_tuser[7]"]
+reason = "the LLR stream's unused bits, m_axis_tdata[63:48] and m_axis_tuser[7:5], are zero by the interface"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

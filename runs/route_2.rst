@@ -1,0 +1,126 @@
+Global route of the clock-tree database (grt-2) and floorplan trials
+===================================================================
+
+grt-2 ran the global-route stage (flow of commit cf35cfb with the clock's
+non-default rules taken off, see below) on the cts-3 database at twelve
+threads, with 0.15 on M2 to M4 and 0.05 on M5 to M7 and 30 rip-up rounds.
+It took 53 minutes and left overflow, so the stage was stopped before its
+repair pass and detailed routing was not started::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1221210        667420           54.65%            5 /  0 / 1039
+   M4             1269454        547590           43.14%            5 /  0 / 1362
+   M6             1057740        331411           31.33%            4 /  0 / 3929
+   Total          7738886       2630552           33.99%           17 /  3 / 6374
+   [INFO GRT-0303] Global routing runtime = 00:52:53
+   worst slack max -557.1
+   worst slack min -279.4
+
+With the wires of that route the setup slack fell from -34.3 ps to
+-557.1 ps and the hold slack from +8.0 ps to -279.4 ps. Clock and signal
+nets that cross the congested columns take long detours.
+
+.. image:: mud_cts3_grt2.png
+
+The picture (``flow/layout_image.py`` with the grt-2 congestion report) shows
+the cts-3 placement with each overflowing gcell in red. The overflow lies on
+the abutting macros of banks 0 and 1 (x = 72 to 138 um) and in the full
+height of the core above them.
+
+A first attempt of grt-2 ran for 44 minutes and restarted its rip-up rounds
+from the first after the router took the clock tree's non-default rule off
+the net ``clk`` (GRT-0273). The router does that once for each such net
+that meets congestion, so the stage now takes the rules off the seven clock
+nets that carry one before it routes. The clock's non-default rule is
+therefore not in this layout.
+
+Traffic at the congested cut
+----------------------------
+
+The nets named in the overflowing gcells at x = 90 to 130 um are mostly the
+input banks' shared write-data bus and the read data of bank 0 (counts of
+net appearances in the 0-round report of the fp-0 trial below)::
+
+   28332 ib_wr_data[]
+   15273 u_input_bank.g_bank[].u_high
+   15211 u_input_bank.g_bank[].u_low
+    4452 unnamed nets
+    1438 u_array.g_engine[].u_engine.g_micro[]
+
+The write bus runs from the ingest registers near the input-stream pins
+(x = 175 to 200 um) west to both banks, and bank 0's read data runs east to
+the rotation array, so both cross the pair of macros. Over the macros only
+M6 carries horizontal wires.
+
+Floorplan trials
+----------------
+
+Each trial takes the synthesized netlist through the floorplan, grid, scan
+and global placement without the timing-driven passes, then a global route
+without rip-up rounds at 0.25. That placement gives an overflow close to
+place-7's (105,360), so the trials compare floorplans quickly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Floorplan
+     - Overflow, no rounds
+     - Of it in gcells at x = 80 to 140 um
+   * - fp-0
+     - as committed
+     - 91,128
+     - 58,281 of 75,977
+   * - fp-1
+     - density held to 40% above the macros at x = 60 to 150 um
+     - 106,553 (placement target density rose from 0.66 to 0.71)
+     - 69,054 of 83,852
+   * - fp-2
+     - input-bank macros turned R270 with their pins on the north edge,
+       facing the logic, 1 um apart with no pair channels
+     - 54,347 (M4 has a local maximum of 182 at the turned pins)
+     - 25,424 of 47,119
+
+The last column counts the overflow of the gcells that the report lists.
+fp-1 made it worse: the cells pushed out of the region raised the density
+elsewhere, and the through traffic stayed. fp-2 lowers the macro row from
+46.8 to 33.25 um, which leaves more height for M2 and M4 over the whole
+input section, and halves the overflow there. Its macro power connection
+(M4 pins, now upright, to the M5 straps) fails in the power-grid stage and
+was left out of the trial, and the router's access to the turned M4 pins is
+untested, so fp-2 is a direction to work out, not a result.
+
+Sign-off checks on the clock-tree netlist (cts-check-1)
+-------------------------------------------------------
+
+With no routed database, ``signoff run --only
+structure,crossings,equiv,rtl,gatesim,size`` was run on a copy of the
+configuration whose database is ``4_1_cts.odb``, to find netlist faults
+early. It took 14 minutes at four cores::
+
+   PASS  size         2 of 2 items passed
+   OPEN  structure    5 of 6 items passed
+           fail constant_output: 19 constant outputs not listed ...
+   FAIL  equiv        6 of 7 items passed
+           fail pending/*: nothing fails under the pending row mud:equiv: remove the row
+   PASS  crossings    7 of 7 items passed
+   FAIL  gatesim      20 of 21 items passed
+           fail pending/*: nothing fails under the pending row mud:gatesim: remove the row
+   OPEN  rtl          4 of 6 items passed
+           fail registers: 13067 of 19098 registers' next states differ from the RTL ...
+           fail macros: 20 of 1210 macro inputs differ from the RTL:
+                u_input_bank.g_bank[1].u_low.u_macro/addr_in[0] ...
+           note: 708 registers of the RTL have no partner: u_backsub.g_lane[0].entry_scale[10] ...
+           note: 423 registers of the final netlist have no partner: _233917_, ...
+
+The netlist with scan, split clock gates and repair buffers is equivalent to
+the synthesized one and passes every testbench run at gate level. The 19
+constant outputs are the LLR stream's zero bits (``m_axis_tdata[63:48]`` and
+``m_axis_tuser[7:5]``), which the interface defines, and they are now listed
+under ``[[allow]]``; with that, structure passed 7 of 7 items on the same
+netlist. The comparison with the RTL fails: 708 RTL registers and 423
+netlist registers find no partner, and the five low address bits of every
+input-bank macro are among the points that differ. Since equivalence with
+the synthesized netlist holds and the bench passes, the unmatched registers
+(merged or renamed in synthesis) are the likely cause, but that has not
+been shown. ``rtl`` stays a pending item.

@@ -14,15 +14,18 @@ timing of it is flat timing.
 **Status: not signed off.** The RTL, the reference model and the testbench are
 complete and agree bit for bit. The flow is scripted from synthesis to GDS
 (clock-gate split, clock tree, global and detailed routing, fill, ECO, final
-views and stream-out), and it has been run through the clock tree and into
-a first global route, which was stopped. Detailed routing, the GDS and the
-full sign-off run have not been reached: the clock tree costs about 100 ps
-of setup slack and adds over 11,000 hold buffers, and that is being fixed
-first.
+views and stream-out) and has been run through the clock tree and a global
+route. The clock tree now costs little (setup -34.3 ps, hold met, port
+registers within the arrival window), but the placement does not route:
+global route leaves 6,374 overflow over the input-bank macros, so detailed
+routing, the GDS and the full sign-off run have not been started. The
+floorplan of the input banks is the next change.
 
-![placed layout: input-bank macros on the south edge at the west end, factor-bank macros on the north edge, rotation array to the east](runs/mud_placed.png)
+![clock-tree placement of run cts-3 with the overflowing gcells of global route grt-2 in red, over the abutting input-bank macros](runs/mud_cts3_grt2.png)
 
-The picture is the legalized placement of run place-6 (commit c6cc346): cell density in blue, the six macros in orange.
+The picture is the placement after the clock tree of run cts-3 (RTL of
+commit c6cc346, flow of cf35cfb) with the overflow of global route grt-2 in
+red, the six macros in orange and cell density in blue (`runs/route_2.rst`).
 
 ## Targets and measured results
 
@@ -35,15 +38,18 @@ with the same figures. `runs/runs.csv` lists every run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -10.7 ps worst, -0.083 ns total | place-6 (c6cc346) |
-| core clock, setup after the clock tree | slack >= 0 | -229.9 ps worst, -363.5 ns total, on the older arithmetic | cts-1 (place-5, RTL 071ca84) |
-| `advance` path group | slack >= 0, no exception | +98.9 ps at placement; -114.2 ps after the tree of cts-1 | place-6, cts-1 |
-| `direction` path group | slack >= 0, no exception | -10.7 ps at placement | place-6 |
-| hold | 8 ps uncertainty, at SS and FF | -12.2 ps at placement with ideal clocks (place-6); -38.8 ps after 11,527 hold buffers (cts-1) | place-6, cts-1 |
+| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -43.3 ps worst, -1.50 ns total (place-6 on another machine: -10.7 ps) | place-7 (c6cc346) |
+| core clock, setup after the clock tree | slack >= 0 | -34.3 ps worst, -2.98 ns total, placement parasitics | cts-3 |
+| core clock, setup after global route | slack >= 0 | -557.1 ps worst, on the detoured wires of a route with overflow | grt-2 |
+| `advance` path group | slack >= 0, no exception | +40.4 ps at placement; +7.3 ps after the tree | place-7, cts-3 |
+| `direction` path group | slack >= 0, no exception | -38.4 ps at placement; -28.1 ps after the tree | place-7, cts-3 |
+| hold | 8 ps uncertainty, at SS and FF | +8.0 ps after the tree with 12,152 hold buffers; -279.4 ps on the wires of grt-2 | cts-3, grt-2 |
+| port-register clock arrival | within 45.2 ps of the mean | 30.3 ps (SS), 31.9 ps (TT), 33.5 ps (FF) after the tree, by the project's arrival check | cts-3 |
+| global-route overflow | none before detailed routing | 6,374 after 30 rounds | grt-2 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
 | size | about 48,000 cells (estimate), at most 144,000 logic cells | 131,440 logic cells (144,008 with buffers) | sign-off size check, RTL c6cc346 |
-| SLVT share | at most 32% of cells | 12.66% of 148,240 cells (SLVT check) | place-6 |
+| SLVT share | at most 32% of cells | 12.66% of 148,240 cells (SLVT check on place-6); 12.4% of 147,230 at place-7 (flow report) | place-6, place-7 |
 | starting utilization | 54% | 53.93% | place-6 |
 | die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check, place-6 |
 | line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check |
@@ -52,7 +58,7 @@ with the same figures. `runs/runs.csv` lists every run.
 | four-state reset | no control output unknown | passes on the RTL and on the netlist of place-6 (both release orders) | reset check |
 | scan shift | every chain | passes on the netlist of place-6 (19,127 registers in 9 chains; not the final netlist) | scan check |
 | static IR drop | at most 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not run in full: every check after placement is pending | `signoff/pending` |
+| sign-off | SIGNOFF PASS | not run in full; on the clock-tree netlist equiv, structure, crossings, size and gatesim pass and rtl fails (cts-check-1) | `signoff/pending` |
 
 
 ## What is closed and what is open
@@ -72,29 +78,45 @@ Closed:
   to GDS as the project's own Tcl stages, with the floorplan and scan check.
 - The project's own checks beside the sign-off command (`checks/`, run by
   `make signoff`), each seen to fail on a bad input.
+- The clock-tree structure (`runs/cts_3.rst`): clock gates split to compact groups
+  and sized by load, trees built on the root nets only, and the stream
+  port registers two buffers late. Run cts-3 reaches -34.3 ps setup and
+  +8.0 ps hold, against -229.9 ps and -38.8 ps for cts-1, and the port
+  registers lie within 33.5 ps of the mean arrival at every corner.
+- Clock-domain crossings: every crossing has an entry, and the check
+  passes on the placed and the clock-tree netlists.
 
 Open:
 
-- Setup timing after the clock tree. Placement meets the stage target
-  (place-6, -10.7 ps), but the only tree built so far (cts-1, on the older
-  arithmetic of place-5) cost 107 ps of setup slack.
-- The clock tree (`runs/cts_trial.rst`). The tree builder balances every
-  clock gate with the branch under it and pads the free registers to match,
-  so latencies reach 600 ps and the gates take their clock 90 to 160 ps
-  before the `advance` register. Splitting the gates by location took a
-  trial from -457 to -134 ps. A trunk along the strip with shallow, equal
-  gate branches comes next. The LLR port registers arrived 89 ps before the
-  mean on a trial tree, against a window of 45 ps.
-- Routing. The first floorplan overflowed global routing at the input-bank
-  pin channels and at the 170 um column (`runs/route_trial.rst`), and the
-  floorplan was widened. Its first global route, on the cts-1 database, was
-  stopped after 74 minutes in the first pass with no report, so the widened
-  floorplan's congestion is not yet measured.
-- Detailed routing, GDS, the full sign-off run in both modes, static IR drop,
-  and the own checks on a final netlist have not been run. `signoff/pending`
-  lists every sign-off check that stays open, with its reason.
-- The design holds 2.7 times the estimated 48,000 cells, and the logic-cell
-  count is 91% of the size bar.
+- Routing. Global route of the cts-3 database leaves 6,374 overflow
+  (run grt-2, `runs/route_2.rst`), all of it horizontal, on and above the
+  abutting input-bank macros of banks 0 and 1 (x = 72 to 138 um). The
+  banks' shared write bus and bank 0's read data cross there, and over the
+  macros only M6 runs horizontally. Detailed routing is not started with
+  overflow, so the GDS, the full sign-off run in both modes, static IR drop
+  and the own checks on a final netlist have not been run.
+  `signoff/pending` lists every sign-off check that stays open.
+- The input-bank floorplan. A trial with the four macros turned so that
+  their pins face the logic halved the overflow over them without rip-up
+  rounds (fp-2), but its macro power connection and the router's access
+  to the turned pins are not worked out.
+- The clock's non-default rule is taken off before global routing, since
+  the router restarts all its rounds each time it drops one under
+  congestion (GRT-0273). It returns once the floorplan routes.
+- Setup after the tree: -34.3 ps, mostly the `direction` broadcast
+  (-28.1 ps) and clock-gate enables whose source register sits behind a
+  gate of its own, about 60 ps after the gate's clock. Placement did not
+  repeat place-6 on the new machine (-43.3 against -10.7 ps).
+- The `rtl` check fails on the clock-tree netlist: 708 RTL and 423
+  netlist registers find no partner, and 13,067 registers and the low
+  address bits of the input-bank macros differ. `equiv` against the
+  synthesized netlist and every gate-level bench run pass on the same
+  netlist, so register matching is the suspected cause; it is not shown.
+- The comment at the head of `flow/clock_gates.tcl` still describes the
+  split as it was before the tree was built on the root nets. Editing it
+  reruns the tree, so it waits for the next run of that stage.
+- The group-slack check's `group` mutation fails because the tool stops on
+  the renamed group (STA-0391), not on a measured slack.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
   needs its own channel update. The slot budget of 2,025 cycles per PRB is
   met.
@@ -102,8 +124,9 @@ Open:
   internal register for one cycle in which nothing reads it; the other, in
   the configuration capture, copies the held set every cycle instead of once
   and changes no output. Neither has a testbench answer.
-- The CI run takes about 38 minutes, over the aim of 20, mostly in synthesis,
-  placement and the mutation check.
+- The design holds 2.7 times the estimated 48,000 cells, and the logic-cell
+  count is 91% of the size bar.
+- The CI run took 22 min 53 s on a fresh clone (ci-5), over the aim of 20.
 - The power grid adds sparse M7 straps to join the M6 and M8 straps, and the
   M7 to M8 via spacing has not been checked against the DRC deck.
 
@@ -121,7 +144,7 @@ then synthesizes, floorplans, places globally and runs the floorplan check
 | `make floorplan` | outline, macros, pins, power grid, scan flops |
 | `make place` | chain stitching, global placement, repair, detailed placement |
 | `make cts` | clock-gate split, clock tree, repair against the built tree |
-| `make route` | global and detailed routing, fill, ECO on the routed database |
+| `make route` | global and detailed routing, fill, ECO on the routed database; stops before detailed routing while global route leaves overflow |
 | `make gds` | final database, DEF, netlist, parasitics and the GDS |
 | `make signoff` | the full sign-off run and the project's own checks |
 | `make ci` | synthesis through global placement, with the checks |
