@@ -3,10 +3,9 @@ read_db build/flow/3_4_place_dp.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Clock gates are split by location before the tree is built. The tree builder balances each gate as a sink
-# with the insertion delay of the branch below it, and a gate that drives hundreds of registers across the
-# strip gets a branch several buffers deep, so its enable has to arrive that much earlier. Each copy drives
-# one compact group of registers from next to it, which keeps the branch under every gate to about one level.
+# Clock gates are split by location before the tree is built. The tree is built on the root nets only, so
+# each gate drives its registers directly, and a gate with registers spread along an engine needs long-wire
+# buffers on its output. Each copy drives one compact group from its centre.
 set group_limit 24
 # half-perimeter of a group's box, in database units
 set span_limit [expr {30 * $dbu}]
