@@ -80,15 +80,36 @@ place-7's (105,360), so the trials compare floorplans quickly.
        facing the logic, 1 um apart with no pair channels
      - 54,347 (M4 has a local maximum of 182 at the turned pins)
      - 25,424 of 47,119
+   * - fp-3
+     - each bank's two macros stacked at one end of the strip, bank 0 at the
+       west end with its pins facing east, bank 1 at the east end facing
+       west; the factor macros as committed
+     - 24,635
+     - 80 (the rest lies at x = 200 to 280 um, under the factor macros)
 
 The last column counts the overflow of the gcells that the report lists.
 fp-1 made it worse: the cells pushed out of the region raised the density
 elsewhere, and the through traffic stayed. fp-2 lowers the macro row from
 46.8 to 33.25 um, which leaves more height for M2 and M4 over the whole
-input section, and halves the overflow there. Its macro power connection
-(M4 pins, now upright, to the M5 straps) fails in the power-grid stage and
-was left out of the trial, and the router's access to the turned M4 pins is
-untested, so fp-2 is a direction to work out, not a result.
+input section, and halves the overflow there. Its macro rails, upright M4
+after the turn, join the M6 straps through stacked vias (a macro grid with
+``add_pdn_connect -layers {M4 M6}`` passed ``check_power_grid``). The
+router cannot reach the turned pins, though::
+
+   [ERROR DRT-0073] No access point for u_input_bank.g_bank\[0\].u_high.u_macro/rd_out[0] (fakeram7_64x256).
+
+``pin_access`` stopped so with and without via-in-pin on M4 and M5. The
+macros' M4 pins are 24 nm wide across the turned edge, so the macros keep
+R0 and MY, as the plan requires.
+
+fp-3 keeps the orientations and moves each bank's pair to one end of the
+strip, one macro above the other, so that no bank traffic has to cross a
+macro: nothing lies beyond the macros, and the banks' channels face the
+whole height of the core. The input section is then clean, and what
+overflow is left sits where the traffic to bank 1 passes the factor macros
+on the north edge. It departs from the plan's floorplan (input banks at 10
+to 170 um on the south edge), so the plan and the specification would have
+to follow.
 
 Sign-off checks on the clock-tree netlist (cts-check-1)
 -------------------------------------------------------
@@ -124,3 +145,21 @@ input-bank macro are among the points that differ. Since equivalence with
 the synthesized netlist holds and the bench passes, the unmatched registers
 (merged or renamed in synthesis) are the likely cause, but that has not
 been shown. ``rtl`` stays a pending item.
+
+Own checks on the clock-tree netlist
+------------------------------------
+
+A netlist written from ``4_1_cts.odb`` (physical-only cells left out, as in
+the final stage) went through the scan shift check and the four-state reset
+check, which now take the gate models of ``sim/clock_gate_cells.sv`` for
+the resized gates::
+
+   19127 registers, 19127 on a chain
+   scan_out[0]: 170 bits compared, 0 wrong, 0 unknown
+   scan_out[8]: 2421 bits compared, 0 wrong, 0 unknown
+   CHECK scan_shift PASS
+   order core: 6345.2 ns, 0 unknown samples
+   order ring: 6355.1 ns, 0 unknown samples
+   CHECK reset_x_netlist PASS
+
+Their must-fail runs were not repeated on this netlist.

@@ -32,3 +32,4 @@ fp-0,c6cc346,floorplan trial: committed floorplan; placement without timing-driv
 fp-1,c6cc346,floorplan trial: density held to 40% above the input-bank macros,,,,106553,,,,route_2.rst
 fp-2,c6cc346,floorplan trial: input-bank macros turned R270 with pins facing the logic (macro grid left out),,,,54347,,,,route_2.rst
 cts-check-1,c6cc346,signoff --only structure crossings equiv rtl gatesim size on the cts-3 netlist (a copy of the configuration pointed at 4_1_cts.odb),,,,,,,,route_2.rst
+fp-3,c6cc346,floorplan trial: each bank's macro pair stacked at one end of the strip; global route without rounds,,,,24635,,,,route_2.rst

@@ -55,8 +55,8 @@ with the same figures. `runs/runs.csv` lists every run.
 | line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check |
 | stalled-to-full-load power | at most 18% | 7.4% on a trial tree's netlist (not the final one) | power-ratio check, trial |
-| four-state reset | no control output unknown | passes on the RTL and on the netlist of place-6 (both release orders) | reset check |
-| scan shift | every chain | passes on the netlist of place-6 (19,127 registers in 9 chains; not the final netlist) | scan check |
+| four-state reset | no control output unknown | passes on the RTL and on the netlists of place-6 and cts-3 (both release orders) | reset check |
+| scan shift | every chain | passes on the netlists of place-6 and cts-3 (19,127 registers in 9 chains; not the final netlist) | scan check |
 | static IR drop | at most 3% per rail | not run | |
 | sign-off | SIGNOFF PASS | not run in full; on the clock-tree netlist equiv, structure, crossings, size and gatesim pass and rtl fails (cts-check-1) | `signoff/pending` |
 
@@ -96,10 +96,15 @@ Open:
   overflow, so the GDS, the full sign-off run in both modes, static IR drop
   and the own checks on a final netlist have not been run.
   `signoff/pending` lists every sign-off check that stays open.
-- The input-bank floorplan. A trial with the four macros turned so that
-  their pins face the logic halved the overflow over them without rip-up
-  rounds (fp-2), but its macro power connection and the router's access
-  to the turned pins are not worked out.
+- The input-bank floorplan. Turning the four macros so that their pins
+  face the logic halved the overflow over them without rip-up rounds
+  (fp-2), but the router finds no access point on the turned M4 pins, so
+  the macros keep R0 and MY. Holding cell density low above the macros made
+  it worse (fp-1). Stacking each bank's pair at one end of the strip, bank 0
+  at the west end and bank 1 at the east end, cleared the input section and
+  cut the overflow without rounds from 91,128 to 24,635 (fp-3); the rest
+  lies under the factor macros. That departs from the plan's floorplan and
+  is the candidate for the next placement.
 - The clock's non-default rule is taken off before global routing, since
   the router restarts all its rounds each time it drops one under
   congestion (GRT-0273). It returns once the floorplan routes.
