@@ -103,13 +103,27 @@ macros' M4 pins are 24 nm wide across the turned edge, so the macros keep
 R0 and MY, as the plan requires.
 
 fp-3 keeps the orientations and moves each bank's pair to one end of the
-strip, one macro above the other, so that no bank traffic has to cross a
+strip, one macro above the other (bank 0 MY at die x = 11.08 um, y = 1.104
+and 52.56 um; bank 1 R0 at x = 457.87 um, the same y), so that no bank traffic has to cross a
 macro: nothing lies beyond the macros, and the banks' channels face the
 whole height of the core. The input section is then clean, and what
 overflow is left sits where the traffic to bank 1 passes the factor macros
-on the north edge. It departs from the plan's floorplan (input banks at 10
-to 170 um on the south edge), so the plan and the specification would have
-to follow.
+on the north edge. With the settings of the global-route stage (0.15 on M2
+to M4, 0.05 above, 30 rounds) the same fp-3 placement routed with no
+overflow in 10 min 50 s at six threads::
+
+   M2             1253364        612785           48.89%             0 /  0 /  0
+   M4             1270873        608331           47.87%             0 /  0 /  0
+   M6             1057740        581109           54.94%             0 /  0 /  0
+   Total          7774765       2392946           30.78%             0 /  0 /  0
+
+That placement has no clock tree, no timing repair and no hold buffers, so
+it is not the figure of a real run, but no trial of the committed floorplan
+came near it. fp-3 departs from the plan's floorplan (input banks at 10 to
+170 um on the south edge): the floorplan check fails its section rule for
+bank 1's two macros (x = 456.79 to 490.04 um), and every other item passes.
+The floorplan stage, the floorplan check and the specification's floorplan
+section have to change together before the next placement.
 
 Sign-off checks on the clock-tree netlist (cts-check-1)
 -------------------------------------------------------

@@ -32,4 +32,5 @@ fp-0,c6cc346,floorplan trial: committed floorplan; placement without timing-driv
 fp-1,c6cc346,floorplan trial: density held to 40% above the input-bank macros,,,,106553,,,,route_2.rst
 fp-2,c6cc346,floorplan trial: input-bank macros turned R270 with pins facing the logic (macro grid left out),,,,54347,,,,route_2.rst
 cts-check-1,c6cc346,signoff --only structure crossings equiv rtl gatesim size on the cts-3 netlist (a copy of the configuration pointed at 4_1_cts.odb),,,,,,,,route_2.rst
-fp-3,c6cc346,floorplan trial: each bank's macro pair stacked at one end of the strip; global route without rounds,,,,24635,,,,route_2.rst
+fp-3,c6cc346,floorplan trial: each bank's macro pair stacked at one end of the strip; global route without rounds (24635) and with 30 rounds at 0.15 and 0.05 (none; 11 min),,,,0,,,,route_2.rst
+ci-6,d9e6f4e,fresh-clone .ci/run with an empty HOME (make ci) in 27 min 12 s beside other runs,,,,,,144008,,route_2.rst

@@ -102,9 +102,11 @@ Open:
   the macros keep R0 and MY. Holding cell density low above the macros made
   it worse (fp-1). Stacking each bank's pair at one end of the strip, bank 0
   at the west end and bank 1 at the east end, cleared the input section and
-  cut the overflow without rounds from 91,128 to 24,635 (fp-3); the rest
-  lies under the factor macros. That departs from the plan's floorplan and
-  is the candidate for the next placement.
+  cut the overflow without rounds from 91,128 to 24,635, and with the
+  stage's 30 rounds that placement routed with no overflow (fp-3, a
+  placement without the tree or timing repair). It departs from the plan's
+  floorplan, so the floorplan stage, its check and the specification change
+  together before the next placement.
 - The clock's non-default rule is taken off before global routing, since
   the router restarts all its rounds each time it drops one under
   congestion (GRT-0273). It returns once the floorplan routes.
@@ -131,7 +133,7 @@ Open:
   and changes no output. Neither has a testbench answer.
 - The design holds 2.7 times the estimated 48,000 cells, and the logic-cell
   count is 91% of the size bar.
-- The CI run took 22 min 53 s on a fresh clone (ci-5), over the aim of 20.
+- The CI run took 22 min 53 s (ci-5) and 27 min 12 s (ci-6, beside other runs) on a fresh clone, over the aim of 20.
 - The power grid adds sparse M7 straps to join the M6 and M8 straps, and the
   M7 to M8 via spacing has not been checked against the DRC deck.
 
