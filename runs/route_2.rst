@@ -1,7 +1,7 @@
 Global route of the clock-tree database (grt-2) and floorplan trials
 ===================================================================
 
-grt-2 ran the global-route stage (flow of commit cf35cfb with the clock's
+grt-2 ran the global-route stage as committed in c85b0a4 (the clock's
 non-default rules taken off, see below) on the cts-3 database at twelve
 threads, with 0.15 on M2 to M4 and 0.05 on M5 to M7 and 30 rip-up rounds.
 It took 53 minutes and left overflow, so the stage was stopped before its

@@ -27,7 +27,7 @@ grt-trial-4,c6cc346,global route of the place-7 database (adjustment 0.25; 50 ro
 grt-trial-5,c6cc346,global route of the place-7 database (0.25 on M2-M4; 0.10 on M5-M7; 30 rounds; 42 min),,,,12282,,,,cts_3.rst
 cts-2,c6cc346,clock tree with insertion-delay balancing off (gates with their own branches); stopped in setup repair,-262.8,,,,,,,cts_3.rst
 cts-3,c6cc346,clock tree on the root nets with gates split by span and port registers delayed; repair (flow cf35cfb; 23 min),-34.3,-2.98,8.0 (12152 hold buffers),,,,30009,cts_3.rst
-grt-2,c6cc346,global route of the cts-3 database (0.15 on M2-M4; 0.05 on M5-M7; 30 rounds; 53 min); stopped before repair,-557.1,,-279.4,6374,,,,route_2.rst
+grt-2,c6cc346,global route of the cts-3 database (flow c85b0a4; 0.15 on M2-M4; 0.05 on M5-M7; 30 rounds; 53 min); stopped before repair,-557.1,,-279.4,6374,,,,route_2.rst
 fp-0,c6cc346,floorplan trial: committed floorplan; placement without timing-driven passes; global route without rounds,,,,91128,,,,route_2.rst
 fp-1,c6cc346,floorplan trial: density held to 40% above the input-bank macros,,,,106553,,,,route_2.rst
 fp-2,c6cc346,floorplan trial: input-bank macros turned R270 with pins facing the logic (macro grid left out),,,,54347,,,,route_2.rst
