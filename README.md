@@ -119,9 +119,6 @@ Open:
   address bits of the input-bank macros differ. `equiv` against the
   synthesized netlist and every gate-level bench run pass on the same
   netlist, so register matching is the suspected cause; it is not shown.
-- The comment at the head of `flow/clock_gates.tcl` still describes the
-  split as it was before the tree was built on the root nets. Editing it
-  reruns the tree, so it waits for the next run of that stage.
 - The group-slack check's `group` mutation fails because the tool stops on
   the renamed group (STA-0391), not on a measured slack.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
