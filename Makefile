@@ -172,10 +172,11 @@ CHECK = FLOORPLAN_ODB=$(BUILD)/2_1_floorplan.odb PLACED_ODB=$(1) openroad -exit 
 check-floorplan: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_place_gp.odb
 	$(call CHECK,$(BUILD)/3_2_place_gp.odb) | tee $(BUILD)/reports/check_floorplan.txt | grep -E "^(PASS|FAIL|FLOORPLAN)"
 
-# the check must reject a copy with a rotated macro and a copy with a pin on the wrong edge
+# the check must reject a copy with a rotated macro, one with an open gap between a bank's macros, and one
+# with a pin on the wrong edge
 check-floorplan-fails: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_place_gp.odb
 	mkdir -p $(BUILD)/check
-	for mutation in macro pin; do \
+	for mutation in macro gap pin; do \
 	  MUTATION=$$mutation SOURCE_ODB=$(BUILD)/3_2_place_gp.odb TARGET_ODB=$(BUILD)/check/$$mutation.odb \
 	    openroad -exit -no_init flow/mutate_floorplan.tcl > $(BUILD)/check/$$mutation.log; \
 	  if $(call CHECK,$(BUILD)/check/$$mutation.odb) > $(BUILD)/check/$$mutation.txt; then \

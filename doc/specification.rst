@@ -815,37 +815,49 @@ The strip is arranged along the data flow, from west to east:
    * - 0 to 10 um
      - Clock, reset, scan and ring-in pins, reset synchronizers, ring node and
        configuration registers
-   * - 10 to 200 um
-     - The four input-bank macros on the south edge in two facing pairs, one
-       pair per bank, with their read and write registers in each pair's pin
-       channel (28.5 um wide). Ingest and sort in the north band, with the
-       input stream pins and capture registers at its east end near x = 200 um.
-   * - 200 to 210 um
-     - A column with no macro, so that every routing layer is open for the
-       traffic that runs east past the two macro rows.
+   * - 10 to 45 um
+     - Input bank 0, its two macros stacked at the west end in MY
+       orientation, one on the south edge and one on the north edge, with the
+       pins facing east
+   * - 45 to 210 um
+     - Ingest and sort, with the input stream pins and capture registers near
+       x = 200 um on the north edge, and the read and write registers of
+       bank 0 at the macros' pin edge
    * - 210 to 270 um
      - The two factor-bank macros on the north edge. Back-substitution, the
        demapper and the output skid to the south, the LLR pins on the south
        edge, and the source of ``advance``.
-   * - 270 to 470 um
+   * - 270 to 455 um
      - The rotation array at full height. The working store and schedule sit
        at its west end next to the factor-bank macros, and the engines run as
        horizontal lanes with stage ``i`` of every engine at the same x. The
        ring-out pins are on the east edge.
+   * - 455 to 490 um
+     - Input bank 1, its two macros stacked at the east end in R0
+       orientation, with the pins facing west
 
-The plan's section boundaries (170 and 230 um) were set for a smaller die.
-Global routing of the first placements overflowed in the 13.5 um pin channels
-of the input-bank pairs and at x = 170 um, where the input-bank and
-factor-bank macros left only M5 to M7 for the eastward traffic, so the
-sections were widened in proportion to the die.
+The 4.7 um gap between the two macros of a bank is a hard placement blockage.
+It leaves the horizontal layers free for the clock and the west-edge pins,
+and it keeps out cells that could reach their neighbours only over the
+macros.
+
+The plan put the four input-bank macros side by side on the south edge in two
+facing pairs between 10 and 200 um. Global routing of that arrangement
+overflowed above the macros (6,374 after 30 rounds in run grt-2), because
+they block M1 to M4 over 190 um of the strip and the shared write bus and the
+read data of bank 0 had to cross them on M6, the only horizontal layer left.
+Stacking each bank at one end of the strip leaves the middle of the strip open
+on every layer. Turning the macros so that their pins face north instead
+halved the overflow, but the router found no access point on the turned pins.
+The run record of grt-2 gives the figures of these trials (fp-1 to fp-3).
 
 The input stream is on the north edge and the LLR stream on the south edge.
 Clocks, resets, scan and ring-in are on the west edge, and ring-out is on the
 east edge. The LLR port group sits at the middle of the south edge, so
 ``advance`` reaches at most about 235 um each way. The stage alignment of the
 engines turns the direction-bit broadcast into vertical wires no longer than
-the core height. The input-bank read bus crosses the output section on M5 to
-M7 and is pipelined.
+the core height. The read buses of the input banks cross the strip on M5 to
+M7 and are pipelined.
 
 Macros are placed on the manufacturing grid in R0 or MY orientation only,
 because their pins are on M4 on one side edge. Their halos leave room for about

@@ -78,8 +78,13 @@ foreach inst $macros {
   set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
   result "inside $name" [expr {$inside && [$inst isFixed]}] "[$inst getPlacementStatus], inside the core $inside"
   if {$master eq "fakeram7_64x256"} {
-    set edge [expr {[$box yMin] - [$core yMin] < [$row_height]}]
-    result "place $name" [expr {$edge && $x0 >= 10.0 - 0.1 && $x1 <= 200.0 + 0.1}] [format "south edge, x %.2f to %.2f um" $x0 $x1]
+    set edge [expr {[$box yMin] - [$core yMin] < [$row_height] || [$core yMax] - [$box yMax] < [$row_height]}]
+    set core_width [microns [$core dx]]
+    set west_end [expr {$orient eq "MY" && abs($x0 - 10.0) <= 0.1}]
+    set east_end [expr {$orient eq "R0" && abs($core_width - $x1 - 10.0) <= 0.1}]
+    result "place $name" [expr {$edge && ($west_end || $east_end)}] \
+      [format "%s, x %.2f to %.2f um, %s" [expr {$west_end ? "west end" : $east_end ? "east end" : "neither end"}] $x0 $x1 $orient]
+    lappend stacks([format %.3f $x0]) $inst
   } else {
     set edge [expr {[$core yMax] - [$box yMax] < [$row_height]}]
     result "place $name" [expr {$edge && $x0 >= 210.0 - 0.1 && $x1 <= 270.0 + 0.1}] [format "north edge, x %.2f to %.2f um" $x0 $x1]
@@ -112,6 +117,28 @@ foreach inst $macros {
   result "keep-out $name" [expr {$keep >= 1.0 && $clear && $buffer_room}] \
     [format "halo %.2f um, rows clear %d, buffer room at the pins %d" $keep $clear $buffer_room]
 }
+# each bank's pair stacked, with no rows open in the gap between them
+foreach {x pair} [array get stacks] {
+  if {[llength $pair] != 2} {
+    result "stack at $x" 0 "[llength $pair] input-bank macros at x = $x um"
+    continue
+  }
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $pair] south north
+  set gap_y0 [[$south getBBox] yMax]
+  set gap_y1 [[$north getBBox] yMin]
+  set x0 [[$south getBBox] xMin]
+  set x1 [[$south getBBox] xMax]
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$area xMin] <= $x0 && [$area xMax] >= $x1 && [$area yMin] <= $gap_y0 && [$area yMax] >= $gap_y1} {
+      set blocked 1
+    }
+  }
+  result "stack at $x" [expr {$blocked && [$south getOrient] eq [$north getOrient]}] \
+    [format "%s under %s, gap %.2f um, blocked %d" [$south getName] [$north getName] [microns [expr {$gap_y1 - $gap_y0}]] $blocked]
+}
+
 foreach first $macros {
   foreach second $macros {
     set a [$first getBBox]

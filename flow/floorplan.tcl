@@ -55,9 +55,10 @@ source $platform/openRoad/make_tracks.tcl
 # signals stay on M2 to M7, so M8 and M9 carry only the supply
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Macros. Positions count from the core's west edge. The input-bank macros sit on the south edge in two
-# facing pairs, one pair per bank, each pair's pins facing a shared channel for the read and write registers.
-# The two factor-bank macros sit on the north edge facing each other across the channel above the back end.
+# Macros. Positions count from the core's west edge. Each input bank is a pair of macros stacked at one end
+# of the strip, one on the south edge and one on the north edge, pins facing the core: bank 0 at the west end
+# in MY, bank 1 at the east end in R0. The two factor-bank macros sit on the north edge facing each other
+# across the channel above the back end.
 set input_macros {}
 set factor_macros {}
 foreach inst $macros {
@@ -77,23 +78,21 @@ if {[llength $input_macros] != 4 || [llength $factor_macros] != 2} {
 set input_master [[$block findInst [lindex $input_macros 0]] getMaster]
 set factor_master [[$block findInst [lindex $factor_macros 0]] getMaster]
 set input_width [microns [$input_master getWidth]]
+set input_height [microns [$input_master getHeight]]
 set factor_width [microns [$factor_master getWidth]]
 set factor_height [microns [$factor_master getHeight]]
-# Sections along the strip, from the core's west edge. A free column between the input and factor sections
-# keeps every layer open for the traffic that runs east past the two macro rows.
-set input_west 10.0
-set input_east 200.0
+set input_end 10.0
 set factor_west 210.0
 set factor_east 270.0
-set pair_channel [expr {($input_east - $input_west - 4 * $input_width) / 2}]
 
 # the macro pins land on M4 tracks when y is a whole number of M4 pitches
 set pin_pitch 0.048
-set input_y [expr {ceil($margin / $pin_pitch) * $pin_pitch}]
-foreach {west east} $input_macros bank {0 1} {
-  set pair_x [expr {$margin + $input_west + $bank * (2 * $input_width + $pair_channel)}]
-  place_macro -macro_name $west -location [list $pair_x $input_y] -orientation MY
-  place_macro -macro_name $east -location [list [expr {$pair_x + $input_width + $pair_channel}] $input_y] -orientation R0
+set south_y [expr {ceil($margin / $pin_pitch) * $pin_pitch}]
+set north_y [expr {floor(($margin + $core_height - $input_height) / $pin_pitch) * $pin_pitch}]
+set bank_x [list [expr {$margin + $input_end}] [expr {$margin + $core_width - $input_end - $input_width}]]
+foreach {south north} $input_macros x $bank_x orientation {MY R0} {
+  place_macro -macro_name $south -location [list $x $south_y] -orientation $orientation
+  place_macro -macro_name $north -location [list $x $north_y] -orientation $orientation
 }
 set factor_y [expr {floor(($margin + $core_height - $factor_height) / $pin_pitch) * $pin_pitch}]
 lassign $factor_macros west east
@@ -131,6 +130,13 @@ foreach name [concat $input_macros $factor_macros] {
   set margin_dbu [expr {round($halo * $dbu)}]
   odb::dbBox_create $inst $margin_dbu $margin_dbu $margin_dbu $margin_dbu
   puts [format "%s %s at (%.3f, %.3f), %d inputs, buffer room %.3f um" $name [$inst getOrient] $x0 $y0 $inputs $depth]
+}
+
+# The gap between a bank's two macros is too low for useful logic and its cells would reach their
+# neighbours only over the macros, so it takes no cells at all.
+foreach x $bank_x {
+  create_blockage -region [list [expr {$x - $halo}] [expr {$south_y + $input_height}] \
+    [expr {$x + $input_width + $halo}] $north_y]
 }
 
 tapcell -distance 25 \
@@ -195,7 +201,7 @@ proc place_row {names edge layer start pitch} {
 
 set stream_in [ports s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast s_axis_tready]
 set pitch 0.192
-set start [expr {$margin + $input_east - [llength $stream_in] * $pitch}]
+set start [expr {$margin + 200.0 - [llength $stream_in] * $pitch}]
 place_row $stream_in north M5 $start $pitch
 
 set stream_out [ports m_axis_tdata* m_axis_tuser* m_axis_tvalid m_axis_tlast m_axis_tready]

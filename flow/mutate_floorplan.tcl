@@ -12,6 +12,14 @@ switch $::env(MUTATION) {
       }
     }
   }
+  gap {
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        puts "hard blockage destroyed"
+      }
+    }
+  }
   pin {
     set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
     place_pin -pin_name s_axis_tvalid -layer M4 -location [list 0 [expr {$height / 3}]] -force_to_die_boundary
