@@ -13,10 +13,9 @@ require_inputs ${-odb} ${-sdc} ${-spef}
 file mkdir ${-work} [file dirname ${-table}]
 
 # must-fail inputs
-# a copy of the SDC whose advance group names a register that does not exist, or whose core period is cut
-# to a third, must fail.
+# a copy of the SDC without the advance group, or whose core period is cut to a third, must fail
 set mutations [dict create \
-  group [list {(group_path -name advance -from \[get_cells -hierarchical \{)[^\}]*} {\1u_output.no_such_register*}] \
+  group [list {group_path -name advance [^\n]*\n} {}] \
   period [list {create_clock -name clk -period [0-9.]+} {create_clock -name clk -period 301.4}]]
 if {${-mutate} ne "none"} {
   if {![dict exists $mutations ${-mutate}]} {
