@@ -34,7 +34,7 @@ stage = FLOW_HOME=$(FLOW_HOME) NETLIST=$(BUILD)/synth/mud.v PLACE_TIMING_DRIVEN=
 ci: schedule ci-signoff ci-flow
 
 ci-signoff:
-	signoff run signoff/mud.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants -j 8
 
 # the generator fails when a budget is missed, and its table must equal the committed one
 schedule:

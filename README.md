@@ -137,9 +137,9 @@ Open:
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It reruns the schedule
-generator, runs `signoff run signoff/mud.toml --only lock,design,bench,mutants`,
+generator, runs `signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants`,
 then synthesizes, floorplans, places globally and runs the floorplan check
-(with its two mutated copies) and `signoff run --early` on the placed database.
+(with its three mutated copies) and `signoff run --early` on the placed database.
 
 | target | what it does |
 | --- | --- |
