@@ -7,7 +7,8 @@ requirements and the architecture alone. The review worked concrete cases
 through it, recomputed its budgets, and reports only the faults that it could
 show with a failing case. Later changes to the
 schedule and to the configuration snapshot were reviewed in the same way
-(R14 and R15). The specification and the interface document carry the fixes.
+(R14 and R15). R16 is a fault of the plan's floorplan that a global-route run
+showed. The specification and the interface document carry the fixes.
 The outcomes come from the testbench runs at commit 53de856 with assertions
 enabled, from the schedule generator at that commit, and from the run records
 named in the rows.
@@ -213,3 +214,17 @@ named in the rows.
        after which the defaults are returned.
      - Config and ring_reset runs
      - Fixed, the first beat is held. Config and ring_reset runs pass.
+   * - R16
+     - The plan's floorplan sets the four input-bank macros side by side on
+       the south edge between 10 and 170 um. They block M1 to M4 over that
+       length and leave M6 as the only horizontal layer for the shared write
+       bus and bank 0's read data, which cross them. Global route of the
+       clock-tree database left 6,374 overflow after 30 rounds (run grt-2).
+     - high
+     - Each bank's two macros are stacked at one end of the strip, bank 0 at
+       the west end and bank 1 at the east end, with pins facing the core and
+       a hard blockage in the gap between them. The floorplan check judges
+       the stacks.
+     - Floorplan check, global route of each full run
+     - The trial placement routed with no overflow (run fp-3). The full run
+       on the new floorplan is recorded in the run table.

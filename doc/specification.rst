@@ -842,9 +842,9 @@ and it keeps out cells that could reach their neighbours only over the
 macros.
 
 The plan put the four input-bank macros side by side on the south edge in two
-facing pairs between 10 and 200 um. Global routing of that arrangement
-overflowed above the macros (6,374 after 30 rounds in run grt-2), because
-they block M1 to M4 over 190 um of the strip and the shared write bus and the
+facing pairs, between 10 and 170 um and later between 10 and 200 um. Global
+routing of that arrangement overflowed above the macros (6,374 after 30
+rounds in run grt-2), because they block M1 to M4 over most of that length and the shared write bus and the
 read data of bank 0 had to cross them on M6, the only horizontal layer left.
 Stacking each bank at one end of the strip leaves the middle of the strip open
 on every layer. Turning the macros so that their pins face north instead
