@@ -43,4 +43,46 @@ capture, so every value that it reads is the same. The mutant removes the
 synchronizer qualification of a 19-bit crossing, which is for the crossings
 check of the final netlist to judge, not for a testbench.
 
+A probe tried the rule inside the design instead. A checker bound into
+``mud_config`` failed the run when ``cfg_layers``, ``cfg_modulation`` or
+``cfg_llr_scale`` changed at a ``clk`` edge that did not follow a cycle with
+``core_reset`` or with ``core_request_q & ack_core`` (the RTL's ``capture``).
+It passed all ten bench runs on the design. On a copy of the RTL with the
+mutant applied it failed all ten at 57 ns, when the three registers copied
+the hold registers, which have no reset, just after the core reset. With the
+error limit lifted it fired 3 to 32 times per run, in every handshake that
+brought a new set, while every run still ended with BENCH PASS at the ports.
+
+The probe cannot kill the mutant. The mutants check simulates a flattened
+netlist of ``mud`` whose internal nets have no names, so the bound checker
+has no instance there, and the design check rejects the bind because a bench
+must not reach inside the design. A sign-off run at commit 0d5c54f with the
+probe added to the bench (``--only bench,coverage,mutants``) passed bench and
+coverage and left the mutant counts as they were::
+
+   PASS  mutants      2 of 2 items passed, 491 s
+           note: survivor 113 (control): rtl/mud_config.sv:173: u_config.capture stuck at 1 ...
+
+A separate run of the design check failed with::
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/mud_config_check.sv:35 bind mud_config
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - ci-3, commit c6cc346
+     - 30 of 30
+     - 18 of 20
+     - 111, 113
+   * - 0d5c54f with the probe
+     - 30 of 30
+     - 18 of 20 (3 proved equivalent, 1 set aside)
+     - 111, 113
+
+The probe is not in the repository.
+
 Neither survivor has a test. Both are listed as open in the README.
