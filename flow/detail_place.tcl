@@ -3,6 +3,32 @@ read_db build/flow/3_3_resized.odb
 read_sdc constraints/mud_flow.sdc
 source $platform/setRC.tcl
 
+# Tapcell fills whole rows, so it also put taps in the blocked gap between the two macros of each input bank,
+# where the placer's row check rejects them. They are removed; the taps of the neighbouring rows, which lie
+# outside the gap, serve the wells there.
+set block [ord::get_db_block]
+set gaps {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend gaps [$blockage getBBox]
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach gap $gaps {
+    if {[$box xMin] < [$gap xMax] && [$box xMax] > [$gap xMin] && [$box yMin] < [$gap yMax] && [$box yMax] > [$gap yMin]} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "taps removed from blocked gaps: $removed"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
