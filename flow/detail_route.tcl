@@ -2,7 +2,10 @@ source flow/libraries.tcl
 read_db build/flow/5_1_grt.odb
 set reports build/flow/reports
 
+# M1 is left to the cells' pins, and M8 and M9 carry only the supply
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 check_antennas
 write_db build/flow/5_2_route.odb

@@ -26,8 +26,11 @@ if {$setup < 0 || $hold < 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # With the incremental router started first, every net that repair creates or changes is routed again as
+  # it goes, so repair judges new nets on routed lengths and not on placement estimates.
   remove_fillers
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin 4
 
@@ -69,7 +72,7 @@ if {$setup < 0 || $hold < 0} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
   detailed_route -output_drc $reports/5_4_route_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1
   filler_placement $fill
   global_connect
   check_placement -verbose
