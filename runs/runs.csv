@@ -34,3 +34,8 @@ fp-2,c6cc346,floorplan trial: input-bank macros turned R270 with pins facing the
 cts-check-1,c6cc346,signoff --only structure crossings equiv rtl gatesim size on the cts-3 netlist (a copy of the configuration pointed at 4_1_cts.odb),,,,,,,,route_2.rst
 fp-3,c6cc346,floorplan trial: each bank's macro pair stacked at one end of the strip; global route without rounds (24635) and with 30 rounds at 0.15 and 0.05 (none; 11 min),,,,0,,,,route_2.rst
 ci-6,d9e6f4e,fresh-clone .ci/run with an empty HOME (make ci) in 27 min 12 s beside other runs,,,,,,144008,,route_2.rst
+ci-7,c6cc346,fresh-clone .ci/run with an empty HOME (make ci at 3595aca; coverage added to the sign-off part) in 25 min 13 s beside other runs,,,,,,,,route_3.rst
+place-8,c6cc346,detailed placement on floorplan fp-3 (flow 79e85bb; global placement 53 min),-32.0,-0.72,-13.5 (ideal clocks),,,151189,28945,route_3.rst
+cts-4,c6cc346,clock tree and repair on place-8 (34 min),-34.7,-2.38,9.0 (11726 hold buffers),,,,30332,route_3.rst
+grt-3,c6cc346,global route of cts-4 (no overflow after 14 rounds; 6 min) with repair and incremental route (32 min),-290.0,-68.6,-35.1,0,,,30434,route_3.rst
+rtl-probe-1,c6cc346,signoff --only rtl on a copy of the cts-3 database with the registers of 53 unpacked arrays renamed by element,,,,,,,,route_3.rst

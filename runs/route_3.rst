@@ -1,0 +1,140 @@
+Floorplan fp-3 through the clock tree and global route (place-8, cts-4, grt-3)
+==============================================================================
+
+The input-bank macros were moved to the arrangement of trial fp-3 (commit
+87470e5): each bank's two macros stacked at one end of the strip, bank 0 at
+the west end in MY and bank 1 at the east end in R0, with a hard placement
+blockage in the 4.66 um gap between them. The RTL is that of c6cc346 and the
+synthesized netlist is unchanged (144,008 cells).
+
+Placement (place-8)
+-------------------
+
+Detailed placement first stopped on ten tap cells that tapcell had put in
+the blocked gaps, since tapcell fills whole rows::
+
+   [WARNING DPL-0004] Placed in rows check failed (10).
+    TAP_TAPCELL_ROW_178_2792
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The detailed-placement stage now removes taps that lie in a hard blockage
+before it legalises (79e85bb). The rows through the gap keep their taps
+outside it, 25 um apart. Global placement took 53 minutes at eight threads,
+as before.
+
+Clock tree (cts-4)
+------------------
+
+The clock-gate split gave 1,287 copies of 517 gates, and 1,804 gates were
+sized by load. The stage took 34 minutes with 11,726 hold buffers. The
+project's port-arrival check passes on the cts-4 database (estimated
+wires): the 245 port registers of ``clk`` lie within 26.7 ps (SS), 20.1 ps
+(TT) and 17.1 ps (FF) of the mean arrival, against 45.2 ps. The group-slack
+check fails at SS only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``advance`` setup / hold (ps)
+     - ``direction`` setup / hold (ps)
+     - All paths setup / hold (ps)
+   * - SS
+     - -17.2 / 79.6
+     - -34.7 / 27.9
+     - -34.7 / 10.4
+   * - TT
+     - 179.1 / 52.0
+     - 198.8 / 20.0
+     - 101.0 / 11.7
+   * - FF
+     - 274.6 / 32.7
+     - 313.7 / 11.9
+     - 163.1 / 8.9
+
+Global route (grt-3)
+--------------------
+
+With the stage's settings (0.15 on M2 to M4, 0.05 above, 30 rounds) the
+cts-4 database routed with no overflow after 14 rounds, in 6 minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1222585        646347           52.87%             0 /  0 /  0
+   M3             1608195        532746           33.13%             0 /  0 /  0
+   M4             1270873        652489           51.34%             0 /  0 /  0
+   M5             1439121        115933            8.06%             0 /  0 /  0
+   M6             1057740        576222           54.48%             0 /  0 /  0
+   M7             1145472         10510            0.92%             0 /  0 /  0
+   Total          7743986       2534247           32.73%             0 /  0 /  0
+
+On the routed wires setup fell to -306.1 ps and hold to -45.2 ps. Repair
+brought setup to -68.2 ps (-5.73 ns) and hold to +8.0 ps with 179 hold
+buffers. After the incremental route of the repaired nets the stage
+reported -290.0 ps (-68.6 ns) and -35.1 ps of hold, on the ``advance``
+tree::
+
+   u_output.advance$_SDFF_PP1_/QN           63.7   567.2
+   place39781/Y (BUFx12f_ASAP7_75t_SL)     132.7   771.8
+   rebuffer42375/Y (BUFx6f_ASAP7_75t_SL)   137.5   909.3
+   place30397/Y (BUFx12f_ASAP7_75t_SL)     162.2  1247.5
+   wire54288/Y (BUFx16f_ASAP7_75t_R)       114.3  1489.9   slew 342.9 ps at the gate enable
+   u_backsub.u_gate_control.u_icg/ENA                       -290.0 ps slack
+
+The same database with placement estimates reads -61.4 ps. Repair ran
+before the incremental router was started, so it judged the nets that it
+created (``wire54288`` drives eleven gate enables over 117 um with 39 fF of
+wire) by placement estimates, and the router then put them on M2 to M4 like
+everything else. M5 and M7 carry 8% and 1% of their tracks. The fixes, in
+order: start the incremental router before repair, so that every changed net
+is routed as repair goes, and give global route a share of critical nets
+(``-critical_nets_percentage``), so that the longest ones are laid on the
+upper layers. The ECO stage was changed the same way, with repair_design
+ahead of repair_timing for the slew (41cd329).
+
+Detailed routing was started on grt-3 as it was, so that the first full pass
+reaches sign-off, and the ECO stage on the routed database takes the
+``advance`` tree.
+
+Register matching of the rtl check
+----------------------------------
+
+The rtl check's failure on the cts-3 netlist (cts-check-1) was traced to
+register names. Synthesis reads the RTL with ``--no-implicit-memories``,
+which flattens each unpacked array into one vector with element 0 in the
+top bits, while the check reads the RTL's arrays as memories and names each
+register by element. One-bit arrays then have equal names for different
+registers (the netlist's ``valid_q[k]`` is the RTL's ``valid_q[19-k]``),
+and wider ones have no names in common. 53 arrays with 1,493 registers are
+affected, among them the stage-valid registers that enable every engine's
+clock gates, so most of the array's registers differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``--only rtl``, four threads)
+     - Registers that differ
+     - RTL registers without partner
+     - Netlist registers without partner
+     - Macro inputs that differ
+   * - cts-check-1, as built
+     - 13,067 of 19,098
+     - 708
+     - 423
+     - 20
+   * - rtl-probe-1, the 1,493 registers of a database copy renamed by element
+     - 4,334 of 19,513
+     - 125
+     - 2
+     - 0
+
+``equiv`` passes between the renamed synthesized netlist and the renamed
+copy (6 of 6). A script that renames these registers in the synthesized
+netlist, and fails on a netlist whose arrays were built as memories, was
+tried outside the repository. It changes the synthesized netlist and so
+restarts the whole flow, so it was left out of this pass. The remaining 4,334 lie behind
+registers that synthesis merged or found constant and that the check leaves
+without a partner: 45 duplicate columns of the schedule's ``unit4_row_q``,
+the constant ``source_q[0]`` of engine 3, ``first_q[37]`` and ``[75]``, and
+the step pipeline of the back-substitution, whose root was not found. Only
+names were changed in these runs, and no simulation of RTL against netlist
+was run beyond the check's own.
