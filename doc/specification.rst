@@ -759,8 +759,14 @@ of height ``h`` is ``5 (h + 2m) - 2m`` wide, so ``5 h^2 + 8 m h = A`` and::
    h = (sqrt(64 m^2 + 20 A) - 8 m) / 10
 
 ``h`` is rounded up to whole rows, the die height is ``h + 2m`` and the die
-width five times that. The CI flow run on the netlist of commit a16d27e (run
-ci-1, 15,690 um2 of standard cells) gives:
+width five times that.
+
+The RTL is frozen at commit c6cc346. Its synthesized netlist holds
+18,874.1 um2 of standard cells and 7,628.9 um2 of macros, which fixes the
+outline below (floorplan stage of run place-8). This outline is the goal on
+``die_area_um2`` for the specification's limits. After the freeze an RTL
+change needs a reason from a report, a review finding or a failing test,
+given in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -770,22 +776,25 @@ ci-1, 15,690 um2 of standard cells) gives:
      - Die
      - Core
    * - Height
-     - 94.50 um
-     - 92.34 um (342 rows)
+     - 100.44 um
+     - 98.28 um (364 rows)
    * - Width
-     - 472.50 um
-     - 470.34 um
+     - 502.20 um
+     - 500.04 um
    * - Area
-     - 44,651 um2
-     - 43,431 um2
+     - 50,440.97 um2
+     - 49,143.9 um2
+   * - Aspect
+     - 5.0000
+     -
    * - Utilization
      -
-     - 53.7%
+     - 53.93%
 
 Its floorplan check reported::
 
-   PASS utilization: 53.70% of 43431.2 um2 (target 54%)
-   PASS aspect: die 472.500 x 94.500 um, 5.0000
+   PASS utilization: 53.93% of 49143.9 um2 (target 54%)
+   PASS aspect: die 502.200 x 100.440 um, 5.0000
 
 .. list-table::
    :header-rows: 1
