@@ -11,54 +11,51 @@ scale. The block is one flat level, `mud`, in ASAP7 at 1105.92 MHz (904.2 ps),
 with six SRAM macros. Since the block is one flat level, the sign-off command's
 timing of it is flat timing.
 
-**Status: not signed off.** The RTL, the reference model and the testbench are
-complete and agree bit for bit. The flow is scripted from synthesis to GDS
-(clock-gate split, clock tree, global and detailed routing, fill, ECO, final
-views and stream-out) and has been run through the clock tree and a global
-route. The clock tree now costs little (setup -34.3 ps, hold met, port
-registers within the arrival window), but the placement does not route:
-global route leaves 6,374 overflow over the input-bank macros, so detailed
-routing, the GDS and the full sign-off run have not been started. The
-floorplan of the input banks is the next change.
+**Status: not signed off.** The RTL is frozen at commit c6cc346, and the
+frozen die outline is 502.20 x 100.44 um (50,440.97 um2, exactly 5:1). The
+flow is scripted from synthesis to GDS. On the new floorplan, with each input
+bank's two macros stacked at one end of the strip (fp-3), the full
+clock-tree database routes globally with no overflow (grt-3), and detailed
+routing of it is running in this session. The GDS, the full sign-off run in
+both modes and the own checks on a final netlist have not been run yet.
 
-![clock-tree placement of run cts-3 with the overflowing gcells of global route grt-2 in red, over the abutting input-bank macros](runs/mud_cts3_grt2.png)
+![cell density of run grt-3 on floorplan fp-3, with the stacked input-bank macros at both ends and the factor-bank macros on the north edge](runs/mud_grt3.png)
 
-The picture is the placement after the clock tree of run cts-3 (RTL of
-commit c6cc346, flow of cf35cfb) with the overflow of global route grt-2 in
-red, the six macros in orange and cell density in blue (`runs/route_2.rst`).
+The picture is the database of global route grt-3 (RTL of commit c6cc346,
+flow of 41cd329) with the six macros in orange and cell density in blue
+(`runs/route_3.rst`).
 
 ## Targets and measured results
 
 Timing figures are from the runs named in the last column, at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup uncertainty;
 placement figures are with ideal clocks. Testbench figures are from
-`signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants` on
-commit 3515e8d (the arithmetic rewrite) and again on 071ca84 (the reset fixes),
-with the same figures. `runs/runs.csv` lists every run.
+`signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants` in
+CI run ci-7 (commit 3595aca). `runs/runs.csv` lists every run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -43.3 ps worst, -1.50 ns total (place-6 on another machine: -10.7 ps) | place-7 (c6cc346) |
-| core clock, setup after the clock tree | slack >= 0 | -34.3 ps worst, -2.98 ns total, placement parasitics | cts-3 |
-| core clock, setup after global route | slack >= 0 | -557.1 ps worst, on the detoured wires of a route with overflow | grt-2 |
-| `advance` path group | slack >= 0, no exception | +40.4 ps at placement; +7.3 ps after the tree | place-7, cts-3 |
-| `direction` path group | slack >= 0, no exception | -38.4 ps at placement; -28.1 ps after the tree | place-7, cts-3 |
-| hold | 8 ps uncertainty, at SS and FF | +8.0 ps after the tree with 12,152 hold buffers; -279.4 ps on the wires of grt-2 | cts-3, grt-2 |
-| port-register clock arrival | within 45.2 ps of the mean | 30.3 ps (SS), 31.9 ps (TT), 33.5 ps (FF) after the tree, by the project's arrival check | cts-3 |
-| global-route overflow | none before detailed routing | 6,374 after 30 rounds | grt-2 |
+| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -32.0 ps worst, -0.72 ns total | place-8 |
+| core clock, setup after the clock tree | slack >= 0 | -34.7 ps worst, -2.38 ns total, placement parasitics | cts-4 |
+| core clock, setup after global route | slack >= 0 | -68.2 ps after repair; -290.0 ps after the incremental route of the repaired nets (`advance` tree) | grt-3 |
+| `advance` path group | slack >= 0, no exception | +21.0 ps at placement; -17.2 ps after the tree | place-8, cts-4 |
+| `direction` path group | slack >= 0, no exception | -32.0 ps at placement; -34.7 ps after the tree | place-8, cts-4 |
+| hold | 8 ps uncertainty, at SS and FF | +9.0 ps after the tree with 11,726 hold buffers; -35.1 ps at the end of global route | cts-4, grt-3 |
+| port-register clock arrival | within 45.2 ps of the mean | 26.7 ps (SS), 20.1 ps (TT), 17.1 ps (FF) after the tree, by the project's arrival check | cts-4 |
+| global-route overflow | none before detailed routing | none, after 14 rounds | grt-3 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
 | size | about 48,000 cells (estimate), at most 144,000 logic cells | 131,440 logic cells (144,008 with buffers) | sign-off size check, RTL c6cc346 |
-| SLVT share | at most 32% of cells | 12.66% of 148,240 cells (SLVT check on place-6); 12.4% of 147,230 at place-7 (flow report) | place-6, place-7 |
-| starting utilization | 54% | 53.93% | place-6 |
-| die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check, place-6 |
-| line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check |
+| SLVT share | at most 32% of cells | 13.2% of 151,189 cells (flow report) | place-8 |
+| starting utilization | 54% | 53.93% | floorplan check, place-8 and ci-7 |
+| die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check, place-8 and ci-7 |
+| line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check, ci-7 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check, ci-7 |
 | stalled-to-full-load power | at most 18% | 7.4% on a trial tree's netlist (not the final one) | power-ratio check, trial |
 | four-state reset | no control output unknown | passes on the RTL and on the netlists of place-6 and cts-3 (both release orders) | reset check |
 | scan shift | every chain | passes on the netlists of place-6 and cts-3 (19,127 registers in 9 chains; not the final netlist) | scan check |
 | static IR drop | at most 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not run in full; on the clock-tree netlist equiv, structure, crossings, size and gatesim pass and rtl fails (cts-check-1) | `signoff/pending` |
+| sign-off | SIGNOFF PASS | not run in full; on the cts-3 netlist equiv, structure, crossings, size and gatesim pass and rtl fails (cts-check-1) | `signoff/pending` |
 
 
 ## What is closed and what is open
@@ -70,69 +67,75 @@ Closed:
 - The bit-exact reference model, the schedule generator and the case
   generator (`model/`), and the ten testbench cases (`tests/cases/`).
 - The complete RTL at eight CORDIC engines, with explicit prefix and
-  carry-save arithmetic on the long paths (commits f1a294a to 3515e8d):
-  before placement the worst slack went from -94.4 ps to +112.6 ps.
+  carry-save arithmetic on the long paths (commits f1a294a to 3515e8d),
+  frozen at c6cc346. After the freeze an RTL change needs a reason from a
+  report, a review finding or a failing test, given in its commit.
 - The self-checking testbench: all ten runs pass bit-exactly, and the
-  coverage and mutation checks pass.
+  coverage and mutation checks pass in CI.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis
   to GDS as the project's own Tcl stages, with the floorplan and scan check.
 - The project's own checks beside the sign-off command (`checks/`, run by
-  `make signoff`), each seen to fail on a bad input.
-- The clock-tree structure (`runs/cts_3.rst`): clock gates split to compact groups
-  and sized by load, trees built on the root nets only, and the stream
-  port registers two buffers late. Run cts-3 reaches -34.3 ps setup and
-  +8.0 ps hold, against -229.9 ps and -38.8 ps for cts-1, and the port
-  registers lie within 33.5 ps of the mean arrival at every corner.
+  `make signoff`), each seen to fail on a bad input. The group-slack
+  check's bad input now drops the `advance` group from the SDC and fails on
+  the missing group at every corner.
+- The floorplan (design review R16, `runs/route_3.rst`): each input bank's
+  macro pair is stacked at one end of the strip, with the gap between the
+  macros blocked. The floorplan check judges the new arrangement and
+  rejects a copy with the gap open. The full clock-tree database of cts-4
+  routes globally with no overflow in 6 minutes, where the plan's
+  arrangement left 6,374 (grt-2).
+- The clock-tree structure (`runs/cts_3.rst`): clock gates split to compact
+  groups and sized by load, trees built on the root nets only, and the
+  stream port registers two buffers late. The port registers lie within
+  26.7 ps of the mean arrival at every corner on cts-4.
 - Clock-domain crossings: every crossing has an entry, and the check
   passes on the placed and the clock-tree netlists.
 
 Open:
 
-- Routing. Global route of the cts-3 database leaves 6,374 overflow
-  (run grt-2, `runs/route_2.rst`), all of it horizontal, on and above the
-  abutting input-bank macros of banks 0 and 1 (x = 72 to 138 um). The
-  banks' shared write bus and bank 0's read data cross there, and over the
-  macros only M6 runs horizontally. Detailed routing is not started with
-  overflow, so the GDS, the full sign-off run in both modes, static IR drop
-  and the own checks on a final netlist have not been run.
-  `signoff/pending` lists every sign-off check that stays open.
-- The input-bank floorplan. Turning the four macros so that their pins
-  face the logic halved the overflow over them without rip-up rounds
-  (fp-2), but the router finds no access point on the turned M4 pins, so
-  the macros keep R0 and MY. Holding cell density low above the macros made
-  it worse (fp-1). Stacking each bank's pair at one end of the strip, bank 0
-  at the west end and bank 1 at the east end, cleared the input section and
-  cut the overflow without rounds from 91,128 to 24,635, and with the
-  stage's 30 rounds that placement routed with no overflow (fp-3, a
-  placement without the tree or timing repair). It departs from the plan's
-  floorplan, so the floorplan stage, its check and the specification change
-  together before the next placement.
+- Detailed routing, fill, the ECO, the final views and the GDS of the fp-3
+  database are running or still to run in this session. The full sign-off
+  run in both modes, static IR drop and the own checks on a final netlist
+  follow them. `signoff/pending` lists every sign-off check that stays
+  open.
+- Timing on routed wires. Global route grt-3 ends at -290.0 ps on the
+  `advance` tree, because repair judged the nets it created on placement
+  estimates before the incremental router was started, and the router laid
+  them on M2 to M4 (M5 and M7 carry 8% and 1% of their tracks). The ECO
+  stage now runs repair inside the incremental router, with repair_design
+  for the 343 ps slew. The same change and a share of timing-critical nets
+  for global route belong in the global-route stage at its next run.
+- Setup after the tree: -34.7 ps, the `direction` broadcast (-34.7 ps) and
+  the `advance` enables of the clock gates (-17.2 ps).
 - The clock's non-default rule is taken off before global routing, since
   the router restarts all its rounds each time it drops one under
-  congestion (GRT-0273). It returns once the floorplan routes.
-- Setup after the tree: -34.3 ps, mostly the `direction` broadcast
-  (-28.1 ps) and clock-gate enables whose source register sits behind a
-  gate of its own, about 60 ps after the gate's clock. Placement did not
-  repeat place-6 on the new machine (-43.3 against -10.7 ps).
-- The `rtl` check fails on the clock-tree netlist: 708 RTL and 423
-  netlist registers find no partner, and 13,067 registers and the low
-  address bits of the input-bank macros differ. `equiv` against the
-  synthesized netlist and every gate-level bench run pass on the same
-  netlist, so register matching is the suspected cause; it is not shown.
-- The group-slack check's `group` mutation fails because the tool stops on
-  the renamed group (STA-0391), not on a measured slack.
+  congestion (GRT-0273). It has not been tried again on fp-3.
+- The `rtl` check fails on the clock-tree netlist. Synthesis flattens the
+  unpacked arrays with element 0 in the top bits, while the check names
+  their registers by element, so 1,493 registers of 53 arrays are paired
+  with the wrong partners. Renamed by element in a copy of the database,
+  the differing registers fell from 13,067 to 4,334 (rtl-probe-1). The rest
+  lie behind registers that synthesis merged or found constant (schedule
+  ROM columns, back-substitution step pipeline). The renaming script
+  changes the synthesized netlist and restarts the flow, so it was left out
+  of this pass.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
   needs its own channel update. The slot budget of 2,025 cycles per PRB is
   met.
 - Two mutants survive. One in the back-substitution copy enable changes an
-  internal register for one cycle in which nothing reads it; the other, in
-  the configuration capture, copies the held set every cycle instead of once
-  and changes no output. Neither has a testbench answer.
+  internal register for one cycle in which nothing reads it. The other, in
+  the configuration capture, copies the held set every cycle instead of
+  once and changes no output; a bound checker kills it in RTL runs, but the
+  mutants check runs a flattened netlist without the module and the design
+  check rejects a bind into the design (`runs/mutants.rst`).
 - The design holds 2.7 times the estimated 48,000 cells, and the logic-cell
   count is 91% of the size bar.
-- The CI run took 22 min 53 s (ci-5) and 27 min 12 s (ci-6, beside other runs) on a fresh clone, over the aim of 20.
+- The CI run took 25 min 13 s (ci-7, with the coverage check, beside other
+  runs) on a fresh clone, over the aim of 20.
 - The power grid adds sparse M7 straps to join the M6 and M8 straps, and the
   M7 to M8 via spacing has not been checked against the DRC deck.
+- Detailed routing at 12 threads peaked at 47.8 GB in its first pass on the
+  47 GB build machine.
 
 ## Using the repository
 
