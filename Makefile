@@ -209,8 +209,9 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: signoff own-checks check-scan check-reset check-slvt check-final-floorplan check-groups check-arrival check-power
 
+# four checks at a time, since each session holds the routed design and its parasitics in several GB
 signoff: $(FINAL)/mud.gds own-checks
-	signoff run signoff/mud.toml -j 8
+	signoff run signoff/mud.toml -j 4
 
 own-checks: check-scan check-reset check-slvt check-final-floorplan check-groups check-arrival check-power
 

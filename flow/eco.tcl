@@ -17,8 +17,12 @@ set hold [sta::worst_slack -min]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
 
 if {$setup < 0 || $hold < 0} {
-  set fill {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  set fill {}
+  foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill ${cell}_ASAP7_75t_$vt
+    }
+  }
 
   # every cell as routed, so that the nets of new, resized and moved cells can be found afterwards
   set before [dict create]
