@@ -74,7 +74,9 @@ if {$setup < 0 || $hold < 0} {
     }
   }
   puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
+  # The incremental router counts the routed wires around the new cells and may report congestion there,
+  # which the detailed router then resolves, so the stage goes on and the report is kept.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_congestion.rpt
   detailed_route -output_drc $reports/5_4_route_drc.rpt \
     -droute_end_iter 64 -verbose 1
   filler_placement $fill
