@@ -95,6 +95,55 @@ Detailed routing was started on grt-3 as it was, so that the first full pass
 reaches sign-off, and the ECO stage on the routed database takes the
 ``advance`` tree.
 
+Detailed route (route-3)
+------------------------
+
+The router stopped at once on ``-bottom_routing_layer``, which this OpenROAD
+no longer takes (DRT-0509), so the stage sets the layers with
+``set_routing_layers`` (41cd329). At 12 threads it took 1 h 34 min and
+ended with no violation::
+
+   [INFO DRT-0199]   Number of violations = 62396.     (pass 0)
+   [INFO DRT-0199]   Number of violations = 12411.     (pass 1)
+   [INFO DRT-0199]   Number of violations = 795.       (pass 3)
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1498604 um.
+   Total number of vias = 1838484.
+   [INFO DRT-0267] ... elapsed time = 01:34:23, memory = 42684.48 (MB), peak = 47804.15 (MB)
+
+M2 to M4 carry 1,087 mm of the 1,499 mm, M6 332 mm, M5 72 mm and M7 8 mm.
+The first pass reached the machine's 47 GB, so a 24 GB swap file was added
+to the machine while it ran (not part of the repository), and the full
+sign-off run is limited to four parallel checks.
+
+The fill stage then stopped on ``filler_placement``::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The rows hold cells of all three Vt flavours, so fill now lists the decap and
+filler cells of L, R and SL (cd305d7 and acec71f).
+
+ECO (eco-3)
+-----------
+
+On the extracted routed database (one rule set, used at both corners) the
+flow's timing reads::
+
+   eco: extracted setup 70.0 ps, hold -36.6 ps
+
+so the -290.0 ps of grt-3 came from the router's estimate of the repaired
+nets and not from the routed wires. Setup needed no repair. Hold repair
+took the 559 failing endpoints from -36.6 ps to -3.9 ps (margin 4 ps),
+worst at the input-bank write data. The incremental route after it then
+stopped::
+
+   eco: 278 nets routed again
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The incremental router counts the routed wires around the new cells, so the
+stage now allows congestion there and leaves it to the detailed router
+(f6bc2af).
+
 Register matching of the rtl check
 ----------------------------------
 

@@ -39,3 +39,5 @@ place-8,c6cc346,detailed placement on floorplan fp-3 (flow 79e85bb; global place
 cts-4,c6cc346,clock tree and repair on place-8 (34 min),-34.7,-2.38,9.0 (11726 hold buffers),,,,30332,route_3.rst
 grt-3,c6cc346,global route of cts-4 (no overflow after 14 rounds; 6 min) with repair and incremental route (32 min),-290.0,-68.6,-35.1,0,,,30434,route_3.rst
 rtl-probe-1,c6cc346,signoff --only rtl on a copy of the cts-3 database with the registers of 53 unpacked arrays renamed by element,,,,,,,,route_3.rst
+route-3,c6cc346,detailed route of grt-3 (flow 41cd329; 12 threads; 1 h 34 min; peak 47.8 GB),,,,,0,,,route_3.rst
+eco-3,c6cc346,ECO on route-3 after fill (flow cd305d7): extracted setup +70.0 ps; hold repair -36.6 to -3.9 ps; stopped on GRT-0116 in the incremental route,70.0,0.0,-36.6,,,,,route_3.rst
