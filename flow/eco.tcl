@@ -17,13 +17,6 @@ set hold [sta::worst_slack -min]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
 
 if {$setup < 0 || $hold < 0} {
-  set fill {}
-  foreach vt {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill ${cell}_ASAP7_75t_$vt
-    }
-  }
-
   # every cell as routed, so that the nets of new, resized and moved cells can be found afterwards
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -77,11 +70,8 @@ if {$setup < 0 || $hold < 0} {
   # The incremental router counts the routed wires around the new cells and may report congestion there,
   # which the detailed router then resolves, so the stage goes on and the report is kept.
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_4_congestion.rpt
-  detailed_route -output_drc $reports/5_4_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-  filler_placement $fill
-  global_connect
-  check_placement -verbose
 }
 
-write_db build/flow/5_4_eco.odb
+# The detailed router runs in a session of its own (eco_route.tcl), because beside the timing data and
+# the parasitics of this one it outgrew the machine's memory.
+write_db build/flow/5_4_eco_repaired.odb

@@ -1,0 +1,31 @@
+source flow/libraries.tcl
+read_db build/flow/5_4_eco_repaired.odb
+set block [ord::get_db_block]
+set reports build/flow/reports
+
+# nets that the repair left without wires
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    incr open
+  }
+}
+puts "eco: $open nets to route"
+
+if {$open > 0} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $reports/5_4_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+  set fill {}
+  foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill
+  global_connect
+  check_placement -verbose
+}
+
+write_db build/flow/5_4_eco.odb
