@@ -255,7 +255,8 @@ check-groups: $(FINAL)/mud.odb
 	tclsh checks/group_slack.tcl -odb $(FINAL)/mud.odb -spef $(FINAL)/mud.spef -sdc constraints/mud_func.sdc \
 	  -table $(CHECKS)/group_slack.csv -work $(CHECKS)/group_slack
 	for mutation in group period; do \
-	  if tclsh checks/group_slack.tcl -mutate $$mutation -table $(CHECKS)/group_slack_$$mutation.csv \
+	  if tclsh checks/group_slack.tcl -mutate $$mutation -odb $(FINAL)/mud.odb -spef $(FINAL)/mud.spef \
+	      -table $(CHECKS)/group_slack_$$mutation.csv \
 	      -work $(CHECKS)/group_slack_$$mutation; then \
 	    echo "the group slack check passed a mutated constraint ($$mutation)"; exit 1; \
 	  fi; \
