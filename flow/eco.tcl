@@ -8,7 +8,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports build/flow/reports
 
+# With two corners defined, extract_parasitics leaves the timing without wire parasitics (net54288 read
+# 0 fF of wire and setup +70.0 ps, against 46.8 fF and -375.7 ps from the SPEF), so the extraction is
+# written out and read back for each corner.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/5_4_eco_extracted.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner build/flow/5_4_eco_extracted.spef
+}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

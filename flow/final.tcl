@@ -22,8 +22,12 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $final/mud.v
 
+# the extraction is read back for each corner, since extract_parasitics alone leaves two corners without it
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/mud.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $final/mud.spef
+}
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
