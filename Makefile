@@ -211,8 +211,9 @@ CHECKS := $(BUILD)/checks
 .PHONY: signoff own-checks check-scan check-reset check-slvt check-final-floorplan check-groups check-arrival check-power
 
 # four checks at a time, since each session holds the routed design and its parasitics in several GB
-signoff: $(FINAL)/mud.gds own-checks
-	signoff run signoff/mud.toml -j 4
+# Every own check runs even when one fails, and the sign-off run follows; the target fails if any failed.
+signoff: $(FINAL)/mud.gds
+	status=0; $(MAKE) -k own-checks || status=1; signoff run signoff/mud.toml -j 4 || status=1; exit $$status
 
 own-checks: check-scan check-reset check-slvt check-final-floorplan check-groups check-arrival check-power
 
