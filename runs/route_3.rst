@@ -126,15 +126,20 @@ filler cells of L, R and SL (cd305d7 and acec71f).
 ECO (eco-3)
 -----------
 
-On the extracted routed database (one rule set, used at both corners) the
-flow's timing reads::
+After extraction of the routed database the flow's timing read::
 
    eco: extracted setup 70.0 ps, hold -36.6 ps
 
-so the -290.0 ps of grt-3 came from the router's estimate of the repaired
-nets and not from the routed wires. Setup needed no repair. Hold repair
-took the 559 failing endpoints from -36.6 ps to -3.9 ps (margin 4 ps),
-worst at the input-bank write data. The incremental route after it then
+That figure is wrong. With the slow and fast corners defined,
+``extract_parasitics`` left the timing without wire parasitics, which was
+found only when sign-off and the group-slack check read -375.7 ps on the
+same views (below). Read back from the written SPEF for each corner, the
+``advance`` net ``net54288`` carries 46.8 fF of wire instead of 0 fF, and
+setup is -375.7 ps as at sign-off. So the ECO repaired no setup. Its hold
+repair took the 559 endpoints that failed without wire parasitics from
+-36.6 ps to -3.9 ps (margin 4 ps), worst at the input-bank write data. The
+ECO and the final stage now read the extraction back for each corner
+(e9e270f), which has not been run yet. The incremental route after it then
 stopped::
 
    eco: 278 nets routed again
@@ -187,3 +192,78 @@ the constant ``source_q[0]`` of engine 3, ``first_q[37]`` and ``[75]``, and
 the step pipeline of the back-substitution, whose root was not found. Only
 names were changed in these runs, and no simulation of RTL against netlist
 was run beyond the check's own.
+
+The ECO was run again with that change. Its detailed router, in the same
+session as the extracted parasitics and the timing graph, then filled the
+machine's memory and swapped: the first pass reached 20% after 20 minutes,
+against about three minutes for each 10% in the routing stage. It was
+stopped by hand. The ECO now writes its repaired database and routes it in
+a fresh session (97b48bb). That split has not been run on a repaired
+database; on the fill database it found no net to route and passed it on.
+
+Final views, GDS and sign-off of the routed database (final-3, signoff-1)
+-------------------------------------------------------------------------
+
+So that this pass reaches sign-off, the final stage (``final.tcl`` of
+f6bc2af) and the stream-out recipe of the Makefile were run in a separate
+folder on the fill-stage database, in place of the ECO's output. These
+views hold the setup and hold misses of the routed database. The flow's
+own report on them (70.0 ps of setup, -36.6 ps of hold) has no wire
+parasitics, as above.
+
+A copy of the sign-off configuration that differs only in the database and
+GDS paths was run in full with ``--record`` (run signoff-1), at four checks
+at a time. The project's own checks ran on the same final views (own-3).
+
+Sign-off run signoff-1 (four checks at a time), in the order reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, placement, grid, crossings, equiv, coverage, lvs, parasitics, corners, macros, power
+     - pass
+   * - antenna
+     - N/A (the kit has no antenna rules)
+   * - ir
+     - pass: 1.45% on VDD (10.1 mV), 1.42% on VSS, fed over the 23 M9
+       pin shapes of each rail
+   * - slack
+     - open, 26 of 36 items: setup -375.7 ps (SS), -173.9 ps (TT),
+       -57.1 ps (FF) on the ``advance`` tree; hold -24.6 ps (SS),
+       -32.5 ps (TT), -35.2 ps (FF) in both modes; the LLR output
+       ``m_axis_tdata[43]`` -24.9 ps at SS
+
+::
+
+   fail setup/func/SS: -0.37567 ns (at least 0), u_output.advance$_SDFF_PP1_/QN to u_backsub.u_gate_control.u_icg/ENA; 2323 of 41238 endpoints miss, by 109.7 ns in all
+   fail hold/func/FF: -0.035239 ns (at least 0), u_backsub.hold_value[17]$_DFF_P_/QN to u_backsub.hold_value[1]$_DFF_P_/SI; 93 of 41235 endpoints miss, by 0.6771 ns in all
+
+Own checks on final-3 (own-3), each with its bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - pass: 19,127 registers on 9 chains; the swapped, enable and open
+       chains fail
+   * - four-state reset
+     - pass on the RTL and the netlist, both release orders; the removed
+       reset fails
+   * - SLVT share
+     - pass: 14.34% of 167,393 cells; the 33% copy fails
+   * - floorplan
+     - pass on the final database
+   * - group slack
+     - fail: ``advance`` -375.7 ps (SS), -173.9 ps (TT), -57.1 ps (FF);
+       ``direction`` -108.5 ps (SS), +123.7 ps (TT), +246.8 ps (FF)
+   * - port arrival
+     - pass: 40.9 ps (SS), 33.0 ps (TT), 29.1 ps (FF) from the mean
+       against 45.2 ps
+
+The group-slack check failed, and ``make own-checks`` stopped there, so
+the arrival and power checks were run after it by hand with ``make -k``;
+``make signoff`` now runs every own check (a1f9da0).

@@ -40,4 +40,7 @@ cts-4,c6cc346,clock tree and repair on place-8 (34 min),-34.7,-2.38,9.0 (11726 h
 grt-3,c6cc346,global route of cts-4 (no overflow after 14 rounds; 6 min) with repair and incremental route (32 min),-290.0,-68.6,-35.1,0,,,30434,route_3.rst
 rtl-probe-1,c6cc346,signoff --only rtl on a copy of the cts-3 database with the registers of 53 unpacked arrays renamed by element,,,,,,,,route_3.rst
 route-3,c6cc346,detailed route of grt-3 (flow 41cd329; 12 threads; 1 h 34 min; peak 47.8 GB),,,,,0,,,route_3.rst
-eco-3,c6cc346,ECO on route-3 after fill (flow cd305d7): extracted setup +70.0 ps; hold repair -36.6 to -3.9 ps; stopped on GRT-0116 in the incremental route,70.0,0.0,-36.6,,,,,route_3.rst
+eco-3,c6cc346,ECO on route-3 after fill (flow cd305d7): its timing after extraction had no wire parasitics (setup read +70.0 ps); hold repair -36.6 to -3.9 ps; stopped on GRT-0116 in the incremental route; run again (f6bc2af) and stopped by hand when its detailed route swapped,,,,,,,,route_3.rst
+final-3,c6cc346,final views and GDS from the fill-stage database of route-3 in a separate folder (final.tcl of f6bc2af and the Makefile's stream-out) because the ECO did not complete,-375.7,-109.7,-35.2,0,,167393,,route_3.rst
+signoff-1,c6cc346,first full signoff run (both modes; SS TT FF) on final-3 with a copy of the configuration pointing at its views; four checks at a time; --record,-375.7,-109.7,-35.2,,,,,route_3.rst
+own-3,c6cc346,own checks on final-3: scan shift; reset; SLVT 14.34%; floorplan; group slack (fails); port arrival 40.9 ps,,,,,,,,route_3.rst

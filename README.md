@@ -12,12 +12,16 @@ with six SRAM macros. Since the block is one flat level, the sign-off command's
 timing of it is flat timing.
 
 **Status: not signed off.** The RTL is frozen at commit c6cc346, and the
-frozen die outline is 502.20 x 100.44 um (50,440.97 um2, exactly 5:1). The
-flow is scripted from synthesis to GDS. On the new floorplan, with each input
-bank's two macros stacked at one end of the strip (fp-3), the full
-clock-tree database routes globally with no overflow (grt-3), and detailed
-routing of it is running in this session. The GDS, the full sign-off run in
-both modes and the own checks on a final netlist have not been run yet.
+frozen die outline is 502.20 x 100.44 um (50,440.97 um2, exactly 5:1). On the
+new floorplan, with each input bank's two macros stacked at one end of the
+strip (fp-3), the design went through the clock tree, global route with no
+overflow (grt-3) and detailed route with no violation (route-3), and was
+streamed to GDS. The ECO on the routed database did not complete, so the
+final views and GDS of this pass were made from the fill-stage database
+(final-3), and the first full sign-off run in both modes (signoff-1) and the
+own checks (own-3) ran on them. Setup misses by 375.7 ps at SS on the
+`advance` tree and hold by up to 35.2 ps, and those stand in
+`signoff/pending` with the other open checks.
 
 ![cell density of run grt-3 on floorplan fp-3, with the stacked input-bank macros at both ends and the factor-bank macros on the north edge](runs/mud_grt3.png)
 
@@ -38,24 +42,26 @@ CI run ci-7 (commit 3595aca). `runs/runs.csv` lists every run.
 | core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -32.0 ps worst, -0.72 ns total | place-8 |
 | core clock, setup after the clock tree | slack >= 0 | -34.7 ps worst, -2.38 ns total, placement parasitics | cts-4 |
 | core clock, setup after global route | slack >= 0 | -68.2 ps after repair; -290.0 ps after the incremental route of the repaired nets (`advance` tree) | grt-3 |
-| `advance` path group | slack >= 0, no exception | +21.0 ps at placement; -17.2 ps after the tree | place-8, cts-4 |
-| `direction` path group | slack >= 0, no exception | -32.0 ps at placement; -34.7 ps after the tree | place-8, cts-4 |
-| hold | 8 ps uncertainty, at SS and FF | +9.0 ps after the tree with 11,726 hold buffers; -35.1 ps at the end of global route | cts-4, grt-3 |
-| port-register clock arrival | within 45.2 ps of the mean | 26.7 ps (SS), 20.1 ps (TT), 17.1 ps (FF) after the tree, by the project's arrival check | cts-4 |
+| core clock, setup on the routed design | slack >= 0 | -375.7 ps (SS), -173.9 ps (TT), -57.1 ps (FF); 2,323 endpoints and -109.7 ns at SS | signoff-1 on final-3 |
+| `advance` path group | slack >= 0, no exception | -375.7 ps (SS), -173.9 ps (TT), -57.1 ps (FF) on the routed design; -17.2 ps after the tree | own-3 group-slack check, cts-4 |
+| `direction` path group | slack >= 0, no exception | -108.5 ps (SS), +123.7 ps (TT), +246.8 ps (FF) on the routed design; -34.7 ps after the tree | own-3 group-slack check, cts-4 |
+| hold | 8 ps uncertainty, at SS and FF | -24.6 ps (SS), -32.5 ps (TT), -35.2 ps (FF) on the routed design, in both modes; +9.0 ps after the tree with 11,726 hold buffers | signoff-1, cts-4 |
+| port-register clock arrival | within 45.2 ps of the mean | 40.9 ps (SS), 33.0 ps (TT), 29.1 ps (FF) on the routed design; 26.7 ps at SS after the tree | own-3 arrival check, cts-4 |
 | global-route overflow | none before detailed routing | none, after 14 rounds | grt-3 |
+| detailed-route violations | none | none, after 1 h 34 min at 12 threads | route-3 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
 | size | about 48,000 cells (estimate), at most 144,000 logic cells | 131,440 logic cells (144,008 with buffers) | sign-off size check, RTL c6cc346 |
-| SLVT share | at most 32% of cells | 13.2% of 151,189 cells (flow report) | place-8 |
+| SLVT share | at most 32% of cells | 14.34% of 167,393 cells | own-3 SLVT check |
 | starting utilization | 54% | 53.93% | floorplan check, place-8 and ci-7 |
 | die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check, place-8 and ci-7 |
 | line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check, ci-7 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check, ci-7 |
 | stalled-to-full-load power | at most 18% | 7.4% on a trial tree's netlist (not the final one) | power-ratio check, trial |
-| four-state reset | no control output unknown | passes on the RTL and on the netlists of place-6 and cts-3 (both release orders) | reset check |
-| scan shift | every chain | passes on the netlists of place-6 and cts-3 (19,127 registers in 9 chains; not the final netlist) | scan check |
-| static IR drop | at most 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not run in full; on the cts-3 netlist equiv, structure, crossings, size and gatesim pass and rtl fails (cts-check-1) | `signoff/pending` |
+| four-state reset | no control output unknown | passes on the RTL and on the final-3 netlist (both release orders) | own-3 reset check |
+| scan shift | every chain | passes on the final-3 netlist (19,127 registers in 9 chains) | own-3 scan check |
+| static IR drop | at most 3% per rail | 1.45% on VDD (10.1 mV), 1.42% on VSS, fed over the 23 M9 pin shapes of each rail | signoff-1 ir check |
+| sign-off | SIGNOFF PASS | first full run signoff-1 on final-3: not signed off; see `signoff/pending` | signoff-1 |
 
 
 ## What is closed and what is open
@@ -83,7 +89,8 @@ Closed:
   macros blocked. The floorplan check judges the new arrangement and
   rejects a copy with the gap open. The full clock-tree database of cts-4
   routes globally with no overflow in 6 minutes, where the plan's
-  arrangement left 6,374 (grt-2).
+  arrangement left 6,374 (grt-2), and detailed routing ends with no
+  violation (route-3).
 - The clock-tree structure (`runs/cts_3.rst`): clock gates split to compact
   groups and sized by load, trees built on the root nets only, and the
   stream port registers two buffers late. The port registers lie within
@@ -93,32 +100,35 @@ Closed:
 
 Open:
 
-- Detailed routing, fill, the ECO, the final views and the GDS of the fp-3
-  database are running or still to run in this session. The full sign-off
-  run in both modes, static IR drop and the own checks on a final netlist
-  follow them. `signoff/pending` lists every sign-off check that stays
-  open.
-- Timing on routed wires. Global route grt-3 ends at -290.0 ps on the
-  `advance` tree, because repair judged the nets it created on placement
-  estimates before the incremental router was started, and the router laid
-  them on M2 to M4 (M5 and M7 carry 8% and 1% of their tracks). The ECO
-  stage now runs repair inside the incremental router, with repair_design
-  for the 343 ps slew. The same change and a share of timing-critical nets
-  for global route belong in the global-route stage at its next run.
-- Setup after the tree: -34.7 ps, the `direction` broadcast (-34.7 ps) and
-  the `advance` enables of the clock gates (-17.2 ps).
+- Setup on the routed design: -375.7 ps at SS, 2,323 endpoints, on the
+  `advance` tree from `u_output.advance` to the back-substitution and
+  engine clock-gate enables (grt-3 read -290.0 ps there). The nets that
+  repair created at global route were judged on placement estimates and
+  laid on M2 to M4 (M5 and M7 carry 8% and 1% of their tracks). The ECO
+  saw none of it: with two corners defined, `extract_parasitics` left the
+  timing without wire parasitics (+70.0 ps), so it repaired only hold.
+  The ECO and final stage now read the SPEF back for each corner, and the
+  ECO routes in a session of its own after its router swapped, but neither
+  change has run. The global-route stage should start the incremental
+  router before repair and give global route a share of critical nets.
+- Hold on the routed design: -24.6 ps (SS), -32.5 ps (TT), -35.2 ps (FF),
+  at `u_backsub.hold_value` scan inputs; the `direction` group misses by
+  108.5 ps at SS; one LLR output port by 24.9 ps at SS (signoff-1).
+- The first full sign-off run (signoff-1) is on the views of the fill-stage
+  database, made in a separate folder because the ECO did not complete.
+  Its verdict and every failing check stand in `signoff/pending` and in
+  `runs/route_3.rst`.
+- The `rtl` check fails: synthesis flattens the unpacked arrays with
+  element 0 in the top bits, while the check names their registers by
+  element, so 1,493 registers of 53 arrays are paired with the wrong
+  partners. Renamed by element in a copy of the database, the differing
+  registers fell from 13,067 to 4,334 (rtl-probe-1). The rest lie behind
+  registers that synthesis merged or found constant (schedule ROM columns,
+  back-substitution step pipeline). The renaming changes the synthesized
+  netlist and restarts the flow, so it was left out of this pass.
 - The clock's non-default rule is taken off before global routing, since
   the router restarts all its rounds each time it drops one under
   congestion (GRT-0273). It has not been tried again on fp-3.
-- The `rtl` check fails on the clock-tree netlist. Synthesis flattens the
-  unpacked arrays with element 0 in the top bits, while the check names
-  their registers by element, so 1,493 registers of 53 arrays are paired
-  with the wrong partners. Renamed by element in a copy of the database,
-  the differing registers fell from 13,067 to 4,334 (rtl-probe-1). The rest
-  lie behind registers that synthesis merged or found constant (schedule
-  ROM columns, back-substitution step pipeline). The renaming script
-  changes the synthesized netlist and restarts the flow, so it was left out
-  of this pass.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
   needs its own channel update. The slot budget of 2,025 cycles per PRB is
   met.
@@ -132,10 +142,8 @@ Open:
   count is 91% of the size bar.
 - The CI run took 25 min 13 s (ci-7, with the coverage check, beside other
   runs) on a fresh clone, over the aim of 20.
-- The power grid adds sparse M7 straps to join the M6 and M8 straps, and the
-  M7 to M8 via spacing has not been checked against the DRC deck.
-- Detailed routing at 12 threads peaked at 47.8 GB in its first pass on the
-  47 GB build machine.
+- Detailed routing at 12 threads peaked at 47.8 GB on the 47 GB build
+  machine, which was given a 24 GB swap file by hand during this pass.
 
 ## Using the repository
 
