@@ -262,7 +262,11 @@ Own checks on final-3 (own-3), each with its bad inputs:
        ``direction`` -108.5 ps (SS), +123.7 ps (TT), +246.8 ps (FF)
    * - port arrival
      - pass: 40.9 ps (SS), 33.0 ps (TT), 29.1 ps (FF) from the mean
-       against 45.2 ps
+       against 45.2 ps; the late copy fails
+   * - stalled-to-full-load power
+     - pass: 7.445 mW stalled against 91.295 mW at full load (8.2%,
+       limit 18%), standard cells with the final SPEF; the copy with the
+       windows swapped fails
 
 The group-slack check failed, and ``make own-checks`` stopped there, so
 the arrival and power checks were run after it by hand with ``make -k``;

@@ -57,7 +57,7 @@ CI run ci-7 (commit 3595aca). `runs/runs.csv` lists every run.
 | die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check, place-8 and ci-7 |
 | line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check, ci-7 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check, ci-7 |
-| stalled-to-full-load power | at most 18% | 7.4% on a trial tree's netlist (not the final one) | power-ratio check, trial |
+| stalled-to-full-load power | at most 18% | 8.2%: 7.445 mW stalled against 91.295 mW at full load, standard cells, extracted parasitics | own-3 power-ratio check on final-3 |
 | four-state reset | no control output unknown | passes on the RTL and on the final-3 netlist (both release orders) | own-3 reset check |
 | scan shift | every chain | passes on the final-3 netlist (19,127 registers in 9 chains) | own-3 scan check |
 | static IR drop | at most 3% per rail | 1.45% on VDD (10.1 mV), 1.42% on VSS, fed over the 23 M9 pin shapes of each rail | signoff-1 ir check |
