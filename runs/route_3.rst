@@ -235,7 +235,37 @@ Sign-off run signoff-1 (four checks at a time), in the order reported:
        -32.5 ps (TT), -35.2 ps (FF) in both modes; the LLR output
        ``m_axis_tdata[43]`` -24.9 ps at SS
 
-::
+   * - clocks
+     - open, 14 of 16 items: clock-pin slew at TT 119.0 ps against 60 ps,
+       1,147 of 19,127 clock pins over, worst at ``u_backsub.hold_value``;
+       the port-register arrival items pass
+   * - electrical
+     - open, 7 of 13 items: 551 pins over the 320 ps slew limit at SS
+       (worst 545 ps at the enables of split back-substitution clock
+       gates), 202 at TT, 193 at FF, in both modes
+   * - rtl
+     - open, 4 of 6 items: 13,066 of 19,101 registers and 20 input-bank
+       address inputs differ (the array names above)
+   * - gatesim, bench, mutants, routing, exceptions, constrained, sdc, goals
+     - pass (mutants with survivors 111 and 113)
+   * - drc
+     - every rule passed on 113 of the die's 561 windows, with 65,752
+       markers in the 19 rules that stock blocks also break; the check
+       failed only because its pending row had nothing under it, and the
+       row was removed
+   * - frozen, rebuilt, levels, faults, record
+     - N/A (``--record`` wrote 22 figures to ``runs/signoff.csv``)
+
+The verdict was ``SIGNOFF FAIL`` for that pending row alone::
+
+   SIGNOFF FAIL mud (not signed off): 23 passed; failed: drc; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With the row removed, every failing check stands under a pending row. The
+full run took 82 minutes. The worst path of each mode and corner is in
+``signoff_1_paths.txt``. The ``advance`` register is one of the stream
+port registers, whose clock takes the two BUFx2 of R11 (``port_clock_a``
+and ``port_clock_b``, 48 ps at SS), and its enable tree ends in a 436 ps
+slew at the back-substitution gate::
 
    fail setup/func/SS: -0.37567 ns (at least 0), u_output.advance$_SDFF_PP1_/QN to u_backsub.u_gate_control.u_icg/ENA; 2323 of 41238 endpoints miss, by 109.7 ns in all
    fail hold/func/FF: -0.035239 ns (at least 0), u_backsub.hold_value[17]$_DFF_P_/QN to u_backsub.hold_value[1]$_DFF_P_/SI; 93 of 41235 endpoints miss, by 0.6771 ns in all

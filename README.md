@@ -61,7 +61,7 @@ CI run ci-7 (commit 3595aca). `runs/runs.csv` lists every run.
 | four-state reset | no control output unknown | passes on the RTL and on the final-3 netlist (both release orders) | own-3 reset check |
 | scan shift | every chain | passes on the final-3 netlist (19,127 registers in 9 chains) | own-3 scan check |
 | static IR drop | at most 3% per rail | 1.45% on VDD (10.1 mV), 1.42% on VSS, fed over the 23 M9 pin shapes of each rail | signoff-1 ir check |
-| sign-off | SIGNOFF PASS | first full run signoff-1 on final-3: not signed off; see `signoff/pending` | signoff-1 |
+| sign-off | SIGNOFF PASS | not signed off: 23 checks pass, rtl, slack, clocks and electrical are open in `signoff/pending`; drc passed and failed only on its stale pending row, since removed | signoff-1 on final-3 |
 
 
 ## What is closed and what is open
@@ -114,10 +114,14 @@ Open:
 - Hold on the routed design: -24.6 ps (SS), -32.5 ps (TT), -35.2 ps (FF),
   at `u_backsub.hold_value` scan inputs; the `direction` group misses by
   108.5 ps at SS; one LLR output port by 24.9 ps at SS (signoff-1).
-- The first full sign-off run (signoff-1) is on the views of the fill-stage
-  database, made in a separate folder because the ECO did not complete.
-  Its verdict and every failing check stand in `signoff/pending` and in
-  `runs/route_3.rst`.
+- The first full sign-off run (signoff-1, 82 minutes, `runs/signoff.csv`)
+  is on the views of the fill-stage database, made in a separate folder
+  because the ECO did not complete, so `make` does not rebuild exactly
+  these views from this commit. Its verdict was `SIGNOFF FAIL` only because
+  drc passed under a pending row; rtl, slack, clocks (clock-pin slew 119 ps
+  at TT against 60) and electrical (551 pins over the 320 ps slew limit at
+  SS) are open in `signoff/pending`. The `advance` register is a stream
+  port register, so its clock carries the two buffers of R11 (48 ps).
 - The `rtl` check fails: synthesis flattens the unpacked arrays with
   element 0 in the top bits, while the check names their registers by
   element, so 1,493 registers of 53 arrays are paired with the wrong
