@@ -301,3 +301,19 @@ Own checks on final-3 (own-3), each with its bad inputs:
 The group-slack check failed, and ``make own-checks`` stopped there, so
 the arrival and power checks were run after it by hand with ``make -k``;
 ``make signoff`` now runs every own check (a1f9da0).
+
+ECO with the extraction per corner (eco-4)
+------------------------------------------
+
+The changed ECO (e9e270f, 97b48bb) was started on the fill-stage database at
+the end of the session. It now reads the same timing as sign-off::
+
+   eco: extracted setup -375.7 ps, hold -35.2 ps
+
+repair_design buffered 145 nets (96 buffers, the slew of the ``advance``
+tree among them), setup repair took the worst slack from -268.8 ps to
+-91.7 ps (-0.78 ns, 130 endpoints, still at
+``u_backsub.u_gate_control.u_icg/ENA``), and hold repair reached +4.1 ps
+with 218 buffers, all on the flow's view before rerouting. Its detailed
+route in a fresh session had not ended when this was written, so no
+figure after rerouting exists.

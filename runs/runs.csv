@@ -44,3 +44,5 @@ eco-3,c6cc346,ECO on route-3 after fill (flow cd305d7): its timing after extract
 final-3,c6cc346,final views and GDS from the fill-stage database of route-3 in a separate folder (final.tcl of f6bc2af and the Makefile's stream-out) because the ECO did not complete,-375.7,-109.7,-35.2,0,,167393,,route_3.rst
 signoff-1,c6cc346,first full signoff run (both modes; SS TT FF) on final-3 with a copy of the configuration pointing at its views; four checks at a time; --record,-375.7,-109.7,-35.2,,,,,route_3.rst
 own-3,c6cc346,own checks on final-3: scan shift; reset; SLVT 14.34%; floorplan; group slack (fails); port arrival 40.9 ps,,,,,,,,route_3.rst
+eco-4,c6cc346,ECO on the fill-stage database of route-3 with the SPEF read per corner (flow 8666c7c): repair to -91.7 ps setup (-0.78 ns) and +4.1 ps hold before rerouting; its detailed route had not ended when this was recorded,-91.7,-0.78,4.1,,,,,route_3.rst
+ci-8,c6cc346,fresh-clone .ci/run with an empty HOME at 8666c7c in 30 min 2 s beside the ECO run,,,,,,,,route_3.rst

@@ -108,8 +108,10 @@ Open:
   saw none of it: with two corners defined, `extract_parasitics` left the
   timing without wire parasitics (+70.0 ps), so it repaired only hold.
   The ECO and final stage now read the SPEF back for each corner, and the
-  ECO routes in a session of its own after its router swapped, but neither
-  change has run. The global-route stage should start the incremental
+  ECO routes in a session of its own after its router swapped. Run so at
+  the end of the session (eco-4), the ECO's repair reached -91.7 ps setup
+  and +4.1 ps hold before rerouting; its detailed route had not ended when
+  this was written. The global-route stage should start the incremental
   router before repair and give global route a share of critical nets.
 - Hold on the routed design: -24.6 ps (SS), -32.5 ps (TT), -35.2 ps (FF),
   at `u_backsub.hold_value` scan inputs; the `direction` group misses by
@@ -144,8 +146,9 @@ Open:
   check rejects a bind into the design (`runs/mutants.rst`).
 - The design holds 2.7 times the estimated 48,000 cells, and the logic-cell
   count is 91% of the size bar.
-- The CI run took 25 min 13 s (ci-7, with the coverage check, beside other
-  runs) on a fresh clone, over the aim of 20.
+- The CI run took 25 min 13 s (ci-7, with the coverage check) and 30 min 2 s
+  (ci-8 at 8666c7c) on a fresh clone, both beside other runs, over the aim
+  of 20.
 - Detailed routing at 12 threads peaked at 47.8 GB on the 47 GB build
   machine, which was given a 24 GB swap file by hand during this pass.
 
