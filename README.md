@@ -150,7 +150,9 @@ Open:
   (ci-8 at 8666c7c) on a fresh clone, both beside other runs, over the aim
   of 20.
 - Detailed routing at 12 threads peaked at 47.8 GB on the 47 GB build
-  machine, which was given a 24 GB swap file by hand during this pass.
+  machine, which was given a 24 GB swap file by hand during this pass. The
+  ECO's routing session of eco-4, though fresh, reached 47.6 GB as well and
+  swapped 11 GB, so fewer routing threads should be tried.
 
 ## Using the repository
 
