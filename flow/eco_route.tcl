@@ -13,7 +13,16 @@ foreach net [$block getNets] {
 }
 puts "eco: $open nets to route"
 
-if {$open > 0} {
+# violations that the main route left
+set left 0
+if {[file exists $reports/5_2_route_drc.rpt]} {
+  set report [open $reports/5_2_route_drc.rpt]
+  set left [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "eco: $left violations left by detailed route"
+
+if {$open > 0 || $left > 0} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -output_drc $reports/5_4_route_drc.rpt -droute_end_iter 64 -verbose 1
 
