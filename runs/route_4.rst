@@ -168,6 +168,63 @@ found. The check starts an RTL register that has no partner at a free
 value, so a constant flip-flop that synthesis removed makes its fan-out
 differ. The check stays open.
 
+The rtl check with the removed registers listed (rtl-probe-3)
+-------------------------------------------------------------
+
+The sign-off manual (section "equiv, rtl") has a ``[[retimed]]`` entry for
+registers that synthesis moved, whose fan-out then rests on the check's
+random runs. The 125 RTL flip-flops that the check leaves without a partner
+were listed under one such entry by their names in ``points.txt``: the top
+bit of both ``first_q`` words in the eight engines, 45 ``unit4_row_q``
+columns, 17 bits of engine 3's ``source_q[0]``, the 8 schedule bits of age
+8, 32 in back-substitution and 7 in the demapper. The runs read copies of
+the synthesized netlist and the scan-swap database of the current rebuild
+(same RTL), renamed outside the build folder with ``flow/array_names.py``
+and ``flow/array_names.tcl``. ``signoff run --only rtl`` was run without the
+entry, with it and with it written as 97 names (three with a wildcard, such
+as ``u_array.g_engine[*].u_engine.first_q[37]``). Every name matched, and
+the check finds all but one differing register behind the listed ones::
+
+    note: no register of [[retimed]] reaches these, so they must be proved: u_ring_node.ring_in_ready
+    fail registers: 4334 of 19513 registers' next states differ from the RTL: u_backsub.f0_first, u_backsub.f0_last, ...
+    note: 125 registers of the RTL have no partner: u_backsub.g_lane[0].entry_scale[10], ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Registers that differ
+     - Time of the check
+   * - Without ``[[retimed]]``
+     - 4,334 of 19,513
+     - 913 s
+   * - 125 names
+     - 4,334 of 19,513
+     - 854 s
+   * - 97 names with wildcards
+     - 4,334 of 19,513
+     - 853 s
+
+Apart from that note the three reports are the same, and ``points.txt`` is
+identical byte for byte (476 registers marked ``differs``, 3,858
+``unmatched``, 5 ``undecided`` in the demapper). No run printed a note
+about random runs, so the reports do not show whether the random runs moved
+the fan-out of the listed flip-flops. The entry hands the random runs what
+the proof leaves undecided, and these registers are not undecided. A free
+start value of a removed flip-flop is a real difference as long as it
+lasts: ``first_q``, for example, has no reset and loads only on its gated
+clock, so its top bit may stay at 0 for many cycles, where the netlist has
+a constant 1. No other setting of the manual applies, because
+``[[inserted]]`` holds pins of logic that the RTL lacks and ``[[allow]]``
+serves the structure check. The entry was therefore not added to
+``signoff/mud.toml``. The check closes only if synthesis keeps these
+flip-flops or the RTL gives them a known value, a change to the flow or
+the design that was not tried here.
+
+The placed database (``3_2_place_gp.odb``, still being written) and the
+final database were not run, nor the cause of the difference at
+``u_ring_node.ring_in_ready``.
+
 Detailed route (route-4, running)
 ---------------------------------
 

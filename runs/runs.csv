@@ -51,3 +51,4 @@ rtl-probe-2,c6cc346,signoff --only rtl on copies of the scan-swap and placed dat
 place-9,c6cc346,full rebuild on a new machine (flow 5a1d3da); detailed placement (global placement 67 min; both timing-driven rounds keep their buffers),-9.6,-0.097,-12.7 (ideal clocks),,,150426,28880,route_4.rst
 cts-5,c6cc346,clock gates sized by estimated load (1339 copies; x2 882 x4 700 x5 223 x8DC 51); clock tree and repair (50 min),-39.2,-4.03,-9.6 (12948 hold buffers),,,,30397,route_4.rst
 grt-4,c6cc346,global route of cts-5 with 10% critical nets resistance-aware (no overflow after 9 rounds; 22 min) with repair and incremental route (55 min in all),-43.0,-4.02,2.0,0,,,30452,route_4.rst
+rtl-probe-3,c6cc346,signoff --only rtl on renamed copies of the current rebuild's scan-swap database with the 125 RTL flip-flops that synthesis removed listed under [[retimed]]; 4334 of 19513 registers differ with and without the entry (913 s and 854 s); entry not adopted,,,,,,,,route_4.rst
