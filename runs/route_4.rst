@@ -274,3 +274,102 @@ After the sixth pass the wires used 1,466 mm: M2 197, M3 217, M4 416, M5
 critical nets that global route gave the upper layers kept them. The run
 had not ended when this record was written, so there is no routed figure,
 ECO, final view or sign-off run of this rebuild yet.
+
+Keeping the removed flip-flops (rtl-probe-4)
+--------------------------------------------
+
+A keep attribute cannot hold these flip-flops. On a small module read with
+read_slang and taken through the flow's synthesis commands, ``(* keep *)``
+on the register or on its always block (which read_slang copies onto the
+flip-flop cell) left a flip-flop with a constant input removed, because
+``opt_dff`` replaces such a flip-flop by its constant whatever its
+attributes. A keep set on the cells with ``setattr`` stopped the merging of
+equal flip-flops but not the constant case, and it would need a change to
+the stock synthesis script. The RTL was therefore changed on the branch
+``rtl-removed-flops`` (e6d9622) so that it holds only the flip-flops that
+synthesis keeps, each bit it drops being tied or taken from the flip-flop
+it equals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flops
+     - Change
+     - Why the function is unchanged
+   * - ``first_q`` top bits (16)
+     - 37 bits stored, bit 37 tied to 1 at the rounding adder
+     - Bit 37 of the gain tree's first row is 1 for every input (Yosys
+       ``sat -prove`` on the tree, which fails for 0)
+   * - ``unit4_row_q`` columns (45)
+     - ``model/qr_schedule.py`` stores one flip-flop per distinct column
+       (``unit4_column_q``, 249 of 342 bits)
+     - Equal columns load equal values and share the reset
+   * - Engine 3 ``source_q[0]`` (17)
+     - Parameter ``SOURCE_PAIRED`` carries bit 1 only
+     - Engine 3 follows engines 0, 3 and 4 only; an assertion stops a
+       simulation that issues another source
+   * - Back-substitution (32)
+     - ``entry_scale`` keeps 12 of 16 bits, ``slice0_t24``, ``slice1_t6``,
+       the remainders and the levels leave out their known low bits, two
+       products take bit 0 from the other two, ``f0``-``f2_perm`` keep only
+       the fields still to come
+     - Bits equal in all four scales, 24u and 6u have bit 0 of u there,
+       every subtrahend is even, every level is odd
+   * - Demapper (7)
+     - ``scaled0`` stores 38 bits, ``operand_im`` 18
+     - The dropped bits are sign copies
+
+The flow was run in a worktree with its own build folder: synthesis,
+floorplan, grid and scan swap, then ``flow/array_names.py`` and
+``flow/array_names.tcl`` on copies, and ``signoff run --only rtl`` on the
+renamed scan-swap database::
+
+    fail registers: 477 of 19426 registers' next states differ from the RTL: u_backsub.f0_first, u_backsub.f0_last, u_backsub.f0_parity, u_backsub.f0_perm[0], u_backsub.f0_perm[1] and 472 more
+    note: 8 registers of the RTL have no partner: u_array.u_schedule.unit4_sequence_q[8][0], ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Registers that differ
+     - RTL registers without partner
+     - ``points.txt``: differs, unmatched, undecided
+   * - c6cc346 (rtl-probe-3)
+     - 4,334 of 19,513
+     - 125
+     - 476, 3,858, 5
+   * - e6d9622 without the engine 3 change
+     - 1,183 of 19,426
+     - 25
+     - 476, 707, 9
+   * - e6d9622
+     - 477 of 19,426
+     - 8
+     - 476, 1, 6
+
+The 706 unmatched registers of the middle run were all in engine 3. The
+rest is not caused by the removed flip-flops. The 476 back-substitution
+registers that differ are the same set before and after, so the
+back-substitution changes removed the flip-flops without a partner but not
+these differences. They all depend on the step shift registers
+(``step_active``, ``step_token``, ``step_position``), and synthesis merges
+element 1 of ``step_active`` into ``ls_valid``, which holds the same value.
+A run with ``ls_valid`` taken from ``step_active[1]`` was stopped at 3.2 GB
+before its end, since the router then needed the memory, so that cause
+stays unconfirmed. The one unmatched register is ``u_ring_node.ring_in_ready``
+as before. The age-8 schedule bits are left as they were, since they cause
+no difference. The final run's configuration copy had another file name,
+so the ``mud:rtl`` row of ``signoff/pending`` did not apply and the check
+printed FAIL rather than OPEN. That row's figures date from rtl-probe-1.
+
+Synthesis kept 19,127 flip-flops, as before, with 141,860 cells and
+26,066.0 um2 (c6cc346: 144,008 and 26,319.7 um2). The logic moves with
+ABC's mapping: the untried variant above gave 26,213.6 um2. The bench
+passed 14 of 14 items with unchanged figures (11.981 cycles per RE, 1,919.6
+per PRB), and again with the assertion, while a copy that marks engine 2 as
+paired failed every test at the assertion. The design, coverage and mutants
+checks passed on e6d9622 without the engine 3 change, mutants with the two
+known survivors. The four-state reset check passed on the RTL of e6d9622
+and on the netlist of the middle run. Timing of the new netlist, placement
+and later stages, the equiv check and the mutants check of e6d9622 were not
+run. The branch is not merged.

@@ -52,3 +52,4 @@ place-9,c6cc346,full rebuild on a new machine (flow 5a1d3da); detailed placement
 cts-5,c6cc346,clock gates sized by estimated load (1339 copies; x2 882 x4 700 x5 223 x8DC 51); clock tree and repair (50 min),-39.2,-4.03,-9.6 (12948 hold buffers),,,,30397,route_4.rst
 grt-4,c6cc346,global route of cts-5 with 10% critical nets resistance-aware (no overflow after 9 rounds; 22 min) with repair and incremental route (55 min in all),-43.0,-4.02,2.0,0,,,30452,route_4.rst
 rtl-probe-3,c6cc346,signoff --only rtl on renamed copies of the current rebuild's scan-swap database with the 125 RTL flip-flops that synthesis removed listed under [[retimed]]; 4334 of 19513 registers differ with and without the entry (913 s and 854 s); entry not adopted,,,,,,,,route_4.rst
+rtl-probe-4,e6d9622,RTL without 117 of the 125 flip-flops that synthesis removed (branch rtl-removed-flops); synthesis and scan swap in a worktree and signoff --only rtl on the renamed scan-swap database: 477 of 19426 registers differ (1066 s; c6cc346: 4334 of 19513) and 8 RTL registers have no partner; bench 14 of 14 with unchanged figures,,,,,,141860,26066.0,route_4.rst
