@@ -373,3 +373,7 @@ known survivors. The four-state reset check passed on the RTL of e6d9622
 and on the netlist of the middle run. Timing of the new netlist, placement
 and later stages, the equiv check and the mutants check of e6d9622 were not
 run. The branch is not merged.
+
+Since the branch is not merged, its RTL commit is also kept as
+``runs/rtl_removed_flops.patch``, written by ``git format-patch -1 e6d9622``,
+for the next full pass (``git am runs/rtl_removed_flops.patch``).

@@ -53,3 +53,7 @@ cts-5,c6cc346,clock gates sized by estimated load (1339 copies; x2 882 x4 700 x5
 grt-4,c6cc346,global route of cts-5 with 10% critical nets resistance-aware (no overflow after 9 rounds; 22 min) with repair and incremental route (55 min in all),-43.0,-4.02,2.0,0,,,30452,route_4.rst
 rtl-probe-3,c6cc346,signoff --only rtl on renamed copies of the current rebuild's scan-swap database with the 125 RTL flip-flops that synthesis removed listed under [[retimed]]; 4334 of 19513 registers differ with and without the entry (913 s and 854 s); entry not adopted,,,,,,,,route_4.rst
 rtl-probe-4,e6d9622,RTL without 117 of the 125 flip-flops that synthesis removed (branch rtl-removed-flops); synthesis and scan swap in a worktree and signoff --only rtl on the renamed scan-swap database: 477 of 19426 registers differ (1066 s; c6cc346: 4334 of 19513) and 8 RTL registers have no partner; bench 14 of 14 with unchanged figures,,,,,,141860,26066.0,route_4.rst
+place-10,c6cc346,second full rebuild on a new machine (flow c6f8868); detailed placement (global placement 58 min),-11.4,-0.284,-12.7 (ideal clocks),,,150827,28913,route_5.rst
+cts-6,c6cc346,clock gates sized by estimated load (1323 copies; x2 834 x4 719 x5 243 x8DC 44); clock tree and repair (34 min),-38.4,-3.81,-8.2 (11770 hold buffers),,,,30334,route_5.rst
+grt-5,c6cc346,global route of cts-6 with 10% critical nets resistance-aware (no overflow after 8 rounds; 22 min) with repair and incremental route (50 min in all),-34.9,-2.93,1.7,0,,166905,30402,route_5.rst
+grt-ndr-1,c6cc346,first step of global route on a copy of cts-6 with the clock tree's non-default rule kept on its 8 trunk nets (no overflow after 9 rounds; 22 min; no GRT-0273); before repair,-45.9,,-20.1,0,,,,route_5.rst

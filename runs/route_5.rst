@@ -1,0 +1,156 @@
+Second rebuild on a new machine (place-10 and after)
+===================================================
+
+The build machine was replaced again between sessions, so every stage was
+run from the committed files: RTL of c6cc346 and the flow of c6f8868, which
+differs from the rebuild in ``route_4.rst`` only after global route.
+Detailed routing now stops after 30 passes, and the ECO's routing session
+also runs when the main route's DRC report lists violations.
+
+Synthesis took 12 minutes (ABC 465 s of it) and gave the same netlist size.
+The floorplan, grid, scan swap and chain stitching took 6 minutes.
+
+Placement (place-10)
+--------------------
+
+Global placement took 58 minutes at eight threads. Its two timing-driven
+rounds kept 770 and 808 um2 of the resizer's changes (+5.99% in all)::
+
+   [INFO GPL-0106] Timing-driven: worst slack -6.134568e-11
+   [INFO GPL-0106] Timing-driven: worst slack -9.6084335e-11
+   [INFO GPL-1013] Total timing-driven delta area: 1578.66 (+5.99%)
+
+Placement is not bit-for-bit that of place-9 (same netlist and flow, another
+machine), so the figures differ a little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, ideal clocks)
+     - place-9
+     - place-10
+   * - After repair and legalization
+     - -9.6 ps, -0.097 ns
+     - -11.4 ps, -0.284 ns
+   * - ``advance`` / ``direction`` groups
+     - +57.6 / -9.6 ps
+     - +54.4 / -11.4 ps
+   * - Hold before repair
+     - -12.7 ps
+     - -12.7 ps
+   * - Standard cells, SLVT share
+     - 150,426, 13.0%
+     - 150,827, 12.6%
+   * - Cell area, utilization
+     - 28,880 um2
+     - 28,913 um2, 59%
+
+The clock-gate split gave 1,323 copies of 517 gates (cts-5: 1,339), sized
+x2 (834), x4 (719), x5 (243) and x8DC (44).
+
+Clock tree (cts-6)
+------------------
+
+The stage took 34 minutes at eight threads (cts-5: 50), with 11,770 hold
+buffers against 12,948.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the tree and repair (SS, placement parasitics)
+     - cts-5
+     - cts-6
+   * - Setup worst / total slack
+     - -39.2 ps, -4.03 ns
+     - -38.4 ps, -3.81 ns
+   * - ``advance`` / ``direction`` groups
+     - -6.8 / -39.2 ps
+     - -7.8 / -38.4 ps
+   * - Hold worst slack, hold buffers
+     - -9.6 ps, 12,948
+     - -8.2 ps, 11,770
+   * - Cell area, utilization
+     - 30,397 um2
+     - 30,334 um2, 62%
+
+Global route with the clock's non-default rule kept (grt-ndr-1)
+---------------------------------------------------------------
+
+Global route takes the clock tree's non-default rules off first, because on
+an earlier floorplan the router restarted its overflow rounds for each
+clock net whose rule it dropped under congestion (GRT-0273). The tree of
+cts-6 carries the rules on 8 nets, the two clock roots and six trunk nets
+(``CTS_NDR_0`` and ``CTS_NDR_1``, double spacing). A copy of the stage's
+first routing step with the rules left on ran on a copy of the cts-6
+database beside the real stage, at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, global-route parasitics, before repair)
+     - rules taken off (grt-5)
+     - rules kept (grt-ndr-1)
+   * - Overflow rounds, overflow left
+     - 8, none
+     - 9, none
+   * - M2 usage
+     - 50.21%
+     - 51.11%
+   * - Wire length
+     - 1,717,139 um
+     - 1,721,559 um
+   * - Setup / hold worst slack
+     - -46.2 / -18.3 ps
+     - -45.9 / -20.1 ps
+
+No GRT-0273 was reported, and both took 22 minutes, so on this floorplan
+the rule can stay. The database with the rules kept was not routed in
+detail, and the change waits for the next full pass, since it would
+restart this one from global route.
+
+Global route (grt-5)
+--------------------
+
+Global route of cts-6 ended with no overflow after 8 rounds, in 22
+minutes, and the stage took 50 minutes with repair and the incremental
+route. Repair buffered 58 nets for slew, inserted 88 buffers for setup and
+503 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, global-route parasitics)
+     - grt-4
+     - grt-5
+   * - Setup / hold before repair
+     - -49.4 ps /
+     - -46.2 / -18.3 ps
+   * - After repair and the incremental route
+     - -43.0 ps, -4.02 ns
+     - -34.9 ps, -2.93 ns
+   * - ``advance`` / ``direction`` groups
+     - +36.0 / -41.9 ps
+     - +22.0 / -34.9 ps
+   * - Hold
+     - +2.0 ps (154 hold buffers)
+     - +1.7 ps (503 hold buffers)
+   * - Cells, cell area
+     - 30,452 um2
+     - 166,905, 30,402 um2 (62%)
+
+The worst path is again the ``direction`` broadcast into an engine's
+``x_q`` register (``u_array.g_engine[3].u_engine.g_micro[3].x_q[21]``).
+
+Detailed route (route-5, running)
+---------------------------------
+
+Detailed routing of grt-5 started at 12 threads. Pin access took 12
+minutes and the first pass 47, which left nearly the count of route-4::
+
+   [INFO DRT-0199]   Number of violations = 52743.
+   [INFO DRT-0267] cpu time = 07:49:58, elapsed time = 00:47:05, memory = 46270.48 (MB), peak = 47727.48 (MB)
+
+The router's memory grew to 30.7 GB at a fifth of the first pass and 46.6
+GB at four fifths, where the machine's 47 GB ran out, so the second pass
+runs partly in swap (3 GB at its start). Route-4 was at 8,944 violations
+after its second pass, which took 63 minutes.

@@ -13,16 +13,16 @@ timing of it is flat timing.
 
 **Status: not signed off.** The RTL is frozen at commit c6cc346, and the
 frozen die outline is 502.20 x 100.44 um (50,440.97 um2, exactly 5:1). The
-build machine was replaced before this pass, so every stage was run again
-from the committed files, with the clock gates sized by their estimated load
-and global route giving critical nets the upper layers (flow of 5a1d3da).
-The rebuild reached detailed placement at -9.6 ps (place-9), the clock
-tree at -39.2 ps (cts-5) and global route with no overflow at -43.0 ps, the
-`advance` group at +36.0 ps (grt-4, where grt-3 read -290.0 ps).
-Detailed routing of grt-4 (route-4), the ECO and the final views of this
-rebuild had not ended when this was written. The sign-off figures in the table below are still those of the
-previous pass (signoff-1 on final-3, made from the fill-stage database of
-route-3), and the checks that failed there stand in `signoff/pending`.
+build machine was replaced again before this pass, so every stage was run
+from the committed files a second time (flow of c6f8868, `runs/route_5.rst`).
+This rebuild reached detailed placement at -11.4 ps (place-10), the clock
+tree at -38.4 ps (cts-6) and global route with no overflow at -34.9 ps, the
+`advance` group at +22.0 ps (grt-5). Detailed routing of grt-5 (route-5),
+the ECO and the final views had not ended when this was written, so no
+sign-off run of either rebuild exists. The sign-off figures in the table
+below are still those of the pass before (signoff-1 on final-3, made from
+the fill-stage database of route-3), and the checks that failed there stand
+in `signoff/pending`.
 
 ![cell density of run grt-3 on floorplan fp-3, with the stacked input-bank macros at both ends and the factor-bank macros on the north edge](runs/mud_grt3.png)
 
@@ -40,15 +40,15 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -9.6 ps worst, -0.097 ns total | place-9 |
-| core clock, setup after the clock tree | slack >= 0 | -39.2 ps worst, -4.03 ns total, placement parasitics | cts-5 |
-| core clock, setup after global route | slack >= 0 | -43.0 ps worst, -4.02 ns total after repair and the incremental route (grt-3: -290.0 ps on the `advance` tree) | grt-4 |
+| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -11.4 ps worst, -0.284 ns total (place-9: -9.6 ps) | place-10 |
+| core clock, setup after the clock tree | slack >= 0 | -38.4 ps worst, -3.81 ns total, placement parasitics | cts-6 |
+| core clock, setup after global route | slack >= 0 | -34.9 ps worst, -2.93 ns total after repair and the incremental route (grt-4: -43.0 ps; grt-3: -290.0 ps on the `advance` tree) | grt-5 |
 | core clock, setup on the routed design | slack >= 0 | previous pass: -375.7 ps (SS), -173.9 ps (TT), -57.1 ps (FF); 2,323 endpoints and -109.7 ns at SS | signoff-1 on final-3 |
-| `advance` path group | slack >= 0, no exception | +36.0 ps at SS after global route, -6.8 ps after the tree; previous pass on the routed design -375.7 ps (SS), -173.9 ps (TT), -57.1 ps (FF) | grt-4, cts-5, own-3 group-slack check |
-| `direction` path group | slack >= 0, no exception | -41.9 ps at SS after global route, -39.2 ps after the tree; previous pass on the routed design -108.5 ps (SS), +123.7 ps (TT), +246.8 ps (FF) | grt-4, cts-5, own-3 group-slack check |
-| hold | 8 ps uncertainty, at SS and FF | +2.0 ps after global route (154 more hold buffers), -9.6 ps after the tree with 12,948 hold buffers; previous pass on the routed design -24.6 ps (SS), -32.5 ps (TT), -35.2 ps (FF) in both modes | grt-4, cts-5, signoff-1 |
+| `advance` path group | slack >= 0, no exception | +22.0 ps at SS after global route, -7.8 ps after the tree; previous pass on the routed design -375.7 ps (SS), -173.9 ps (TT), -57.1 ps (FF) | grt-5, cts-6, own-3 group-slack check |
+| `direction` path group | slack >= 0, no exception | -34.9 ps at SS after global route, -38.4 ps after the tree; previous pass on the routed design -108.5 ps (SS), +123.7 ps (TT), +246.8 ps (FF) | grt-5, cts-6, own-3 group-slack check |
+| hold | 8 ps uncertainty, at SS and FF | +1.7 ps after global route (503 more hold buffers), -8.2 ps after the tree with 11,770 hold buffers; previous pass on the routed design -24.6 ps (SS), -32.5 ps (TT), -35.2 ps (FF) in both modes | grt-5, cts-6, signoff-1 |
 | port-register clock arrival | within 45.2 ps of the mean | 40.9 ps (SS), 33.0 ps (TT), 29.1 ps (FF) on the routed design; 26.7 ps at SS after the tree | own-3 arrival check, cts-4 |
-| global-route overflow | none before detailed routing | none, after 9 rounds | grt-4 |
+| global-route overflow | none before detailed routing | none, after 8 rounds | grt-5 |
 | detailed-route violations | none | none, after 1 h 34 min at 12 threads | route-3 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
@@ -105,21 +105,27 @@ Closed:
 
 Open:
 
-- Detailed routing of grt-4 (route-4, 12 threads) was still running when
-  this was written, with 3 violations after 13 passes and 3 h 55 min
-  (route-3 ended with none after 1 h 34 min). The machine's memory was full
-  from the first pass on (47.8 GB peak, 11 GB in swap). The wires so far
-  use 1,466 mm, 104 mm of it on M7 (route-3: 8 mm). The
-  ECO, the final views and the GDS of this rebuild follow it in
-  `make route gds` and had not run.
-- Sign-off of this rebuild has not run. signoff-1 (82 minutes,
-  `runs/signoff.csv`) ran on the views of the previous pass's fill-stage
+- Detailed routing of grt-5 (route-5, 12 threads) was still running when
+  this was written: 52,743 violations after its first pass (47 minutes),
+  with the machine's memory full from the end of that pass (47.7 GB peak,
+  swap in use). Route-4 on the previous machine had not ended after 3 h 55
+  min and that machine was replaced, while route-3 ended clean after 1 h
+  34 min. The router now stops after 30 passes and leaves what is left to
+  the ECO's routing session (c6f8868). The ECO, the final views and the
+  GDS follow it in `make route gds` and had not run.
+- Sign-off of neither rebuild has run. signoff-1 (82 minutes,
+  `runs/signoff.csv`) ran on the views of an earlier pass's fill-stage
   database, made in a separate folder because its ECO did not complete.
   There setup missed by 375.7 ps at SS on the `advance` tree, hold by up
   to 35.2 ps, clock-pin slew reached 119 ps at TT against 60, and 551 pins
-  broke the 320 ps slew limit at SS. rtl, slack, clocks and electrical stand
+  broke the 320 ps slew limit at SS. slack, clocks and electrical stand
   in `signoff/pending` with those figures until a run on this rebuild
   replaces them.
+- The flow from synthesis to a signed-off GDS takes longer than one
+  working session on a fresh machine: 12 minutes of synthesis, 6 of
+  floorplan and scan, 58 of global placement, 34 of clock tree, 50 of
+  global route and at least 4 hours of detailed routing before the ECO and
+  an 82-minute sign-off run. Detailed routing is the stage to shorten.
 - The split copies of a clock gate share its enable net, so the enable's
   driver, sized for one gate, drives all of them over the group's area. On
   the cts-5 tree before repair an INVx1 drove 18 copies with 634 ps of slew
@@ -128,22 +134,31 @@ Open:
   copy of the enable logic beside each group of copies would keep those
   nets short.
 - The `direction` broadcast in the engines is the worst group after the
-  tree and global route (-39.2 and -41.9 ps).
-- The `rtl` check fails. It names by word and bit only the arrays that
-  read_slang reads as memories, which synthesis flattens with word 0 in the
-  top bits, so the final stage now names those 1,493 flip-flops of 49
-  memories by element (`flow/array_names.py`, db8d312) and sign-off reads a
-  renamed copy of the synthesized netlist. On copies of this rebuild's
-  placed database the differing registers fell from 13,063 to 4,334
-  (rtl-probe-2). The rest follow, by a structural trace that is not a
-  proof, from 125 flip-flops that synthesis removed as constant or equal to
-  others (the top bit of `first_q`, schedule ROM columns, engine 3's
-  `source_q[0]`, back-substitution and demapper bits), which the check
-  starts at a free value. The renamed final database has not been through
-  the equiv check yet.
-- The clock's non-default rule is taken off before global routing, since
-  the router restarts all its rounds each time it drops one under
-  congestion (GRT-0273). It has not been tried again on fp-3.
+  tree and global route (-38.4 and -34.9 ps). On the worst path of grt-5
+  the capturing register in engine 3 takes its clock 74 ps before the
+  launching `direction_q` of engine 7, which is most of the miss.
+- The `rtl` check fails. The final stage names the 1,493 flip-flops of
+  the 49 RTL memories by element (`flow/array_names.py`, db8d312), and on
+  copies of the rebuild's placed database 4,334 registers differ
+  (rtl-probe-2). Those follow from 125 RTL flip-flops that synthesis
+  removed as constant or equal to kept ones (the top bit of `first_q`,
+  schedule ROM columns, engine 3's `source_q[0]`, back-substitution and
+  demapper bits), which the check starts at a free value. Listing them
+  under `[[retimed]]` changed nothing (rtl-probe-3). An RTL change that
+  stores only the bits synthesis keeps took the count to 477 on a
+  scan-swap database of its own synthesis, with the bench passing
+  unchanged (rtl-probe-4, branch `rtl-removed-flops`, not merged, so that
+  the routed databases of this pass stay consistent with the RTL). 476 of
+  the rest lie in back-substitution behind its step shift registers, and
+  the cause is not confirmed. The renamed final database has not been
+  through the equiv check yet.
+- The clock's non-default rule is taken off before global routing,
+  because on an earlier floorplan the router restarted its overflow rounds
+  for each clock net whose rule it dropped (GRT-0273). On cts-6 a copy of
+  the first routing step with the rule kept on the 8 trunk nets ended with
+  no overflow after 9 rounds, in the same 22 minutes, and no GRT-0273
+  (grt-ndr-1). The change waits for the next full pass, since it would
+  restart this one from global route.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
   needs its own channel update. The slot budget of 2,025 cycles per PRB is
   met.
@@ -157,11 +172,12 @@ Open:
   count is 91% of the size bar.
 - The CI run took 28 min 30 s (ci-9 at 96912fa, with the function checks
   beside synthesis and placement) on a fresh clone beside the place-9 run,
-  over the aim of 20. ci-7 and ci-8 took 25 and 30 minutes.
-- Detailed routing at 12 threads peaked at 47.8 GB on the 47 GB build
-  machine, which was given a 24 GB swap file by hand during this pass. The
-  ECO's routing session of eco-4, though fresh, reached 47.6 GB as well and
-  swapped 11 GB, so fewer routing threads should be tried.
+  over the aim of 20. Synthesis alone takes 12 minutes of it, and the
+  floorplan, grid, scan and global placement steps that follow it about
+  10 more.
+- Detailed routing at 12 threads peaks at 47.7 to 47.8 GB on the 47 GB
+  build machine, which was given a 24 GB swap file by hand (not part of
+  the repository). The ECO's routing session runs at 8 threads (878e71a).
 
 ## Using the repository
 
