@@ -144,13 +144,63 @@ The worst path is again the ``direction`` broadcast into an engine's
 Detailed route (route-5, running)
 ---------------------------------
 
-Detailed routing of grt-5 started at 12 threads. Pin access took 12
-minutes and the first pass 47, which left nearly the count of route-4::
+Detailed routing of grt-5 started at 12 threads at 10:45. Pin access took
+12 minutes and the first pass 47, which left nearly the count of route-4::
 
    [INFO DRT-0199]   Number of violations = 52743.
    [INFO DRT-0267] cpu time = 07:49:58, elapsed time = 00:47:05, memory = 46270.48 (MB), peak = 47727.48 (MB)
 
 The router's memory grew to 30.7 GB at a fifth of the first pass and 46.6
-GB at four fifths, where the machine's 47 GB ran out, so the second pass
-runs partly in swap (3 GB at its start). Route-4 was at 8,944 violations
-after its second pass, which took 63 minutes.
+GB at four fifths, where the machine's 47 GB ran out, and the second and
+third passes ran with 10 to 11 GB in swap. Each pass still took less time
+than route-4's on the previous machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations, route-5
+     - 52,743
+     - 8,500
+     - 6,266
+     - 369
+     - 78
+     - 30
+     - 29
+   * - Minutes, route-5
+     - 47
+     - 46
+     - 29
+     - 16
+     - 3
+     - 5
+     - 4
+   * - Violations, route-4
+     - 52,122
+     - 8,944
+     - 6,886
+     - 522
+     - 100
+     - 55
+     - 4
+   * - Minutes, route-4
+     - 48
+     - 63
+     - 38
+     - 16
+     - 4
+     - 11
+     - 
+
+The router's report after its fifth pass lists 30 markers, 12 of them
+end-of-line keep-outs (``Lef58EolKeepOut``), 7 shorts, 6 metal spacings,
+3 cut spacings and 2 end-of-line spacings, 12 of them on M4 and 8 on M6.
+The run had not ended when this record was written, so there is no routed
+figure, ECO, final view or sign-off run of this rebuild yet.

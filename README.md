@@ -106,9 +106,9 @@ Closed:
 Open:
 
 - Detailed routing of grt-5 (route-5, 12 threads) was still running when
-  this was written: 52,743 violations after its first pass (47 minutes),
-  with the machine's memory full from the end of that pass (47.7 GB peak,
-  swap in use). Route-4 on the previous machine had not ended after 3 h 55
+  this was written, with 29 violations after its seventh pass (2 h 49 min
+  with pin access; 52,743 after the first). The machine's memory was full
+  from the end of the first pass (47.8 GB peak, up to 11 GB in swap). Route-4 on the previous machine had not ended after 3 h 55
   min and that machine was replaced, while route-3 ended clean after 1 h
   34 min. The router now stops after 30 passes and leaves what is left to
   the ECO's routing session (c6f8868). The ECO, the final views and the
