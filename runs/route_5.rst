@@ -141,14 +141,15 @@ route. Repair buffered 58 nets for slew, inserted 88 buffers for setup and
 The worst path is again the ``direction`` broadcast into an engine's
 ``x_q`` register (``u_array.g_engine[3].u_engine.g_micro[3].x_q[21]``).
 
-Detailed route (route-5, running)
----------------------------------
+Detailed route (route-5)
+------------------------
 
-Detailed routing of grt-5 started at 12 threads at 10:45. Pin access took
-12 minutes and the first pass 47, which left nearly the count of route-4::
+Detailed routing of grt-5 at 12 threads ended with no violation after 12
+passes, 3 hours after it started (pin access 12 minutes)::
 
-   [INFO DRT-0199]   Number of violations = 52743.
-   [INFO DRT-0267] cpu time = 07:49:58, elapsed time = 00:47:05, memory = 46270.48 (MB), peak = 47727.48 (MB)
+   [INFO DRT-0199]   Number of violations = 0.
+   Total number of vias = 1953328.
+   [INFO DRT-0267] cpu time = 26:16:02, elapsed time = 02:46:15, memory = 42268.06 (MB), peak = 47818.36 (MB)
 
 The router's memory grew to 30.7 GB at a fifth of the first pass and 46.6
 GB at four fifths, where the machine's 47 GB ran out, and the second and
@@ -165,7 +166,8 @@ than route-4's on the previous machine:
      - 4
      - 5
      - 6
-     - 7
+     - 7 to 11
+     - 12
    * - Violations, route-5
      - 52,743
      - 8,500
@@ -173,7 +175,8 @@ than route-4's on the previous machine:
      - 369
      - 78
      - 30
-     - 29
+     - 29, 29, 1, 1, 1
+     - 0
    * - Minutes, route-5
      - 47
      - 46
@@ -181,7 +184,8 @@ than route-4's on the previous machine:
      - 16
      - 3
      - 5
-     - 4
+     - about 3 each
+     - 
    * - Violations, route-4
      - 52,122
      - 8,944
@@ -189,7 +193,8 @@ than route-4's on the previous machine:
      - 522
      - 100
      - 55
-     - 4
+     - 4, 4, 4, 4, 3
+     - 3
    * - Minutes, route-4
      - 48
      - 63
@@ -198,9 +203,10 @@ than route-4's on the previous machine:
      - 4
      - 11
      - 
+     - 
 
-The router's report after its fifth pass lists 30 markers, 12 of them
+The router's report after its fifth pass listed 30 markers, 12 of them
 end-of-line keep-outs (``Lef58EolKeepOut``), 7 shorts, 6 metal spacings,
 3 cut spacings and 2 end-of-line spacings, 12 of them on M4 and 8 on M6.
-The run had not ended when this record was written, so there is no routed
-figure, ECO, final view or sign-off run of this rebuild yet.
+The wires use 1,482 mm: M2 199, M3 215, M4 419, M5 80, M6 462 and M7
+107 mm (route-3: 1,499 mm with 8 mm on M7). Fill followed in a minute.

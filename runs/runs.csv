@@ -57,4 +57,4 @@ place-10,c6cc346,second full rebuild on a new machine (flow c6f8868); detailed p
 cts-6,c6cc346,clock gates sized by estimated load (1323 copies; x2 834 x4 719 x5 243 x8DC 44); clock tree and repair (34 min),-38.4,-3.81,-8.2 (11770 hold buffers),,,,30334,route_5.rst
 grt-5,c6cc346,global route of cts-6 with 10% critical nets resistance-aware (no overflow after 8 rounds; 22 min) with repair and incremental route (50 min in all),-34.9,-2.93,1.7,0,,166905,30402,route_5.rst
 grt-ndr-1,c6cc346,first step of global route on a copy of cts-6 with the clock tree's non-default rule kept on its 8 trunk nets (no overflow after 9 rounds; 22 min; no GRT-0273); before repair,-45.9,,-20.1,0,,,,route_5.rst
-route-5,c6cc346,detailed route of grt-5 at 12 threads (flow c6f8868; stops after 30 passes): 52743 8500 6266 369 78 30 29 violations after passes 1 to 7 (2 h 49 min with pin access); peak 47.8 GB with up to 11 GB in swap; running when recorded,,,,,29,,,route_5.rst
+route-5,c6cc346,detailed route of grt-5 at 12 threads (flow c6f8868; stops after 30 passes): no violation after 12 passes (3 h with pin access); 1482 mm of wire and 1953328 vias; peak 47.8 GB with up to 11 GB in swap,,,,,0,,,route_5.rst

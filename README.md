@@ -17,9 +17,9 @@ build machine was replaced again before this pass, so every stage was run
 from the committed files a second time (flow of c6f8868, `runs/route_5.rst`).
 This rebuild reached detailed placement at -11.4 ps (place-10), the clock
 tree at -38.4 ps (cts-6) and global route with no overflow at -34.9 ps, the
-`advance` group at +22.0 ps (grt-5). Detailed routing of grt-5 (route-5),
-the ECO and the final views had not ended when this was written, so no
-sign-off run of either rebuild exists. The sign-off figures in the table
+`advance` group at +22.0 ps (grt-5). Detailed routing of grt-5 ended
+with no violation (route-5); the ECO and the final views had not ended
+when this was written, so no sign-off run of either rebuild exists. The sign-off figures in the table
 below are still those of the pass before (signoff-1 on final-3, made from
 the fill-stage database of route-3), and the checks that failed there stand
 in `signoff/pending`.
@@ -49,7 +49,7 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 | hold | 8 ps uncertainty, at SS and FF | +1.7 ps after global route (503 more hold buffers), -8.2 ps after the tree with 11,770 hold buffers; previous pass on the routed design -24.6 ps (SS), -32.5 ps (TT), -35.2 ps (FF) in both modes | grt-5, cts-6, signoff-1 |
 | port-register clock arrival | within 45.2 ps of the mean | 40.9 ps (SS), 33.0 ps (TT), 29.1 ps (FF) on the routed design; 26.7 ps at SS after the tree | own-3 arrival check, cts-4 |
 | global-route overflow | none before detailed routing | none, after 8 rounds | grt-5 |
-| detailed-route violations | none | none, after 1 h 34 min at 12 threads | route-3 |
+| detailed-route violations | none | none, after 12 passes in 3 h at 12 threads | route-5 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
 | size | about 48,000 cells (estimate), at most 144,000 logic cells | 131,440 logic cells (144,008 with buffers) | sign-off size check, RTL c6cc346 |
@@ -105,14 +105,12 @@ Closed:
 
 Open:
 
-- Detailed routing of grt-5 (route-5, 12 threads) was still running when
-  this was written, with 29 violations after its seventh pass (2 h 49 min
-  with pin access; 52,743 after the first). The machine's memory was full
-  from the end of the first pass (47.8 GB peak, up to 11 GB in swap). Route-4 on the previous machine had not ended after 3 h 55
-  min and that machine was replaced, while route-3 ended clean after 1 h
-  34 min. The router now stops after 30 passes and leaves what is left to
-  the ECO's routing session (c6f8868). The ECO, the final views and the
-  GDS follow it in `make route gds` and had not run.
+- The ECO on the routed database of route-5, the final views and the GDS
+  of this rebuild were running when this was written (`make route gds`),
+  so the design has no final views yet. Detailed routing itself ended with
+  no violation after 12 passes in 3 hours at 12 threads (route-5), with
+  the machine's memory full from the end of the first pass (47.8 GB peak,
+  up to 11 GB in swap).
 - Sign-off of neither rebuild has run. signoff-1 (82 minutes,
   `runs/signoff.csv`) ran on the views of an earlier pass's fill-stage
   database, made in a separate folder because its ECO did not complete.
@@ -124,8 +122,8 @@ Open:
 - The flow from synthesis to a signed-off GDS takes longer than one
   working session on a fresh machine: 12 minutes of synthesis, 6 of
   floorplan and scan, 58 of global placement, 34 of clock tree, 50 of
-  global route and at least 4 hours of detailed routing before the ECO and
-  an 82-minute sign-off run. Detailed routing is the stage to shorten.
+  global route and 3 hours of detailed routing before the ECO and an
+  82-minute sign-off run. Detailed routing is the stage to shorten.
 - The split copies of a clock gate share its enable net, so the enable's
   driver, sized for one gate, drives all of them over the group's area. On
   the cts-5 tree before repair an INVx1 drove 18 copies with 634 ps of slew
