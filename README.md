@@ -24,11 +24,11 @@ below are still those of the pass before (signoff-1 on final-3, made from
 the fill-stage database of route-3), and the checks that failed there stand
 in `signoff/pending`.
 
-![cell density of run grt-3 on floorplan fp-3, with the stacked input-bank macros at both ends and the factor-bank macros on the north edge](runs/mud_grt3.png)
+![cell density of the routed database of route-5 on floorplan fp-3, with the stacked input-bank macros at both ends and the factor-bank macros on the north edge](runs/mud_route5.png)
 
-The picture is the database of global route grt-3 (RTL of commit c6cc346,
-flow of 41cd329) with the six macros in orange and cell density in blue
-(`runs/route_3.rst`). The rebuild keeps the same floorplan (fp-3).
+The picture is the routed database of route-5 before fill (RTL of commit
+c6cc346, flow of c6f8868), drawn by `flow/layout_image.py` with the six
+macros in orange and cell density in blue (`runs/route_5.rst`).
 
 ## Targets and measured results
 
