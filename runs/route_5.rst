@@ -210,3 +210,82 @@ end-of-line keep-outs (``Lef58EolKeepOut``), 7 shorts, 6 metal spacings,
 3 cut spacings and 2 end-of-line spacings, 12 of them on M4 and 8 on M6.
 The wires use 1,482 mm: M2 199, M3 215, M4 419, M5 80, M6 462 and M7
 107 mm (route-3: 1,499 mm with 8 mm on M7). Fill followed in a minute.
+
+ECO on the routed database (eco-5, running)
+-------------------------------------------
+
+The ECO stage read the fill-stage database with its extraction read back
+for each corner, and repaired it against that timing before rerouting::
+
+   eco: extracted setup -103.9 ps, hold -6.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow's view, before rerouting)
+     - Result
+   * - Slew repair
+     - 78 violations, 79 buffers, none left
+   * - Setup repair
+     - 559 cells resized (216 up, 343 Vt swaps), 9 cloned; worst -25.4 ps,
+       15 endpoints, -0.18 ns, at ``u_array.g_engine[1].u_engine.g_micro[4].x_q[19]``
+   * - Hold repair
+     - 149 hold buffers, worst +4.0 ps
+
+The repair touched 1,787 nets, whose wires were destroyed and routed again
+globally. The detailed routing session of the ECO (8 threads) was running
+when this record was written, so there is no figure after rerouting.
+
+Sign-off of the fill-stage views (final-5, signoff-2)
+-----------------------------------------------------
+
+Since the ECO and its routing take about an hour and a half, the final
+stage (``flow/final.tcl`` with the memory names applied) and the Makefile's
+stream-out were run in a separate folder on the fill-stage database of
+route-5, as for final-3. The flow's own report on these views, with the
+extraction read for each corner::
+
+   worst slack max -103.9
+   tns max -15683.5
+   worst slack min -6.7
+
+A copy of the sign-off configuration that differs only in the database and
+GDS paths was run in two parts side by side with the ECO, without
+``--record``: the timing group at two checks at a time, and the logic,
+layout and decks groups with gatesim at three (run signoff-2). The
+function checks (lock, design, bench, coverage, mutants) run in CI and
+were left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-1 (final-3)
+     - signoff-2 (final-5)
+   * - slack, setup at SS
+     - -375.7 ps, 2,323 endpoints, -109.7 ns
+     - -104.0 ps, 922 endpoints, -15.28 ns
+       (``u_backsub.step_active[2]`` to ``operand_w[1]``)
+   * - slack, setup at TT / FF
+     - -173.9 / -57.1 ps
+     - pass (+180.1 / +313.9 ps)
+   * - slack, output setup at SS
+     - -24.9 ps
+     - -56.1 ps at ``m_axis_tdata[14]``, 2 endpoints
+   * - slack, hold (both modes)
+     - -24.6 (SS), -32.5 (TT), -35.2 ps (FF)
+     - -2.9 ps (SS, 12 endpoints), TT passes, -9.3 ps (FF, 24
+       endpoints, ``scan_in[3]`` and chain inputs)
+   * - electrical, slew over 320 ps
+     - 551 pins (SS), 202 (TT), 193 (FF)
+     - 277 pins (SS), 15 (TT), 10 (FF); worst 451 ps at the enables of
+       the split ``u_factor_bank.u_data_gate`` gate copies
+   * - size, structure, grid, placement, equiv, crossings, lvs, macros,
+       parasitics, corners
+     - pass
+     - pass; equiv now compares with the renamed synthesized netlist
+
+The timing group's setup and hold items and the slew items stand under the
+existing pending rows. The worst slews are again the enables of split
+clock-gate copies, which the ECO's slew repair addresses: on the flow's
+view it buffered 78 nets and left none over the limit.

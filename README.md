@@ -43,10 +43,10 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 | core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -11.4 ps worst, -0.284 ns total (place-9: -9.6 ps) | place-10 |
 | core clock, setup after the clock tree | slack >= 0 | -38.4 ps worst, -3.81 ns total, placement parasitics | cts-6 |
 | core clock, setup after global route | slack >= 0 | -34.9 ps worst, -2.93 ns total after repair and the incremental route (grt-4: -43.0 ps; grt-3: -290.0 ps on the `advance` tree) | grt-5 |
-| core clock, setup on the routed design | slack >= 0 | previous pass: -375.7 ps (SS), -173.9 ps (TT), -57.1 ps (FF); 2,323 endpoints and -109.7 ns at SS | signoff-1 on final-3 |
+| core clock, setup on the routed design | slack >= 0 | before the ECO: -104.0 ps (SS), 922 endpoints and -15.28 ns; TT and FF met; output `m_axis_tdata[14]` -56.1 ps at SS (signoff-1 on an earlier pass: -375.7 ps) | signoff-2 on final-5 |
 | `advance` path group | slack >= 0, no exception | +22.0 ps at SS after global route, -7.8 ps after the tree; previous pass on the routed design -375.7 ps (SS), -173.9 ps (TT), -57.1 ps (FF) | grt-5, cts-6, own-3 group-slack check |
 | `direction` path group | slack >= 0, no exception | -34.9 ps at SS after global route, -38.4 ps after the tree; previous pass on the routed design -108.5 ps (SS), +123.7 ps (TT), +246.8 ps (FF) | grt-5, cts-6, own-3 group-slack check |
-| hold | 8 ps uncertainty, at SS and FF | +1.7 ps after global route (503 more hold buffers), -8.2 ps after the tree with 11,770 hold buffers; previous pass on the routed design -24.6 ps (SS), -32.5 ps (TT), -35.2 ps (FF) in both modes | grt-5, cts-6, signoff-1 |
+| hold | 8 ps uncertainty, at SS and FF | on the routed design before the ECO -2.9 ps (SS, 12 endpoints) and -9.3 ps (FF, 24 endpoints), TT met, both modes; +1.7 ps after global route, -8.2 ps after the tree with 11,770 hold buffers | signoff-2 on final-5, grt-5, cts-6 |
 | port-register clock arrival | within 45.2 ps of the mean | 40.9 ps (SS), 33.0 ps (TT), 29.1 ps (FF) on the routed design; 26.7 ps at SS after the tree | own-3 arrival check, cts-4 |
 | global-route overflow | none before detailed routing | none, after 8 rounds | grt-5 |
 | detailed-route violations | none | none, after 12 passes in 3 h at 12 threads | route-5 |
@@ -62,7 +62,7 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 | four-state reset | no control output unknown | passes on the RTL and on the final-3 netlist (both release orders) | own-3 reset check |
 | scan shift | every chain | passes on the final-3 netlist (19,127 registers in 9 chains) | own-3 scan check |
 | static IR drop | at most 3% per rail | 1.45% on VDD (10.1 mV), 1.42% on VSS, fed over the 23 M9 pin shapes of each rail | signoff-1 ir check |
-| sign-off | SIGNOFF PASS | not signed off: 23 checks pass, rtl, slack, clocks and electrical are open in `signoff/pending`; drc passed and failed only on its stale pending row, since removed | signoff-1 on final-3 |
+| sign-off | SIGNOFF PASS | not signed off. The last full run, signoff-1 on final-3 of an earlier pass: 23 checks pass, rtl, slack, clocks and electrical open. The partial run signoff-2 on final-5 (this rebuild before its ECO): size, structure, grid, placement, equiv, crossings, lvs, macros, parasitics and corners pass, slack and electrical open | signoff-1, signoff-2 |
 
 
 ## What is closed and what is open
@@ -111,14 +111,17 @@ Open:
   no violation after 12 passes in 3 hours at 12 threads (route-5), with
   the machine's memory full from the end of the first pass (47.8 GB peak,
   up to 11 GB in swap).
-- Sign-off of neither rebuild has run. signoff-1 (82 minutes,
-  `runs/signoff.csv`) ran on the views of an earlier pass's fill-stage
-  database, made in a separate folder because its ECO did not complete.
-  There setup missed by 375.7 ps at SS on the `advance` tree, hold by up
-  to 35.2 ps, clock-pin slew reached 119 ps at TT against 60, and 551 pins
-  broke the 320 ps slew limit at SS. slack, clocks and electrical stand
-  in `signoff/pending` with those figures until a run on this rebuild
-  replaces them.
+- No full sign-off run of this rebuild exists. signoff-2 ran the timing,
+  logic, layout and decks groups on final views made in a separate folder
+  from the fill-stage database of route-5 (final-5), beside the ECO
+  (`runs/route_5.rst`). Setup missed by 104.0 ps at SS (TT and FF met),
+  an output by 56.1 ps, hold by 2.9 ps at SS and 9.3 ps at FF, and 277
+  pins broke the 320 ps slew limit at SS (signoff-1 on an earlier pass:
+  -375.7 ps, -35.2 ps and 551 pins). equiv passed with the renamed
+  synthesized netlist. The slack and electrical rows of `signoff/pending`
+  give these figures, and the clocks row still gives signoff-1's
+  clock-pin slew (119 ps at TT against 60) where signoff-2 had not
+  finished that check when this was written.
 - The flow from synthesis to a signed-off GDS takes longer than one
   working session on a fresh machine: 12 minutes of synthesis, 6 of
   floorplan and scan, 58 of global placement, 34 of clock tree, 50 of
