@@ -211,7 +211,7 @@ end-of-line keep-outs (``Lef58EolKeepOut``), 7 shorts, 6 metal spacings,
 The wires use 1,482 mm: M2 199, M3 215, M4 419, M5 80, M6 462 and M7
 107 mm (route-3: 1,499 mm with 8 mm on M7). Fill followed in a minute.
 
-ECO on the routed database (eco-5, running)
+ECO on the routed database (eco-5, stopped)
 -------------------------------------------
 
 The ECO stage read the fill-stage database with its extraction read back
@@ -233,8 +233,22 @@ for each corner, and repaired it against that timing before rerouting::
      - 149 hold buffers, worst +4.0 ps
 
 The repair touched 1,787 nets, whose wires were destroyed and routed again
-globally. The detailed routing session of the ECO (8 threads) was running
-when this record was written, so there is no figure after rerouting.
+globally. The ECO's detailed routing session (8 threads) found 2,232 nets
+to route, took 25 minutes for pin access, and was then stopped by the
+kernel's out-of-memory killer 10% into its first pass, with 28.9 GB
+resident, because the two sign-off runs below and a global-route probe
+ran beside it::
+
+   eco: 2232 nets to route
+       Completing 10% with 0 violations.
+   Out of memory: Killed process 20467 (openroad.bin) total-vm:43901284kB, anon-rss:28875492kB
+
+``make route`` stopped there (``Makefile:153``), so the ECO has no routed
+result and reruns as a whole on the next ``make route``. Its first pass
+covers the whole design, as the main route's does, so it needs the
+machine to itself. The log also repeats a warning on one net of the
+fill-stage routing 81 times (``marker bloat 4x width but could not find
+two grids to add marker cost``, ``net41186`` on M3 at 282.6, 34.06 um).
 
 Sign-off of the fill-stage views (final-5, signoff-2)
 -----------------------------------------------------

@@ -58,6 +58,6 @@ cts-6,c6cc346,clock gates sized by estimated load (1323 copies; x2 834 x4 719 x5
 grt-5,c6cc346,global route of cts-6 with 10% critical nets resistance-aware (no overflow after 8 rounds; 22 min) with repair and incremental route (50 min in all),-34.9,-2.93,1.7,0,,166905,30402,route_5.rst
 grt-ndr-1,c6cc346,first step of global route on a copy of cts-6 with the clock tree's non-default rule kept on its 8 trunk nets (no overflow after 9 rounds; 22 min; no GRT-0273); before repair,-45.9,,-20.1,0,,,,route_5.rst
 route-5,c6cc346,detailed route of grt-5 at 12 threads (flow c6f8868; stops after 30 passes): no violation after 12 passes (3 h with pin access); 1482 mm of wire and 1953328 vias; peak 47.8 GB with up to 11 GB in swap,,,,,0,,,route_5.rst
-eco-5,c6cc346,ECO on the fill-stage database of route-5 (flow c6f8868): slew repair 79 buffers; setup repair to -25.4 ps (15 endpoints; -0.18 ns) and hold +4.0 ps with 149 hold buffers on the flow's view before rerouting; 1787 nets rerouted; its detailed route was running when recorded,-25.4,-0.18,4.0,,,,,route_5.rst
+eco-5,c6cc346,ECO on the fill-stage database of route-5 (flow c6f8868): slew repair 79 buffers; setup repair to -25.4 ps (15 endpoints; -0.18 ns) and hold +4.0 ps with 149 hold buffers on the flow's view before rerouting; 1787 nets rerouted; its detailed route (2232 nets; 8 threads) was killed by the kernel for lack of memory 10% into its first pass while two sign-off runs and a global-route probe ran beside it,-25.4,-0.18,4.0,,,,,route_5.rst
 final-5,c6cc346,final views and GDS from the fill-stage database of route-5 in a separate folder (final.tcl of c6f8868 with the memory names) because the ECO had not ended,-103.9,-15.68,-6.7,0,,,,route_5.rst
 signoff-2,c6cc346,signoff --only timing and --only logic layout decks gatesim on final-5 with a copy of the configuration pointing at its views (not recorded),-104.0,-15.28,-9.3,,,,,route_5.rst

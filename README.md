@@ -105,9 +105,13 @@ Closed:
 
 Open:
 
-- The ECO on the routed database of route-5, the final views and the GDS
-  of this rebuild were running when this was written (`make route gds`),
-  so the design has no final views yet. Detailed routing itself ended with
+- The ECO on the routed database of route-5 has no routed result. Its
+  repair reached -25.4 ps setup and +4.0 ps hold on the flow's view
+  before rerouting (eco-5), but its detailed routing session was stopped
+  by the kernel's out-of-memory killer 10% into its first pass, because
+  sign-off runs and a global-route probe ran beside it. `make route` stops
+  there and reruns the ECO as a whole; the final views and GDS of the
+  committed flow follow it. Detailed routing itself ended with
   no violation after 12 passes in 3 hours at 12 threads (route-5), with
   the machine's memory full from the end of the first pass (47.8 GB peak,
   up to 11 GB in swap).
