@@ -295,11 +295,33 @@ were left out.
      - 277 pins (SS), 15 (TT), 10 (FF); worst 451 ps at the enables of
        the split ``u_factor_bank.u_data_gate`` gate copies
    * - size, structure, grid, placement, equiv, crossings, lvs, macros,
-       parasitics, corners
+       parasitics, corners, power, ir
      - pass
      - pass; equiv now compares with the renamed synthesized netlist
+   * - clocks, sdc, constrained, exceptions, rtl, gatesim, routing, drc
+     - 
+     - had not reported when this record was written
 
 The timing group's setup and hold items and the slew items stand under the
 existing pending rows. The worst slews are again the enables of split
 clock-gate copies, which the ECO's slew repair addresses: on the flow's
 view it buffered 78 nets and left none over the limit.
+
+Global route at the platform's layer adjustment (grt-adj-1)
+-----------------------------------------------------------
+
+Detailed routing is the longest stage, and global route packs M2 to M4
+with an adjustment of 0.15 (0.05 above), where the platform uses 0.25 on
+every layer. A copy of the first routing step of the stage with 0.25 on
+M2 to M7 ran on a copy of the cts-6 database, at four threads. It used all
+30 rounds and left overflow on the three horizontal layers::
+
+   M2             1065370        674359           63.30%             1 /  0 / 45
+   M4             1139719        705383           61.89%             1 /  0 / 70
+   M6              817224        480640           58.81%             1 /  0 / 31
+   Total          6536911       2669335           40.83%             3 /  0 / 146
+   [INFO GRT-0018] Total wirelength: 1853646 um
+
+The wire grew by 8% (grt-5: 1,717,139 um, no overflow after 8 rounds), so
+the platform's value does not suit this floorplan as it stands, and the
+stage keeps its own.

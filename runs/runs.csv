@@ -61,3 +61,4 @@ route-5,c6cc346,detailed route of grt-5 at 12 threads (flow c6f8868; stops after
 eco-5,c6cc346,ECO on the fill-stage database of route-5 (flow c6f8868): slew repair 79 buffers; setup repair to -25.4 ps (15 endpoints; -0.18 ns) and hold +4.0 ps with 149 hold buffers on the flow's view before rerouting; 1787 nets rerouted; its detailed route (2232 nets; 8 threads) was killed by the kernel for lack of memory 10% into its first pass while two sign-off runs and a global-route probe ran beside it,-25.4,-0.18,4.0,,,,,route_5.rst
 final-5,c6cc346,final views and GDS from the fill-stage database of route-5 in a separate folder (final.tcl of c6f8868 with the memory names) because the ECO had not ended,-103.9,-15.68,-6.7,0,,,,route_5.rst
 signoff-2,c6cc346,signoff --only timing and --only logic layout decks gatesim on final-5 with a copy of the configuration pointing at its views (not recorded),-104.0,-15.28,-9.3,,,,,route_5.rst
+grt-adj-1,c6cc346,first step of global route on a copy of cts-6 with the platform's adjustment of 0.25 on M2 to M7 (30 rounds; 3 / 146 overflow on M2 M4 M6; 1853646 um),,,,146,,,,route_5.rst

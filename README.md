@@ -62,7 +62,7 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 | four-state reset | no control output unknown | passes on the RTL and on the final-3 netlist (both release orders) | own-3 reset check |
 | scan shift | every chain | passes on the final-3 netlist (19,127 registers in 9 chains) | own-3 scan check |
 | static IR drop | at most 3% per rail | 1.45% on VDD (10.1 mV), 1.42% on VSS, fed over the 23 M9 pin shapes of each rail | signoff-1 ir check |
-| sign-off | SIGNOFF PASS | not signed off. The last full run, signoff-1 on final-3 of an earlier pass: 23 checks pass, rtl, slack, clocks and electrical open. The partial run signoff-2 on final-5 (this rebuild before its ECO): size, structure, grid, placement, equiv, crossings, lvs, macros, parasitics and corners pass, slack and electrical open | signoff-1, signoff-2 |
+| sign-off | SIGNOFF PASS | not signed off. The last full run, signoff-1 on final-3 of an earlier pass: 23 checks pass, rtl, slack, clocks and electrical open. The partial run signoff-2 on final-5 (this rebuild before its ECO): size, structure, grid, placement, equiv, crossings, lvs, macros, parasitics, corners, power and ir pass, slack and electrical open, the rest had not reported | signoff-1, signoff-2 |
 
 
 ## What is closed and what is open
@@ -130,7 +130,9 @@ Open:
   working session on a fresh machine: 12 minutes of synthesis, 6 of
   floorplan and scan, 58 of global placement, 34 of clock tree, 50 of
   global route and 3 hours of detailed routing before the ECO and an
-  82-minute sign-off run. Detailed routing is the stage to shorten.
+  82-minute sign-off run. Detailed routing is the stage to shorten. The
+  platform's global-route adjustment of 0.25 left 146 overflow after 30
+  rounds on this floorplan (grt-adj-1), so the stage keeps 0.15 and 0.05.
 - The split copies of a clock gate share its enable net, so the enable's
   driver, sized for one gate, drives all of them over the group's area. On
   the cts-5 tree before repair an INVx1 drove 18 copies with 634 ps of slew
