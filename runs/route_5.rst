@@ -298,7 +298,17 @@ were left out.
        parasitics, corners, power, ir
      - pass
      - pass; equiv now compares with the renamed synthesized netlist
-   * - clocks, sdc, constrained, exceptions, rtl, gatesim, routing, drc
+   * - clocks, clock-pin slew at TT
+     - 1,147 of 19,127 pins over 60 ps, worst 119.0 ps
+     - 388 pins over, worst 88.6 ps (``u_array.u_schedule.g_store6_x[13]``)
+   * - clocks, port-register arrival
+     - pass (40.9 ps at SS)
+     - 47.8 ps (SS), 46.8 (TT), 47.8 (FF) against 45.2 ps, 2 of 251 port
+       registers, ``u_array.u_schedule.g_store5_x[7].value_q[5]`` late
+   * - sdc, constrained, exceptions, routing, gatesim
+     - pass
+     - pass
+   * - rtl, drc
      - 
      - had not reported when this record was written
 

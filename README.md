@@ -47,7 +47,7 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 | `advance` path group | slack >= 0, no exception | +22.0 ps at SS after global route, -7.8 ps after the tree; previous pass on the routed design -375.7 ps (SS), -173.9 ps (TT), -57.1 ps (FF) | grt-5, cts-6, own-3 group-slack check |
 | `direction` path group | slack >= 0, no exception | -34.9 ps at SS after global route, -38.4 ps after the tree; previous pass on the routed design -108.5 ps (SS), +123.7 ps (TT), +246.8 ps (FF) | grt-5, cts-6, own-3 group-slack check |
 | hold | 8 ps uncertainty, at SS and FF | on the routed design before the ECO -2.9 ps (SS, 12 endpoints) and -9.3 ps (FF, 24 endpoints), TT met, both modes; +1.7 ps after global route, -8.2 ps after the tree with 11,770 hold buffers | signoff-2 on final-5, grt-5, cts-6 |
-| port-register clock arrival | within 45.2 ps of the mean | 40.9 ps (SS), 33.0 ps (TT), 29.1 ps (FF) on the routed design; 26.7 ps at SS after the tree | own-3 arrival check, cts-4 |
+| port-register clock arrival | within 45.2 ps of the mean | 47.8 ps (SS), 46.8 ps (TT), 47.8 ps (FF) on the routed design before the ECO, 2 of 251 port registers over | signoff-2 on final-5 |
 | global-route overflow | none before detailed routing | none, after 8 rounds | grt-5 |
 | detailed-route violations | none | none, after 12 passes in 3 h at 12 threads | route-5 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
@@ -62,7 +62,7 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 | four-state reset | no control output unknown | passes on the RTL and on the final-3 netlist (both release orders) | own-3 reset check |
 | scan shift | every chain | passes on the final-3 netlist (19,127 registers in 9 chains) | own-3 scan check |
 | static IR drop | at most 3% per rail | 1.45% on VDD (10.1 mV), 1.42% on VSS, fed over the 23 M9 pin shapes of each rail | signoff-1 ir check |
-| sign-off | SIGNOFF PASS | not signed off. The last full run, signoff-1 on final-3 of an earlier pass: 23 checks pass, rtl, slack, clocks and electrical open. The partial run signoff-2 on final-5 (this rebuild before its ECO): size, structure, grid, placement, equiv, crossings, lvs, macros, parasitics, corners, power and ir pass, slack and electrical open, the rest had not reported | signoff-1, signoff-2 |
+| sign-off | SIGNOFF PASS | not signed off. The last full run, signoff-1 on final-3 of an earlier pass: 23 checks pass, rtl, slack, clocks and electrical open. The partial run signoff-2 on final-5 (this rebuild before its ECO): size, structure, grid, placement, equiv, crossings, lvs, macros, parasitics, corners, power, ir, sdc, constrained, exceptions, routing and gatesim pass; slack, clocks and electrical open; rtl and drc had not reported | signoff-1, signoff-2 |
 
 
 ## What is closed and what is open
@@ -123,9 +123,9 @@ Open:
   pins broke the 320 ps slew limit at SS (signoff-1 on an earlier pass:
   -375.7 ps, -35.2 ps and 551 pins). equiv passed with the renamed
   synthesized netlist. The slack and electrical rows of `signoff/pending`
-  give these figures, and the clocks row still gives signoff-1's
-  clock-pin slew (119 ps at TT against 60) where signoff-2 had not
-  finished that check when this was written.
+  and the clocks row give these figures: 388 clock pins over the 60 ps
+  slew at TT, worst 88.6 ps (signoff-1: 1,147 pins, 119 ps), and two
+  port registers 47.8 ps from the mean arrival against 45.2.
 - The flow from synthesis to a signed-off GDS takes longer than one
   working session on a fresh machine: 12 minutes of synthesis, 6 of
   floorplan and scan, 58 of global placement, 34 of clock tree, 50 of
