@@ -154,7 +154,8 @@ grid within the chip limit less the block's 3%.
 Hand-off views
 ==============
 
-The Makefile builds these views from the final routed database:
+``make gds`` builds these views from the final routed database, in
+``build/flow/final``:
 
 .. list-table::
    :header-rows: 1
@@ -163,17 +164,17 @@ The Makefile builds these views from the final routed database:
    * - View
      - Contents
    * - GDS
-     - Layout of the block
-   * - LEF
-     - Abstract with the outline, pins, obstructions and the M9 supply straps
-   * - Liberty
-     - Timing models at SS (0.63 V, 100 C) and at FF
+     - Layout of the block (``mud.gds``), streamed by KLayout with the platform's technology file
+   * - DEF and database
+     - Placed and routed block (``mud.def``, ``mud.odb``)
    * - Netlist
-     - Scan-inserted gate-level netlist
+     - Scan-inserted gate-level netlist without the physical-only cells (``mud.v``)
    * - SPEF
-     - Extracted parasitics of the routed block
+     - Extracted parasitics of the routed block (``mud.spef``). The kit has
+       one set of extraction rules, so one extraction serves both corners
+       and is read once for each.
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
+     - Constraints for the ``func`` and ``shift`` modes (``constraints/``)
 
 The scan interface has nine chains. Chains 0 to 7 are clocked by ``clk`` and
 chain 8 by ``ring_clk``, and the chain lengths are reported by the scan
@@ -183,8 +184,7 @@ flip-flops each, and 18,812 scan flip-flops are on chains in all.
 Not yet delivered
 =================
 
-The views are produced by the later stages of the flow, and none of them
-exists yet. The outline and the cell count come from synthesis and follow the
-netlist until RTL freeze. The specification gives the current figures. The
-port timing models and the power and IR figures rest on estimates until the
-routed block replaces them.
+The abstract LEF (outline, pins, obstructions and the M9 supply straps) and
+the Liberty timing models at SS and FF are not built yet. The block is not
+signed off: the README lists the open sign-off items and the runs that
+measured them.

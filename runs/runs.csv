@@ -74,3 +74,10 @@ own-4,c6cc346,own checks on final-6: scan shift 9 chains; reset RTL and netlist;
 place-11,e89e9ba,synthesis to detailed placement of the third pass (RTL storing only kept flip-flops; 18768.0 um2 of cells; same outline at 53.71%); worst path engine 3 final_x[21],-62.2,-9.79,-10.4,,,153833,28986,route_6.rst
 cts-7,e89e9ba,clock gates at their registers' centre (1287 copies; x2 639 x4 665 x5 209 x8DC 291; 721 enable buffers) and clock tree with repair,-93.0,-10.71,4.0 (9135 hold buffers),,,,30359,route_6.rst
 grt-6,e89e9ba,global route of cts-7 with the clock rule kept on 8 nets (no overflow after 10 rounds; 1718617 um) with repair and incremental route (56 min); advance +35.7 ps; direction -65.0 ps,-70.1,-10.91,3.5 (66 hold buffers),0,,,30399,route_6.rst
+route-6,e89e9ba,detailed route of grt-6 at 12 threads (flow 4e2ab61): no violation after 9 passes (2 h 50 min); 1482 mm of wire and 1946126 vias; peak 47.8 GB with 9 GB in swap,,,,,0,,,route_7.rst
+eco-9,e89e9ba,flavour-swap ECO on the fill-stage database of route-6: extracted setup -170.4 ps and hold -4.7 ps; 3045 cells faster for setup; 4 slower for hold; 98 slew drivers faster; no net left to route; SLVT 14.0%,-78.4,-2.12,1.0,,,,30399,route_7.rst
+final-7,e89e9ba,final views and GDS of eco-9 by make gds (flow 4e2ab61); the netlist declares 719 names twice (an enable buffer and its net); the scan check's simulator rejected it and the sign-off run started on it was stopped,-78.4,-2.28,1.0,,,,30399,route_7.rst
+final-8,e89e9ba,final views and GDS of eco-9 by make gds (flow 0b0e3b5: nets that share an instance's name renamed); the flow's report after extraction,-78.4,-2.28,1.0,,,,30399,route_7.rst
+beco-1,c6cc346,probe of a buffered ECO on a copy of the fill-stage database of route-5: 119 slew and 148 hold buffers; 430 cells moved; 1262 nets left without wires; guides cleared on the 158031 nets that kept their wires; track assignment of 13113 wires in 19 s; first pass at 10% with 0 violations and 22.7 GB at 4 threads; stopped to free memory for signoff-4,,,,,,,,route_7.rst
+signoff-4,e89e9ba,full signoff run with --record on final-8 (both modes; SS TT FF; -j 6; 79 min): 24 checks pass; slack and electrical open (52 slew pins at SS); clocks and rtl pass every item of their own and fail only on stale pending rows (removed after the run); clock-pin slew 48.9 ps at TT; port skew 26.3 ps; IR 1.38%; power 115.3 mW,-78.4,-2.28,1.0,,0,165986,,route_7.rst
+own-5,e89e9ba,own checks on final-8 (make -k own-checks): scan shift 9 chains; reset RTL and netlist; SLVT 13.92%; floorplan; group slack advance -11.3 direction -78.4 at SS (fails); stream port arrival within 26.3 ps; power ratio 8.9%,-78.4,,1.0,,,165986,,route_7.rst

@@ -12,33 +12,27 @@ with six SRAM macros. Since the block is one flat level, the sign-off command's
 timing of it is flat timing.
 
 **Status: not signed off.** The RTL was frozen at commit c6cc346 with a
-die outline of 502.20 x 100.44 um (50,440.97 um2, exactly 5:1). The second
-rebuild of that RTL (flow of c6f8868 to detailed routing,
-`runs/route_5.rst`) routed with no violation (route-5) and was repaired on
-the routed database by an ECO that only swaps cells between threshold
-flavours (eco-8, flow of f74359b), because the detailed router could not
-route a buffered repair incrementally (eco-6, eco-7). Its final views
-(final-6) went through a full sign-off run, signoff-3, recorded in
-`runs/signoff.csv`: 23 checks pass, and slack, electrical, clocks and rtl
-stay open with setup -41.9 ps at SS, hold -6.9 ps at FF, 89 pins over the
-slew limit at SS and 388 clock pins over the clock-slew limit at TT. Each
-stands in `signoff/pending`.
+die outline of 502.20 x 100.44 um (50,440.97 um2, exactly 5:1); one change
+followed for the sign-off `rtl` check (e89e9ba), with the same outline.
+The committed flow took that RTL from synthesis to GDS (the third pass,
+`runs/route_6.rst` and `runs/route_7.rst`): clock gates placed at their
+registers with buffered enables, the clock tree's non-default rule kept
+through global route, detailed routing with no violation (route-6), an ECO
+on the routed database that swaps cells between threshold flavours only
+(eco-9), and the final views and GDS (final-8, flow of 0b0e3b5). The full
+sign-off run on final-8, signoff-4 (both modes, SS, TT and FF, recorded
+in `runs/signoff.csv`), leaves two items open: setup misses by 78.4 ps at
+SS (`slack`) and 52 pins break the slew limit at SS (`electrical`), each in
+`signoff/pending`. Hold is met at every corner, and the `clocks` and `rtl`
+checks passed every item of their own; the run's verdict also failed
+those two checks because their pending rows from signoff-3 no longer
+matched a failure, and the rows were then removed.
 
-The head of the repository carries the third pass (`runs/route_6.rst`),
-which changes the RTL after the freeze for the `rtl` check (the check
-passed on that RTL's own synthesis, rtl-probe-5), places every clock gate
-at its registers with buffered enables, and keeps the clock tree's
-non-default rule through global route. The new netlist gives the same
-outline. The third pass was started in a build folder of its own and reached
-global route with no overflow (grt-6) but setup 35 ps worse than the
-second rebuild's at that stage, on engine 3; it has not been routed in
-detail.
+![cell density of the routed database of route-6 on floorplan fp-3, with the stacked input-bank macros at both ends and the factor-bank macros on the north edge](runs/mud_route6.png)
 
-![cell density of the routed database of route-5 on floorplan fp-3, with the stacked input-bank macros at both ends and the factor-bank macros on the north edge](runs/mud_route5.png)
-
-The picture is the routed database of route-5 before fill (RTL of commit
-c6cc346, flow of c6f8868), drawn by `flow/layout_image.py` with the six
-macros in orange and cell density in blue (`runs/route_5.rst`).
+The picture is the routed database of route-6 before fill (RTL of commit
+e89e9ba, flow of 4e2ab61), drawn by `flow/layout_image.py` with the six
+macros in orange and cell density in blue (`runs/route_7.rst`).
 
 ## Targets and measured results
 
@@ -50,29 +44,29 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -11.4 ps worst, -0.284 ns total (place-9: -9.6 ps) | place-10 |
-| core clock, setup after the clock tree | slack >= 0 | -38.4 ps worst, -3.81 ns total, placement parasitics | cts-6 |
-| core clock, setup after global route | slack >= 0 | -34.9 ps worst, -2.93 ns total after repair and the incremental route (grt-4: -43.0 ps; grt-3: -290.0 ps on the `advance` tree) | grt-5 |
-| core clock, setup on the routed design | slack >= 0 | -41.9 ps (SS), 31 endpoints and -0.37 ns after the flavour-swap ECO; TT and FF met; outputs met (before the ECO, signoff-2: -104.0 ps, -15.28 ns, output -56.1 ps) | signoff-3 on final-6 |
-| `advance` path group | slack >= 0, no exception | on the routed design after the ECO -1.8 ps (SS), +215.5 ps (TT), +338.6 ps (FF); +22.0 ps at SS after global route | own-4 group-slack check on final-6, grt-5 |
-| `direction` path group | slack >= 0, no exception | on the routed design after the ECO -41.9 ps (SS), +200.6 ps (TT), +328.0 ps (FF); -34.9 ps at SS after global route | own-4 group-slack check on final-6, grt-5 |
-| hold | 8 ps uncertainty, at SS and FF | -6.9 ps at FF on 4 chain inputs behind `scan_in[3]`, SS and TT met, both modes, on the routed design after the ECO; +1.7 ps after global route | signoff-3 on final-6, grt-5 |
-| port-register clock arrival | within 45.2 ps of the mean | sign-off: 47.8 ps (SS), 46.8 ps (TT), 47.8 ps (FF), 2 of 251 port registers over; the project's own check of the 1,023 stream port registers: within 29.3 ps (SS), 23.3 ps (TT), 20.1 ps (FF) | signoff-3, own-4 on final-6 |
-| global-route overflow | none before detailed routing | none, after 8 rounds | grt-5 |
-| detailed-route violations | none | none, after 12 passes in 3 h at 12 threads | route-5 |
+| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -62.2 ps worst, -9.79 ns total (second rebuild, place-10: -11.4 ps) | place-11 |
+| core clock, setup after the clock tree | slack >= 0 | -93.0 ps worst, -10.71 ns total, placement parasitics (second rebuild, cts-6: -38.4 ps) | cts-7 |
+| core clock, setup after global route | slack >= 0 | -70.1 ps worst, -10.91 ns total after repair and the incremental route (second rebuild, grt-5: -34.9 ps) | grt-6 |
+| core clock, setup on the routed design | slack >= 0 | -78.4 ps (SS), 111 of 41,238 endpoints and -2.28 ns after the flavour-swap ECO (-170.4 ps before it); TT and FF met (second rebuild, signoff-3: -41.9 ps) | signoff-4 on final-8 |
+| `advance` path group | slack >= 0, no exception | on the routed design after the ECO -11.3 ps (SS), +159.4 ps (TT), +252.0 ps (FF); +35.7 ps at SS after global route | own-5 group-slack check on final-8, grt-6 |
+| `direction` path group | slack >= 0, no exception | on the routed design after the ECO -78.4 ps (SS), +167.0 ps (TT), +298.8 ps (FF); -65.0 ps at SS after global route | own-5 group-slack check on final-8, grt-6 |
+| hold | 8 ps uncertainty, at SS and FF | met at every corner in both modes on the routed design: +11.5 ps (SS), +8.9 ps (TT), +1.0 ps (FF); +3.5 ps after global route | signoff-4 on final-8, grt-6 |
+| port-register clock arrival | within 45.2 ps of the mean | sign-off: port skew 26.3 ps, clock-pin slew 48.9 ps at TT (limit 60), both modes; the project's own check of the 341 stream port registers: within 26.3 ps (SS), 19.6 ps (TT), 16.9 ps (FF) | signoff-4, own-5 on final-8 |
+| global-route overflow | none before detailed routing | none, after 10 rounds, with the clock rule kept on the 8 trunk nets | grt-6 |
+| detailed-route violations | none | none, after 9 passes in 2 h 50 min at 12 threads | route-6 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
 | size | about 48,000 cells (estimate), at most 144,000 logic cells | 131,440 logic cells (144,008 with buffers) | sign-off size check, RTL c6cc346 |
-| SLVT share | at most 32% of cells | 14.41% of 166,905 cells after the ECO | own-4 SLVT check on final-6 |
+| SLVT share | at most 32% of cells | 13.92% of 165,986 cells after the ECO | own-5 SLVT check on final-8 |
 | starting utilization | 54% | 53.71% (53.93% with the RTL of c6cc346) | floorplan check, place-11 |
 | die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check, place-11 |
 | line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check, ci-9 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check, ci-9 |
-| stalled-to-full-load power | at most 18% | 8.5%: 7.814 mW stalled against 91.426 mW at full load, standard cells, extracted parasitics | own-4 power-ratio check on final-6 |
-| four-state reset | no control output unknown | passes on the RTL and on the final-6 netlist (both release orders) | own-4 reset check |
-| scan shift | every chain | passes on the final-6 netlist (9 chains) | own-4 scan check |
-| static IR drop | at most 3% per rail | 1.42% on VDD (9.9 mV), 1.13% on VSS (7.9 mV), fed over the 23 M9 pin shapes of each rail | signoff-3 ir check |
-| sign-off | SIGNOFF PASS | not signed off: the full run signoff-3 on final-6 (both modes, SS, TT and FF, recorded in `runs/signoff.csv`) passes 24 checks, drc, lvs, equiv and mutants among them; rtl, slack, clocks and electrical are open | signoff-3 |
+| stalled-to-full-load power | at most 18% | 8.9%: 8.183 mW stalled against 91.960 mW at full load, standard cells, extracted parasitics | own-5 power-ratio check on final-8 |
+| four-state reset | no control output unknown | passes on the RTL and on the final-8 netlist (both release orders) | own-5 reset check |
+| scan shift | every chain | passes on the final-8 netlist (9 chains, 19,127 registers) | own-5 scan check |
+| static IR drop | at most 3% per rail | 1.38% (9.6 mV) worst rail, fed over the 23 M9 pin shapes of each rail | signoff-4 ir check |
+| sign-off | SIGNOFF PASS | not signed off: the full run signoff-4 on final-8 (both modes, SS, TT and FF, recorded in `runs/signoff.csv`) passes 24 checks, drc, lvs, equiv, gatesim, ir, power and mutants among them; slack and electrical are open; clocks and rtl passed every item of their own and failed only on their stale pending rows, since removed | signoff-4 |
 
 
 ## What is closed and what is open
@@ -115,41 +109,45 @@ Closed:
   and the incremental route (grt-4), where grt-3 fell to -290.0 ps.
 - Clock-domain crossings: every crossing has an entry, and the check
   passes on the placed and the clock-tree netlists.
+- The third pass to GDS (`runs/route_6.rst`, `runs/route_7.rst`): every
+  clock gate at its registers' centre with buffered enables (1,287 copies,
+  721 enable buffers), the clock rule kept through global route, detailed
+  routing with no violation in 2 h 50 min (route-6), the flavour-swap ECO
+  (eco-9) and final views and GDS (final-8). On signoff-4 the `clocks`
+  check passed all 16 of its own items (clock-pin slew, port-register
+  arrival), the `rtl` check all 7 (2 of 58,770 compare points rest on
+  random runs), and hold is met at every corner in both modes; both checks
+  failed only on their stale pending rows, since removed. drc, lvs, equiv,
+  gatesim, ir, power and mutants passed.
 
 Open:
 
-- Sign-off fails on slack, electrical, clocks and rtl (signoff-3 on
-  final-6, `runs/route_5.rst`). Setup misses by 41.9 ps at SS on 31
-  endpoints (-0.37 ns), on the `direction` path from engine 7 to engine 3,
-  whose capturing register takes its clock 74 ps before the launching one.
-  Hold misses by 6.9 ps at FF on four chain inputs behind `scan_in[3]`. 89
-  pins break the 320 ps slew limit at SS, worst 407 ps on the input bank's
-  read-data select net. 388 clock pins break the 60 ps clock slew at TT,
-  all on 29 clock gates that the flow left where placement put them, and
-  two port registers lie 2.6 ps outside the arrival window. The rows of
-  `signoff/pending` give the figures and causes.
-- The ECO on the routed database repairs by flavour swaps only. A
-  buffered repair (eco-5) needs the detailed router's incremental session,
-  and on route-5 that session reported 2,299,437 violations 30% into its
-  first pass with the machine's memory full (eco-6); repair_timing's own
-  Vt swaps dropped the wires of the 2,202 nets around them (eco-7). Hold
-  and slew misses that need a buffer stay until the cause is found.
-- The third pass (`runs/route_6.rst`, branch `pass-7` merged) has no
-  routed result yet. Synthesis of its RTL gives 18,768.0 um2 of cells and
-  the frozen outline. Detailed placement ended at -62.2 ps and -9.79 ns
-  (place-11; place-10 -11.4 ps) and the tree at -93.0 ps and -10.71 ns
-  with hold +4.0 ps and 9,135 hold buffers (cts-7; cts-6 -38.4 ps), and
-  global route with no overflow and the clock rule kept at -70.1 ps and
-  -10.91 ns, hold +3.5 ps, `advance` +35.7 ps (grt-6; grt-5 -34.9 ps),
-  all on engine 3's `final_x` paths from engine 7's broadcast
-  `g_micro[15].direction_q`, whose wire across the strip an OA211x2 drives
-  with 114.7 ps of slew; why this netlist is slower there than the second
-  rebuild's was not found. The new clock-gate stage placed 1,287 copies of 517 gates
-  at their registers (x2 639, x4 665, x5 209, x8DC 291) with 721 enable
-  buffers. On copies of the second rebuild's databases the same clock
-  changes gave 41.1 ps of clock-pin slew at TT with placement parasitics,
-  no enable pin over the slew limit before repair, and a global route
-  with no overflow and the rule kept (cts-p7, grt-p7).
+- Sign-off is open on slack and electrical (signoff-4 on final-8,
+  `runs/route_7.rst`). Setup misses by 78.4 ps at SS in the `func` mode on 111
+  endpoints (-2.28 ns): engine 3's last micro-rotation direction into its
+  own final add, whose capturing register takes its clock 66.7 ps before
+  the launching one, and on whose path an OA211x2 drives 35.2 fF at
+  160.9 ps of slew; the `advance` group misses by 11.3 ps on
+  back-substitution's clock-gate enables. TT and FF setup are met. 52 pins
+  break the 320 ps slew limit at SS (27 at TT, 13 at FF), worst 403 ps on a
+  two-pin select net of an input bank. The rows of `signoff/pending` give
+  the figures and causes. The second rebuild (signoff-3 on final-6, RTL
+  c6cc346) had reached -41.9 ps at SS, with hold, clocks and rtl open.
+- The ECO on the routed database repairs by flavour swaps only, and on
+  eco-9 they stopped at -78.4 ps. A buffered repair (eco-5) needs the
+  detailed router's incremental session, which on route-5 reported
+  2,299,437 violations 30% into its first pass (eco-6), after track
+  assignment had laid out every net. In a probe on a copy of route-5's
+  filled database with 267 buffers (beco-1), clearing the guides of the
+  nets that keep their wires cut track assignment to 13,113 wires in 19 s,
+  and the first pass stood at 0 violations at 10% (22.7 GB at 4 threads)
+  when it was stopped to free memory for signoff-4. Whether it ends clean
+  is not known, and the probe's scripts are not in the repository.
+- The third pass's setup after the tree and at global route was worse than
+  the second rebuild's (grt-6 -70.1 ps against grt-5 -34.9 ps), always on
+  engine 3's `final_x` paths; why was not found.
+- The abstract LEF and the Liberty timing models of the block are not built
+  (`doc/integration.rst`).
 - The flow from synthesis to a signed-off GDS takes longer than one
   working session on a fresh machine: 12 minutes of synthesis, 6 of
   floorplan and scan, 58 of global placement, 34 of clock tree, 50 of
@@ -158,13 +156,6 @@ Open:
   Detailed routing is the stage to shorten. The platform's global-route
   adjustment of 0.25 left 146 overflow after 30 rounds on this floorplan
   (grt-adj-1), so the stage keeps 0.15 and 0.05.
-- The `rtl` check fails on the second rebuild (4,334 of 19,513 registers
-  differ), because synthesis removed 125 RTL flip-flops as constant or
-  equal to kept ones and merged `step_active[1]` into `ls_valid`. The RTL
-  of the third pass stores only the kept bits and drives `ls_valid` from
-  `step_active[1]`; on its own synthesis and renamed scan-swap database
-  the check passed (rtl-probe-5). That change after the freeze has the
-  check's report as its reason.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
   needs its own channel update. The slot budget of 2,025 cycles per PRB is
   met.
