@@ -13,9 +13,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The trees are built on the two root nets only, so every clock gate takes its clock at the depth of a free
 # register and drives its registers directly. Left to itself the builder hung a tree under each gate and
 # padded the free registers to match (runs cts-1 and cts-2: latency 212 to 715 ps).
+# Sinks are clustered in fives within 15 um and the clusters again in threes, which the builder does only
+# above 400 clusters. With clusters of ten within 40 um, each of the H-tree's 16 leaf nets fed about 13
+# cluster buffers over up to 146 um, and the clock-gate inputs spread over 61 ps at SS instead of 42 ps.
 clock_tree_synthesis -clk_nets {clk ring_clk} -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -no_insertion_delay \
-  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 5 -sink_clustering_max_diameter 15 -sink_clustering_levels 2 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 40 -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -46,12 +49,20 @@ foreach end [find_timing_paths -to $stream_outputs -path_delay max -group_path_c
     -endpoint_path_count 100 -unique_paths_to_endpoint] {
   add_port_register [get_property $end startpoint]
 }
+# The advance register of the LLR output takes the first buffer only, since its paths end at clock-gate
+# enables and the second buffer cost them 22 ps. It then arrives 39 ps before the mean at SS, inside the
+# 45 ps port window but with little margin.
+set advance_clock [get_pins u_output.advance*/CLK]
+if {[llength $advance_clock] != 1} {
+  error "[llength $advance_clock] clock pins match the advance register"
+}
 set index 0
 dict for {net pins} $port_pins {
-  foreach stage {a b} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [dict keys $pins] \
-      -buffer_name port_clock_${stage}_$index -net_name port_clock_${stage}_$index
-  }
+  set loads [dict keys $pins]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+    -buffer_name port_clock_a_$index -net_name port_clock_a_$index
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [lsearch -all -inline -exact -not $loads $advance_clock] \
+    -buffer_name port_clock_b_$index -net_name port_clock_b_$index
   incr index
 }
 puts "port registers: [llength [concat {*}[lmap {net pins} $port_pins {dict keys $pins}]]] on $index clock nets"

@@ -40,11 +40,31 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair against the routed wire lengths, then legalise and reroute what moved
-# A slew margin here (20%) stopped grt-7 in the router's incremental maze routing (GRT-0183, heap underflow
-# on a signal net), so slew is left to the buffered ECO on the extraction.
+# The router's incremental maze search stops with GRT-0183 (heap underflow) on a factor bank's write-data
+# net once repair changes it (grt-9, with and without a slew margin; grt-7 on another net), so nets on macro
+# pins keep their placement buffering through this repair. Slew is left to the buffered ECO.
+set macro_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_nets $net
+      break
+    }
+  }
+}
+foreach net $macro_nets {
+  $net setDoNotTouch 1
+}
+puts "[llength $macro_nets] nets on macro pins held through repair"
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
+foreach net $macro_nets {
+  $net setDoNotTouch 0
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -resistance_aware \

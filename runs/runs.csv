@@ -94,3 +94,11 @@ views-1,e89e9ba,make views on a copy of the current build's clock-tree database 
 views-2,e89e9ba,clean make views on the same stand-in with the committed scripts (27 min 10 s; 2.06 GB): LEF read-back and model check pass (10 ps; largest difference 5.2 ps at SS; 0.01 ps with the drivers left out) and each fails on its bad input; no port arc rests on an SRAM macro,,,,,,,,views.rst
 skew-1,e89e9ba,make skew on a copy of cts-8 (SS TT FF one session each; about 3 min and 1.9 GB a corner): global skew 104.5 ps at SS; worst-100 mean pair skew 43.3 ps; advance 86.0 ps mean; the no_clock copy fails,-45.1,,,,,,,route_8.rst
 cts-8t,e89e9ba,clock tree with a trunk of eight column taps along the strip on the clock-gate database of cts-8 (4 threads; 52 min; 3.5 GB): worse setup; gate-input clock slew 89.6 ps at TT; not taken into the flow,-62.6,-6.97,5.8 (8236 hold buffers),,,,,route_8.rst
+ci-10,e89e9ba,fresh-clone .ci/run with an empty HOME at b771158 in 10 min 29 s (peak 2.5 GB) beside global placement on the new machine,,,,,,,,route_9.rst
+place-13,e89e9ba,fifth build from an empty build folder on a new machine (flow b771158): synthesis 143390 cells in 5 min 27 s; timing-driven global placement 40 min 42 s (71 of 76 gdb samples in the rebuffering; last 13100 drivers of the first event 10 min); repair and legalization,-36.6,-4.47,-11.7,,,,28950,route_9.rst
+cts-9,e89e9ba,clock gates (517 gates; 1279 copies) and clock tree with the options of cts-8 and repair (26 min 50 s; 3.4 GB); advance -8.1 ps; direction -46.9 ps,-52.0,-5.80,7.1,,,,30345,route_9.rst
+grt-9,e89e9ba,global route of cts-9: no overflow and -72.2 ps before repair; repair_design stopped by GRT-0183 on net36076 (a factor-bank write-data net) after 10 min 32 s; the same error with a 20% slew margin and resistance-aware repair off; with no extra congestion rounds; with infinite capacity; dont_touch on the macro nets passed repair_design and stopped on ODB-0372 (VSS held too),-72.2,,-4.6,0,,,,route_9.rst
+cts-10t,e89e9ba,tree-only trials on the clock-gate database of cts-9 before repair (SS placement parasitics; 4 to 5 min and 3.3 GB each): clusters of 5 within 15 um with a second clustering level (e4) give global skew 89.8 ps against 104.2 and -195.8 ps against -217.1; the advance register on one alignment buffer (f) gains 23.4 ps on advance; wire unit; buffer distance and balance_levels do not help,-195.8,-58.46,-56.3,,,,,route_9.rst
+cts-10,e89e9ba,clock tree of trial f with repair (19 min 42 s; 3.4 GB; 8468 hold buffers); advance -2.8 ps; direction -47.4 ps; worst path in the demapper (pair skew 44.4 ps),-55.1,-4.62,5.5 (8468 hold buffers),,,165148,30377,route_9.rst
+skew-2,e89e9ba,make skew on cts-10 (SS TT FF; 77 to 81 s and 1.9 GB a corner): global skew 91.8 ps at SS; worst-100 mean pair skew 42.8 ps; advance 37.9 ps mean; direction 38.9 ps mean; clock-gate input slew 43.4 ps; the no_clock copy fails,-55.1,,,,,,,route_9.rst
+grt-10,e89e9ba,global route of cts-10 with the 2309 macro nets held through repair (23 min 33 s; 5.4 GB): no overflow; -81.5 ps before repair; 70 repair buffers; 26 hold buffers; advance +28.6 ps; direction -39.9 ps; worst path demapper g_llr[4] to g_llr[6],-68.5,-4.98,2.2 (26 hold buffers),0,,,30408,route_9.rst
