@@ -170,7 +170,7 @@ $(BUILD)/global_route.hash: $(BUILD)/4_1_cts.odb flow/global_route.tcl flow/libr
 $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.hash
 	$(call stage,$(ROUTE_THREADS),5_1_grt,flow/global_route.tcl)
 
-$(BUILD)/detail_route.hash: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/libraries.tcl
+$(BUILD)/detail_route.hash: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/gcells.tcl flow/libraries.tcl
 $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.hash | $(JEMALLOC)
 	@overflow=$$(grep -E "^Total +[0-9]+" $(BUILD)/logs/5_1_grt.log | tail -n 1 | awk '{print $$NF}'); \
 	if [ "$$overflow" != 0 ]; then echo "global route left an overflow of $${overflow:-unknown}: no detailed routing"; exit 1; fi
@@ -189,12 +189,12 @@ $(BUILD)/5_4_eco_buffered.odb: $(BUILD)/eco_buffer.hash
 	  $(call stage,$(STAGE_THREADS),5_4_fill_extract,flow/eco_extract.tcl)
 	$(call stage,$(STAGE_THREADS),5_4_eco_buffer,flow/eco_buffer.tcl)
 
-$(BUILD)/eco_reroute.hash: $(BUILD)/5_4_eco_buffered.odb flow/eco_reroute.tcl flow/libraries.tcl
+$(BUILD)/eco_reroute.hash: $(BUILD)/5_4_eco_buffered.odb flow/eco_reroute.tcl flow/gcells.tcl flow/libraries.tcl
 $(BUILD)/5_4_eco_rerouted.odb: $(BUILD)/eco_reroute.hash | $(JEMALLOC)
 	$(call stage,$(ECO_ROUTE_THREADS),5_4_eco_reroute,flow/eco_reroute.tcl)
 
 $(BUILD)/eco.hash: $(BUILD)/5_4_eco_rerouted.odb flow/eco_extract.tcl flow/net_names.tcl flow/eco.tcl flow/eco_route.tcl \
-  flow/libraries.tcl $(CONSTRAINTS)
+  flow/gcells.tcl flow/libraries.tcl $(CONSTRAINTS)
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco.hash | $(JEMALLOC)
 	ECO_DB=$(BUILD)/5_4_eco_rerouted.odb ECO_NAMED_DB=$(BUILD)/5_4_eco_named.odb ECO_SPEF=$(BUILD)/5_4_eco_extracted.spef \
 	  $(call stage,$(STAGE_THREADS),5_4_eco_extract,flow/eco_extract.tcl)

@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/gcells.tcl
 read_db build/flow/5_4_eco_buffered.odb
 set block [ord::get_db_block]
 set reports build/flow/reports
@@ -17,6 +18,7 @@ puts "eco-reroute: [open_nets $block] nets to route"
 
 # Only the open nets have guides, so the router's first passes route them around the wires in place.
 set_routing_layers -signal M2-M7 -clock M4-M7
+widen_gcells
 detailed_route -output_drc $reports/5_4_reroute_drc.rpt -droute_end_iter 30 -verbose 1
 
 set report [open $reports/5_4_reroute_drc.rpt]

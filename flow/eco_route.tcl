@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/gcells.tcl
 read_db build/flow/5_4_eco_repaired.odb
 set block [ord::get_db_block]
 set reports build/flow/reports
@@ -24,6 +25,7 @@ puts "eco: $left violations left by detailed route"
 
 if {$open > 0 || $left > 0} {
   set_routing_layers -signal M2-M7 -clock M4-M7
+  widen_gcells
   detailed_route -output_drc $reports/5_4_route_drc.rpt -droute_end_iter 64 -verbose 1
 
   place_fill

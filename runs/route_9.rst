@@ -202,3 +202,59 @@ and the tree stage gave them, and the buffered ECO on the extraction can
 still repair them. The same error stopped grt-7 on an ordinary engine net, so
 this guard does not cover every case.
 
+Detailed routing: memory held per parity class (route-8, route-9)
+-----------------------------------------------------------------
+
+The router groups its windows into four parity classes and runs each class as
+one batch (``FlexDR::optimizationFlow``, ``getBatchInfo`` returns 2 x 2), up
+to 1024 windows a batch (``BATCHSIZE`` in the router's configuration, which
+no command sets). Every window of the batch keeps its data until the batch
+ends (``FlexDRWorker::cleanup`` does not free its fixed objects), and each
+window is the 7 x 7 gcells of the pass plus a 2 um margin on every side
+(``MTSAFEDIST``, 2000 database units at 1000 per um). On the global router's
+0.57 um gcells the strip has 881 x 176 gcells and 819 windows per class.
+
+Trials on a copy of this build's placed database, globally routed without
+the tree, at 4 threads on jemalloc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gcells
+     - Windows per class
+     - Peak, first two classes
+     - Violations after the first class
+     - Time to 50% of pass 0
+   * - 0.57 um (as routed)
+     - 819
+     - 15.58 and 17.09 GB
+     - 12,385
+     - 13 min 1 s
+   * - 0.285 um
+     - 3,276 (4 batches)
+     - 13.38 and 15.00 GB
+     - 77,868
+     - 16 min 34 s
+   * - 1.14 um
+     - about 224
+     - 5.26 GB at 10% against 7.67 GB
+     - not reached
+     - stopped
+
+The thread count does not change the peak (7.47 GB at 2 threads against
+7.67 GB at 4, at 10% of the pass), since the memory is held by finished
+windows. Halving the gcells lowers the memory held per window only to 0.54
+of its native size, because the fixed margin dominates a 2 um window, and it
+multiplies the violations, so it was dropped. The memory held per class goes
+as the window count times the square of the window size plus the margin, so
+larger windows hold less in all.
+
+Route-8 ran ``make`` on grt-10 as committed (12 threads, 0.57 um gcells).
+Pin access took 3 min 11 s, pass 0 took 15 min 23 s with 52,547 violations
+and a peak of 46.6 GB, and each class rose at about 12 GB a minute and fell
+to 8 to 9 GB at its end. In pass 1 the memory watch of this run stopped the
+router at 47.4 GB, at 90% of the pass with 17,185 violations, to keep the
+kernel from choosing other processes. Route-9 runs on gcells of 1.14 um,
+set in ``flow/gcells.tcl`` before each detailed route, since the global
+router writes its own grid again in the ECO stages.
+
