@@ -43,13 +43,22 @@ decisions:
 
 Timestamps on the rebuffering table show the same tail as in place-12. The
 first 117,900 of 131,683 drivers were done at 15:32:36, the last 13,100 took
-until 15:42:48, and the whole second event took 3 min 20 s. In the tail the
+until 15:42:48, and the whole second event took 3 min 20 s. In the tail two
 samples show recursion tens of frames deep in ``ReduceToPiElmore`` and
-``BufferedNet::maxLoadWireLength``, which only very large nets produce. The
-largest signal net at this point is ``scan_en`` with 19,653 pins (the supply
-nets aside). Keeping it out of the timing-driven events with ``dont_touch``,
-and buffering it in the resize stage, is the next change to try. It was not
-made in this build, whose placement had already finished.
+``BufferedNet::maxLoadWireLength``, as a very large net would. The largest
+signal net at this point is ``scan_en`` with 19,653 pins (the supply nets
+aside).
+
+A trial (place-13s) on a copy of the stitched database, at 2 threads beside
+the detailed route, held the two signal nets of more than 1,000 pins
+(``scan_en`` after its port buffer, and ``_110680_``) with ``setDoNotTouch``
+through global placement. Its rebuffering reached 117,900 drivers at
+19:41:50 and the last 13,100 took until 19:52:21, 10 min 31 s as in
+place-13, with the same functions on the sampled stacks, so those two nets do
+not make the tail. The stage took 42 min 25 s. The
+drivers that do were not identified: the tool has no symbols for the
+arguments, and the rebuffering prints no net names. The trial's script was
+not taken into the flow.
 
 Clock tree: structure trials on the tree alone (cts-10t)
 --------------------------------------------------------
@@ -258,3 +267,29 @@ kernel from choosing other processes. Route-9 runs on gcells of 1.14 um,
 set in ``flow/gcells.tcl`` before each detailed route, since the global
 router writes its own grid again in the ECO stages.
 
+Route-9 on gcells of 1.14 um (224 windows or fewer per class):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Wall time
+     - Violations after it
+     - Peak memory
+   * - pin access and track assignment
+     - 3 min 11 s and 47 s
+     -
+     - 4.7 GB
+   * - 0
+     - 32 min 25 s
+     - 70,223
+     - 25.7 GB
+   * - 1
+     - 20 min 35 s
+     - 9,942
+     - 26.4 GB
+
+The first pass takes twice as long as on the finer grid and leaves a third
+more violations, but the second pass leaves fewer than route-8 had at 90% of
+its second pass (17,185). The later passes were still running when this
+record was written; ``make gds`` follows the route in the same build folder.

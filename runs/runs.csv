@@ -102,3 +102,7 @@ cts-10t,e89e9ba,tree-only trials on the clock-gate database of cts-9 before repa
 cts-10,e89e9ba,clock tree of trial f with repair (19 min 42 s; 3.4 GB; 8468 hold buffers); advance -2.8 ps; direction -47.4 ps; worst path in the demapper (pair skew 44.4 ps),-55.1,-4.62,5.5 (8468 hold buffers),,,165148,30377,route_9.rst
 skew-2,e89e9ba,make skew on cts-10 (SS TT FF; 77 to 81 s and 1.9 GB a corner): global skew 91.8 ps at SS; worst-100 mean pair skew 42.8 ps; advance 37.9 ps mean; direction 38.9 ps mean; clock-gate input slew 43.4 ps; the no_clock copy fails,-55.1,,,,,,,route_9.rst
 grt-10,e89e9ba,global route of cts-10 with the 2309 macro nets held through repair (23 min 33 s; 5.4 GB): no overflow; -81.5 ps before repair; 70 repair buffers; 26 hold buffers; advance +28.6 ps; direction -39.9 ps; worst path demapper g_llr[4] to g_llr[6],-68.5,-4.98,2.2 (26 hold buffers),0,,,30408,route_9.rst
+place-13s,e89e9ba,trial on a copy of the stitched database at 2 threads: the two signal nets of more than 1000 pins (scan_en after its port buffer and _110680_) held with setDoNotTouch through global placement; 42 min 25 s; the last 13100 drivers of the first event still took 10 min 31 s; not taken into the flow,,,,,,,,route_9.rst
+route-8,e89e9ba,detailed route of grt-10 on the global router's 0.57 um gcells (12 threads; jemalloc): pin access 3 min 11 s; pass 0 15 min 23 s with 52547 violations and a peak of 46.6 GB (each parity class rises about 12 GB a minute); stopped by the run's memory watch at 47.4 GB at 90% of pass 1 (17185 violations),,,,,52547,,,route_9.rst
+route-9,e89e9ba,detailed route of grt-10 on gcells of 1.14 um (flow/gcells.tcl; 12 threads): pass 0 32 min 25 s with 70223 violations and a peak of 25.7 GB; pass 1 20 min 35 s with 9942 violations and 26.4 GB; later passes still running at the record,,,,,9942,,,route_9.rst
+drt-grid-1,e89e9ba,detailed-route memory trials on a copy of place-13 globally routed without the tree (4 threads; jemalloc; stopped at 50% of pass 0): 0.57 um gcells 819 windows a class; peaks 15.58 and 17.09 GB; 12385 violations after one class; 0.285 um gcells peaks 13.38 and 15.00 GB with 77868 violations; 1.14 um gcells 5.26 GB at 10% against 7.67; 2 and 4 threads give the same memory,,,,,,,,route_9.rst

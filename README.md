@@ -45,6 +45,17 @@ swap file, was stopped by the kernel for lack of memory in its second
 pass, so the routed figures below are still those of final-8 and
 signoff-4, whose databases are lost.
 
+The machine was replaced again, and the fifth build (`runs/route_9.rst`,
+flow of c57c866) ran from an empty build folder: place-13, a clock tree with
+smaller sink clusters and a second clustering level (cts-10, global skew
+91.8 ps against 104.5 ps on cts-8), and a global route that holds the nets on
+macro pins through its repair (grt-10, no overflow, -68.5 ps). Detailed
+routing now runs on gcells twice the global router's size, which kept its
+memory below 27 GB in its first two passes, where route-8 on the router's
+own grid reached 47 GB.
+Route-9 was still running when these figures were written, so no routed
+database of the fifth build is described here.
+
 ## Targets and measured results
 
 Timing figures are from the runs named in the last column, at the slow
@@ -55,15 +66,15 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -30.4 ps worst, -3.12 ns total (third pass, place-11: -62.2 ps) | place-12 |
-| core clock, setup after the clock tree | slack >= 0 | -45.1 ps worst, -4.29 ns total, placement parasitics (third pass, cts-7: -93.0 ps) | cts-8 |
-| core clock, setup after global route | slack >= 0 | -54.2 ps worst, -6.30 ns total after repair and the incremental route, `advance` +68.6 ps, `direction` -50.7 ps (third pass, grt-6: -70.1 ps) | grt-8 |
+| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -36.6 ps worst, -4.47 ns total (fourth build, place-12: -30.4 ps) | place-13 |
+| core clock, setup after the clock tree | slack >= 0 | -55.1 ps worst, -4.62 ns total, placement parasitics; the tree of cts-8 on the same placement gave -52.0 ps and -5.80 ns (cts-9) | cts-10 |
+| core clock, setup after global route | slack >= 0 | -68.5 ps worst (demapper, pair skew 44.4 ps), -4.98 ns total after repair and the incremental route, `advance` +28.6 ps, `direction` -39.9 ps (fourth build, grt-8: -54.2 ps, -6.30 ns) | grt-10 |
 | core clock, setup on the routed design | slack >= 0 | -78.4 ps (SS), 111 of 41,238 endpoints and -2.28 ns after the flavour-swap ECO (-170.4 ps before it); TT and FF met (second rebuild, signoff-3: -41.9 ps) | signoff-4 on final-8 |
 | `advance` path group | slack >= 0, no exception | on the routed design after the ECO -11.3 ps (SS), +159.4 ps (TT), +252.0 ps (FF); +35.7 ps at SS after global route | own-5 group-slack check on final-8, grt-6 |
 | `direction` path group | slack >= 0, no exception | on the routed design after the ECO -78.4 ps (SS), +167.0 ps (TT), +298.8 ps (FF); -65.0 ps at SS after global route | own-5 group-slack check on final-8, grt-6 |
 | hold | 8 ps uncertainty, at SS and FF | met at every corner in both modes on the routed design: +11.5 ps (SS), +8.9 ps (TT), +1.0 ps (FF); +3.5 ps after global route | signoff-4 on final-8, grt-6 |
 | port-register clock arrival | within 45.2 ps of the mean | sign-off: port skew 26.3 ps, clock-pin slew 48.9 ps at TT (limit 60), both modes; the project's own check of the 341 stream port registers: within 26.3 ps (SS), 19.6 ps (TT), 16.9 ps (FF) | signoff-4, own-5 on final-8 |
-| global-route overflow | none before detailed routing | none, after 10 rounds, with the clock rule kept on the 8 trunk nets | grt-8 |
+| global-route overflow | none before detailed routing | none | grt-10 |
 | detailed-route violations | none | none, after 9 passes in 2 h 50 min at 12 threads | route-6 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
@@ -166,22 +177,28 @@ Open:
   `final_x`, so the cause is placement: the floorplan's horizontal engine
   lanes with stage `i` at one x are not enforced, and engine 3's last
   stages lie far from the other engines' (see the picture above).
+  In the fifth build the worst path after global route lies in the
+  demapper instead (grt-10, -68.5 ps, 44.4 ps of it pair skew), and engine
+  3's direction path is at -39.9 ps. Regions for the engine lanes were not
+  tried: placement spreads the engines over about 315 um of the strip
+  (x = 140 to 455 um in final-8), where the floorplan gives the rotation
+  array 185 um, so the lanes need a new floorplan first.
 - The hand-off views (abstract LEF, standalone SDC and the Liberty timing
   models) are built by `make views` but not yet from a routed database
   (`doc/integration.rst`).
-- The flow from synthesis to a signed-off GDS takes longer than one
-  working session on a fresh machine. The fourth build measured 11 minutes
-  of synthesis, 1 of floorplan, grid and scan swap, 3 of chain stitching,
-  63 of global placement, 9 of repair and legalization, 39 of clock tree
-  and 64 of global route (`runs/route_8.rst`); the third pass took 2 h 50
-  min of detailed routing, then about 25 minutes of ECO, 20 of final views
-  and GDS and a sign-off run of 80 minutes. 47 of global placement's 63
-  minutes are the first timing-driven event's rebuffering of every driver
-  on one thread; placing without those events was 166 ps worse after
-  repair (place-12b), and which drivers make its slow tail is not known.
-  Detailed routing is the other stage to shorten. The platform's global-route
-  adjustment of 0.25 left 146 overflow after 30 rounds on this floorplan
-  (grt-adj-1), so the stage keeps 0.15 and 0.05.
+- The flow from synthesis to a signed-off GDS has not yet run in one
+  session. On the fifth build's machine synthesis took 5 min 27 s, chain
+  stitching 49 s, global placement 40 min 42 s, repair and legalization
+  6 min, the clock tree 19 min 42 s and global route 23 min 33 s
+  (`runs/route_9.rst`). Sampling global placement with `gdb` put 71 of 76
+  samples in the timing-driven rebuffering, most of them in bookkeeping that
+  walks every pin of the changed nets, and the last 13,100 of 131,683
+  drivers take 10 of its minutes. A trial that held the nets of more than 1,000 pins
+  (`scan_en` after its port buffer and one other) through global placement
+  spent the same 10 minutes in the tail (place-13s), so those nets do
+  not cause it, and which drivers do is not known. Detailed routing on
+  gcells of 1.14 um (route-9) took 32 min 25 s for its first pass and
+  20 min 35 s for its second.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
   needs its own channel update. The slot budget of 2,025 cycles per PRB is
   met.
@@ -198,20 +215,18 @@ Open:
   `runs/mutants.rst` gives both arguments case by case.
 - The design holds 2.7 times the estimated 48,000 cells, and the logic-cell
   count is 91% of the size bar.
-- The CI run took 28 min 30 s (ci-9 at 96912fa, with the function checks
-  beside synthesis and placement) on a fresh clone beside the place-9 run,
-  over the aim of 20. Synthesis alone takes 12 minutes of it, and the
-  floorplan, grid, scan and global placement steps that follow it about
-  10 more.
-- Detailed routing at 12 threads peaked at 47.7 to 47.8 GB on the 47 GB
-  build machine, which had a 24 GB swap file made by hand (not part of
-  the repository). Its memory grew with the share of the first pass done,
-  the same at 4 and 8 threads, so the routing stages now run on jemalloc
-  (`libjemalloc2`). On route-7 memory fell back after each batch of
-  routing windows but still climbed to 42 to 47 GB within one, and the
-  kernel stopped the route in its second pass. The cause of the batch's
-  size is not found, and the route does not fit this machine without a
-  swap file.
+- The CI run took 10 min 29 s on a fresh clone of b771158 with an empty
+  `HOME` (ci-10), on the fifth build's machine and beside global placement.
+  The previous machine took 28 min 30 s (ci-9).
+- Detailed routing holds every window of one parity class, with a 2 um
+  margin around each, until the class ends, and no command sets the batch.
+  On the global router's 0.57 um gcells a class of route-8 reached 46.6 GB
+  in the first pass, and the run was stopped at 47.4 GB in the second. On
+  gcells of 1.14 um (`flow/gcells.tcl`) route-9 peaked at 25.7 GB in its
+  first pass (70,223 violations, against 52,547 on the finer grid) and
+  26.4 GB in its second (9,942 left). Whether it ends clean, and how long
+  it takes, was not known when this was written. The thread count does not
+  change the peak.
 
 ## Using the repository
 
