@@ -288,8 +288,21 @@ Route-9 on gcells of 1.14 um (224 windows or fewer per class):
      - 20 min 35 s
      - 9,942
      - 26.4 GB
+   * - 2
+     - 18 min 53 s
+     - 8,880
+     -
+   * - 3 to 5
+     - about 6 min
+     - 250, 13, 0
+     -
 
 The first pass takes twice as long as on the finer grid and leaves a third
 more violations, but the second pass leaves fewer than route-8 had at 90% of
-its second pass (17,185). The later passes were still running when this
-record was written; ``make gds`` follows the route in the same build folder.
+its second pass (17,185). The route ended clean after six passes, with
+1,483,599 um of wire, 1,918,929 vias and no antenna violation. Detailed
+routing took 1 h 18 min 43 s and the stage 1 h 23 min 30 s, with a peak of
+27.0 GB, so it now fits the machine without a swap file. Fill and the
+extraction for the buffered ECO followed (17 s and 1 min 36 s); the ECO was
+still running when this record was written. No timing of the routed
+database is given here.

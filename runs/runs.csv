@@ -104,5 +104,5 @@ skew-2,e89e9ba,make skew on cts-10 (SS TT FF; 77 to 81 s and 1.9 GB a corner): g
 grt-10,e89e9ba,global route of cts-10 with the 2309 macro nets held through repair (23 min 33 s; 5.4 GB): no overflow; -81.5 ps before repair; 70 repair buffers; 26 hold buffers; advance +28.6 ps; direction -39.9 ps; worst path demapper g_llr[4] to g_llr[6],-68.5,-4.98,2.2 (26 hold buffers),0,,,30408,route_9.rst
 place-13s,e89e9ba,trial on a copy of the stitched database at 2 threads: the two signal nets of more than 1000 pins (scan_en after its port buffer and _110680_) held with setDoNotTouch through global placement; 42 min 25 s; the last 13100 drivers of the first event still took 10 min 31 s; not taken into the flow,,,,,,,,route_9.rst
 route-8,e89e9ba,detailed route of grt-10 on the global router's 0.57 um gcells (12 threads; jemalloc): pin access 3 min 11 s; pass 0 15 min 23 s with 52547 violations and a peak of 46.6 GB (each parity class rises about 12 GB a minute); stopped by the run's memory watch at 47.4 GB at 90% of pass 1 (17185 violations),,,,,52547,,,route_9.rst
-route-9,e89e9ba,detailed route of grt-10 on gcells of 1.14 um (flow/gcells.tcl; 12 threads): pass 0 32 min 25 s with 70223 violations and a peak of 25.7 GB; pass 1 20 min 35 s with 9942 violations and 26.4 GB; later passes still running at the record,,,,,9942,,,route_9.rst
+route-9,e89e9ba,detailed route of grt-10 on gcells of 1.14 um (flow/gcells.tcl; 12 threads; stage 1 h 23 min 30 s; peak 27.0 GB): pass 0 32 min 25 s with 70223 violations; pass 1 9942; pass 2 8880; then 250; 13 and 0 after the sixth pass; no antenna violation,,,,,0,,,route_9.rst
 drt-grid-1,e89e9ba,detailed-route memory trials on a copy of place-13 globally routed without the tree (4 threads; jemalloc; stopped at 50% of pass 0): 0.57 um gcells 819 windows a class; peaks 15.58 and 17.09 GB; 12385 violations after one class; 0.285 um gcells peaks 13.38 and 15.00 GB with 77868 violations; 1.14 um gcells 5.26 GB at 10% against 7.67; 2 and 4 threads give the same memory,,,,,,,,route_9.rst

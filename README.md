@@ -50,11 +50,12 @@ flow of c57c866) ran from an empty build folder: place-13, a clock tree with
 smaller sink clusters and a second clustering level (cts-10, global skew
 91.8 ps against 104.5 ps on cts-8), and a global route that holds the nets on
 macro pins through its repair (grt-10, no overflow, -68.5 ps). Detailed
-routing now runs on gcells twice the global router's size, which kept its
-memory below 27 GB in its first two passes, where route-8 on the router's
-own grid reached 47 GB.
-Route-9 was still running when these figures were written, so no routed
-database of the fifth build is described here.
+routing now runs on gcells twice the global router's size: route-9 ended
+with no violation and no antenna after six passes in 1 h 24 min at a peak
+of 27.0 GB, where route-8 on the router's own grid reached 47 GB and was
+stopped. The buffered ECO on it was still running when these figures were
+written, so no timing of a routed database of the fifth build is given
+here.
 
 ## Targets and measured results
 
@@ -75,7 +76,7 @@ CI run ci-9 (commit 96912fa). `runs/runs.csv` lists every run.
 | hold | 8 ps uncertainty, at SS and FF | met at every corner in both modes on the routed design: +11.5 ps (SS), +8.9 ps (TT), +1.0 ps (FF); +3.5 ps after global route | signoff-4 on final-8, grt-6 |
 | port-register clock arrival | within 45.2 ps of the mean | sign-off: port skew 26.3 ps, clock-pin slew 48.9 ps at TT (limit 60), both modes; the project's own check of the 341 stream port registers: within 26.3 ps (SS), 19.6 ps (TT), 16.9 ps (FF) | signoff-4, own-5 on final-8 |
 | global-route overflow | none before detailed routing | none | grt-10 |
-| detailed-route violations | none | none, after 9 passes in 2 h 50 min at 12 threads | route-6 |
+| detailed-route violations | none | none, after 6 passes in 1 h 24 min at 12 threads, peak 27.0 GB | route-9 |
 | sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
 | size | planned 143,000 cells at eight CORDIC engines (the requirements' 48,000 is an estimate), synthesized cells at most 1.5 times the plan (214,500) | 143,384 synthesized cells | signoff-4 size check, RTL e89e9ba |
@@ -197,8 +198,7 @@ Open:
   (`scan_en` after its port buffer and one other) through global placement
   spent the same 10 minutes in the tail (place-13s), so those nets do
   not cause it, and which drivers do is not known. Detailed routing on
-  gcells of 1.14 um (route-9) took 32 min 25 s for its first pass and
-  20 min 35 s for its second.
+  gcells of 1.14 um (route-9) took 1 h 24 min to no violation.
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
   needs its own channel update. The slot budget of 2,025 cycles per PRB is
   met.
@@ -222,10 +222,10 @@ Open:
   margin around each, until the class ends, and no command sets the batch.
   On the global router's 0.57 um gcells a class of route-8 reached 46.6 GB
   in the first pass, and the run was stopped at 47.4 GB in the second. On
-  gcells of 1.14 um (`flow/gcells.tcl`) route-9 peaked at 25.7 GB in its
-  first pass (70,223 violations, against 52,547 on the finer grid) and
-  26.4 GB in its second (9,942 left). Whether it ends clean, and how long
-  it takes, was not known when this was written. The thread count does not
+  gcells of 1.14 um (`flow/gcells.tcl`) route-9 peaked at 27.0 GB and
+  ended clean after six passes (70,223 violations after the first, against
+  52,547 on the finer grid). The ECO stages' detailed routes use the same
+  gcells and have not yet run to their end. The thread count does not
   change the peak.
 
 ## Using the repository
