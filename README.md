@@ -28,14 +28,16 @@ checks passed every item of their own; the run's verdict also failed
 those two checks because their pending rows from signoff-3 no longer
 matched a failure, and the rows were then removed.
 
-![units of the routed final-8 database: input banks stacked at both ends, factor banks on the north edge, the engines spread over the middle, pins by edge](runs/mud_units_final8_small.png)
+![units of the routed route-9 database: input banks stacked at both ends, factor banks on the north edge, the engines spread over the middle, pins by edge](runs/mud_units_route9_small.png)
 
-The picture is final-8 of the third pass (RTL of commit e89e9ba, flow of
-0b0e3b5), drawn by `flow/unit_image.py` (`make image-units`) with each unit
-in its own colour, the macros and the signal pins by edge. It shows that
-placement does not keep the floorplan's engine lanes: the engines lie in
-patches across the middle of the strip, and the schedule and store fill the
-west end. `runs/mud_units_final8.png` is the full-size copy.
+The picture is the detailed route of the fifth build (route-9, RTL of
+commit e89e9ba, flow of c57c866, before fill and the ECO), drawn by
+`flow/unit_image.py` with each unit in its own colour, the macros and the
+signal pins by edge (`make image-units` draws the final database the same
+way). It shows that placement does not keep the floorplan's engine lanes:
+the engines lie in patches across the middle of the strip, and the schedule
+and store fill the west end. `runs/mud_units_route9.png` is the full-size
+copy, and `runs/mud_units_final8.png` the third pass's.
 
 The machine that held the third pass's build folder was replaced, so the
 flow was run again from an empty build folder (the fourth build,
