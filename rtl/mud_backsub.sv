@@ -138,14 +138,16 @@ module mud_backsub
   logic [7:0]         rb_code [2];
   logic signed [17:0] rb_real [2][16];
 
-  // observation staging buffer
-  logic [1:0]         zs_state;
-  logic               zs_rb;
-  logic               zs_parity;
-  logic               zs_first;
-  logic               zs_last;
-  logic               zs_subcarrier_last;
-  logic signed [17:0] zs_real [8];
+  // observation staging, two entries
+  logic [1:0]         zs_state [2];
+  logic               zs_rb [2];
+  logic               zs_parity [2];
+  logic               zs_first [2];
+  logic               zs_last [2];
+  logic               zs_subcarrier_last [2];
+  logic signed [17:0] zs_real [2][8];
+  logic               zs_write;
+  logic               zs_read;
 
   // observation buffers, double buffered by resource element
   logic [1:0]         zb_state [2];
@@ -282,7 +284,7 @@ module mud_backsub
   assign z_symbols = table_symbols[z_parity];
   assign z_next_word = z_busy ? z_word : first_z_word(z_symbol);
   assign z_want = z_busy
-                | ((zs_state == FREE)
+                | ((zs_state[zs_write] == FREE)
                  & (rb_state[z_rb] != FREE)
                  & (rb_subcarrier[z_rb] == z_subcarrier)
                  & (rb_parity[z_rb] == z_parity));
@@ -293,9 +295,10 @@ module mud_backsub
   logic load_r;
   logic z_copy;
 
-  // Observations are read one RE ahead into the staging buffer, so reads held by factor-bank writes
-  // cost no step. Staging is copied into the step buffer that frees next, which keeps the step selects two-way.
-  assign z_copy = (zs_state == FULL) & (zb_state[z_buffer] == FREE);
+  // Observations are read up to two REs ahead into the staging entries, and the reads of the second
+  // follow those of the first without waiting for its data. A write burst of the array then costs no
+  // step. Staging is copied into the step buffer that frees next, which keeps the step selects two-way.
+  assign z_copy = (zs_state[zs_read] == FULL) & (zb_state[z_buffer] == FREE);
 
   // R words may issue only every other cycle, so observation words fill the gaps
   assign load_r = request_load & r_want;
@@ -566,7 +569,10 @@ module mud_backsub
         zb_state[i] <= FREE;
         lane_valid[i] <= 1'b0;
       end
-      zs_state <= FREE;
+      for (int e = 0; e < 2; e++)
+        zs_state[e] <= FREE;
+      zs_write <= 1'b0;
+      zs_read <= 1'b0;
       hold_valid <= 1'b0;
     end else begin
 
@@ -599,6 +605,7 @@ module mud_backsub
         request_valid <= 1'b1;
         request_z <= 1'b1;
         request_bank <= table_bank[z_parity];
+        request_buffer <= zs_write;
         request_subcarrier <= z_subcarrier;
         request_word <= z_next_word;
         request_symbol <= z_symbol;
@@ -606,7 +613,7 @@ module mud_backsub
         request_slot_last <= z_group_end & z_prb_symbol_last & rb_r_issued[z_rb];
 
         if (!z_busy) begin
-          zs_state <= FILLING;
+          zs_state[zs_write] <= FILLING;
         end
 
         if (z_group_end && z_prb_symbol_last) begin
@@ -615,6 +622,7 @@ module mud_backsub
 
         if (z_group_end) begin
           z_busy <= 1'b0;
+          zs_write <= ~zs_write;
           if (z_prb_symbol_last) begin
             z_symbol <= '0;
             z_rb <= ~z_rb;
@@ -690,11 +698,12 @@ module mud_backsub
 
       // buffer states
       if (arrive_z && flight_end[1]) begin
-        zs_state <= FULL;
+        zs_state[flight_buffer[1]] <= FULL;
       end
 
       if (z_copy) begin
-        zs_state <= FREE;
+        zs_state[zs_read] <= FREE;
+        zs_read <= ~zs_read;
         zb_state[z_buffer] <= FULL;
         z_buffer <= ~z_buffer;
       end
@@ -773,41 +782,55 @@ module mud_backsub
 
   // observation staging
   logic zs_start;
-  logic zs_tag_clk;
 
   assign zs_start = load_z & ~z_busy;
 
-  mud_clock_gate u_gate_zs (
-    .clk         (clk),
-    .enable      (advance & zs_start),
-    .test_enable (scan_en),
-    .gated_clk   (zs_tag_clk)
-  );
+  for (genvar entry = 0; entry < 2; entry++) begin : g_zs
+    logic tag_clk;
+    logic rb;
+    logic parity;
+    logic first;
+    logic last;
+    logic subcarrier_last;
 
-  always_ff @(posedge zs_tag_clk) begin
-    zs_rb <= z_rb;
-    zs_parity <= z_parity;
-    zs_first <= (z_subcarrier == 4'd0) & (z_symbol == 2'd0);
-    zs_last <= (z_subcarrier == 4'd11) & z_prb_symbol_last;
-    zs_subcarrier_last <= z_prb_symbol_last;
-  end
-
-  for (genvar slot_index = 0; slot_index < 8; slot_index++) begin : g_zs_real
-    logic               real_clk;
-    logic signed [17:0] value;
-
-    mud_clock_gate u_gate_real (
+    mud_clock_gate u_gate_zs (
       .clk         (clk),
-      .enable      (advance & arrive_z & arrive_z_hit[slot_index]),
+      .enable      (advance & zs_start & (zs_write == entry[0])),
       .test_enable (scan_en),
-      .gated_clk   (real_clk)
+      .gated_clk   (tag_clk)
     );
 
-    always_ff @(posedge real_clk) begin
-      value <= arrive_z_value[slot_index];
+    always_ff @(posedge tag_clk) begin
+      rb <= z_rb;
+      parity <= z_parity;
+      first <= (z_subcarrier == 4'd0) & (z_symbol == 2'd0);
+      last <= (z_subcarrier == 4'd11) & z_prb_symbol_last;
+      subcarrier_last <= z_prb_symbol_last;
     end
 
-    assign zs_real[slot_index] = value;
+    assign zs_rb[entry] = rb;
+    assign zs_parity[entry] = parity;
+    assign zs_first[entry] = first;
+    assign zs_last[entry] = last;
+    assign zs_subcarrier_last[entry] = subcarrier_last;
+
+    for (genvar slot_index = 0; slot_index < 8; slot_index++) begin : g_real
+      logic               real_clk;
+      logic signed [17:0] value;
+
+      mud_clock_gate u_gate_real (
+        .clk         (clk),
+        .enable      (advance & arrive_z & arrive_z_hit[slot_index] & (flight_buffer[1] == entry[0])),
+        .test_enable (scan_en),
+        .gated_clk   (real_clk)
+      );
+
+      always_ff @(posedge real_clk) begin
+        value <= arrive_z_value[slot_index];
+      end
+
+      assign zs_real[entry][slot_index] = value;
+    end
   end
 
   // observation buffers
@@ -828,12 +851,12 @@ module mud_backsub
     );
 
     always_ff @(posedge tag_clk) begin
-      rb <= zs_rb;
-      parity <= zs_parity;
-      first <= zs_first;
-      last <= zs_last;
-      subcarrier_last <= zs_subcarrier_last;
-      value <= zs_real;
+      rb <= zs_rb[zs_read];
+      parity <= zs_parity[zs_read];
+      first <= zs_first[zs_read];
+      last <= zs_last[zs_read];
+      subcarrier_last <= zs_subcarrier_last[zs_read];
+      value <= zs_real[zs_read];
     end
 
     assign zb_real[buffer] = value;

@@ -134,14 +134,15 @@ module mud_config
   end
 
   // snapshot, core side
-  // the acknowledge synchroniser is kept out of the core reset so that a request
-  // after a reset in mid-handshake still waits for the old acknowledge to fall
-  // it is cleared while the ring reset pin is low, because the ring registers take
-  // their reset only two or three ring cycles after the pin, and until then the
-  // acknowledge can be anything
+  // The acknowledge synchroniser is kept out of the core reset, and so is the request: a request that
+  // the ring domain may already have seen stays up through a core reset until its acknowledge arrives,
+  // and that answer is discarded. The first snapshot after the reset then answers a request raised
+  // after it. Both are cleared while the ring reset pin is low, because the ring registers take their
+  // reset only two or three ring cycles after the pin, and until then the acknowledge can be anything.
   logic ack_core;
   logic capture;
   logic ready_q;
+  logic stale_q;
 
   mud_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_ack_sync (
     .clk      (clk),
@@ -150,21 +151,33 @@ module mud_config
     .sync_out (ack_core)
   );
 
-  assign capture = core_request_q & ack_core;
+  assign capture = core_request_q & ack_core & ~stale_q;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (ring_reset_core) begin
       core_request_q <= 1'b0;
-      ready_q <= 1'b0;
-      cfg_layers <= DEFAULT_LAYERS;
-      cfg_modulation <= DEFAULT_MODULATION;
-      cfg_llr_scale <= DEFAULT_LLR_SCALE;
+      stale_q <= 1'b0;
+    end else if (core_reset) begin
+      core_request_q <= core_request_q & ~ack_core;
+      stale_q <= core_request_q & ~ack_core;
     end else begin
       if (core_request_q)
         core_request_q <= ~ack_core;
       else
         core_request_q <= cfg_request & ~ready_q & ~ack_core;
 
+      if (ack_core)
+        stale_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ready_q <= 1'b0;
+      cfg_layers <= DEFAULT_LAYERS;
+      cfg_modulation <= DEFAULT_MODULATION;
+      cfg_llr_scale <= DEFAULT_LLR_SCALE;
+    end else begin
       if (capture)
         ready_q <= 1'b1;
       else if (!cfg_request)
