@@ -316,8 +316,11 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 active low and asynchronous at the pins, and each is synchronized inside the
-block by two flip-flops of its own clock. The flip-flops reset synchronously,
-so the clock must run while a reset is low.
+block by two flip-flops of its own clock, on assertion as well as on release.
+A reset therefore acts at the edges from the third after the pin falls through
+the second after it rises, so the stream and ring ports can still transfer at
+the first edges after the pin falls. The flip-flops reset synchronously, so the
+clock must run while a reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +342,8 @@ so the clock must run while a reset is low.
        after ``ring_rst_n`` rises.
 
 The four edges are two for the synchronizer, one for the synchronous reset
-and one for a late capture.
+and one for a late capture. For ``ring_rst_n`` this clears the snapshot
+acknowledge in the ring domain before the core's copy of the pin ends.
 
 At power-up both resets must be low while both clocks run, because the
 synchronizers themselves start unknown. The two resets can be released in

@@ -104,7 +104,7 @@ Ports
      - in
      - ``clk``
      - south
-     - LLR ready, registered on entry
+     - LLR ready
    * - ``ring_in_valid``
      - 1
      - in
@@ -327,8 +327,10 @@ count, so both instances of the block are identical.
      - ``[7:0]``
      - Write data, or the read value on the way back
 
-A node stores a whole frame before it forwards it, and it forwards frames in
-the order they arrived.
+A node holds the frame being sent on ``ring_out`` and one complete frame behind
+it, and it forwards frames in the order they arrived. Byte 0 of a frame is
+presented at the ``ring_clk`` edge that takes its byte 2, or, if the frame
+ahead is still being sent then, at the edge that takes that frame's last byte.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +352,8 @@ the order they arrived.
      - Discarded
 
 A frame that returns to the ring controller with its acknowledge clear reached
-no target. ``ring_in_ready`` is low while a complete frame waits to leave.
+no target. ``ring_in_ready`` is low from the edge that takes byte 2 of a frame
+that must wait until the edge that presents it.
 ``ring_out_valid``, ``ring_out_first`` and ``ring_out_data`` hold until
 ``ring_out_ready`` takes the byte.
 
@@ -372,8 +375,8 @@ Registers
      - ``[2:0]``
      - RW
      - 4
-     - Layer count ``L``, 1 to 4. A write of 0 or above 4 is acknowledged and
-       ignored.
+     - Layer count ``L``, 1 to 4. A write whose data byte is 0 or above 4 is
+       acknowledged and ignored.
    * - 0x01
      - ``MODULATION``
      - ``[7:0]``
@@ -411,7 +414,11 @@ both the shadows and the published set.
 ``STATUS`` is a copy that the ring domain refreshes in every ring cycle through
 synchronizers, so a read never waits for the core. It follows the core with a
 delay of up to three ring cycles. Its reset value holds until the first
-refresh after a ring reset.
+refresh after a ring reset. Bit 0 is certain to show a core reset when
+``rst_n`` stays low for at least two ``ring_clk`` cycles, and a shorter core
+reset can pass without it. The two bits pass separate synchronizers, so while
+both change a read can show either bit old or new (0x03 or 0x00 when a core
+reset follows a drop).
 
 Configuration snapshot
 ======================
@@ -486,16 +493,22 @@ edge after ``ring_rst_n`` falls, and the PRB then keeps that set.
 Resets
 ======
 
-No port accepts a transfer while the logic behind it is in reset.
-``ring_rst_n`` must stay low for at least three ``ring_clk`` cycles. After a
-shorter pulse the core can take an answer that the ring domain gave before
-its reset later than stated below, because the core's copy of the ring reset
-can end before the ring domain has cleared its acknowledge.
-``s_axis_tready`` and ``m_axis_tvalid`` are low during a core reset, and
-``ring_in_ready`` and ``ring_out_valid`` are low during a ring reset.
-``m_axis_tlast`` and ``m_axis_tuser`` are also zero during a core reset.
-``m_axis_tdata`` is not reset and has no meaning while ``m_axis_tvalid`` is
-low.
+Each reset acts through its two-flop synchronizer, at the edges from the third
+after the pin falls through the second after it rises. ``s_axis_tready`` can
+still take a beat at the first two ``clk`` edges after ``rst_n`` falls, and
+``m_axis_tvalid`` can complete one at the first three. At every later edge of
+the reset both are low, and ``m_axis_tlast`` and ``m_axis_tuser`` are zero.
+``ring_in_ready`` and ``ring_out_valid`` can still transfer at the first three
+``ring_clk`` edges after ``ring_rst_n`` falls and are low at every later edge
+of the reset. A late capture of a pin adds one edge. A beat or byte taken at an
+input then is lost with the traffic in flight. ``m_axis_tdata`` is not reset
+and has no meaning while ``m_axis_tvalid`` is low.
+
+``ring_rst_n`` must stay low for at least four ``ring_clk`` edges, which covers
+a late capture of the pin. After a shorter pulse the core's copy of the ring
+reset can end before the ring domain has cleared its acknowledge, and the core
+can then take an answer that the ring domain gave before its reset later than
+stated below.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +520,10 @@ low.
    * - Core alone (``rst_n``)
      - Every PRB in flight is dropped without output and without setting
        ``STATUS`` bit 1. The LLR packet in progress is cut without
-       ``m_axis_tlast``. ``STATUS`` reads 0x01 once refreshed. The ring node,
-       the registers and frames passing through are not affected.
+       ``m_axis_tlast``. ``STATUS`` reads 0x01 once refreshed if the reset is
+       long enough for bit 0 to show it, and a shorter one can clear bit 1
+       without bit 0 ever showing. The ring node, the registers and frames
+       passing through are not affected.
      - ``s_axis_tready`` stays low until the first snapshot has arrived. Input
        beats are then discarded until a beat with ``s_axis_tuser[0]``.
        ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` stay low

@@ -6,7 +6,8 @@ Rodingite-MUD is the MIMO detector of one 100 MHz NR carrier with four receive
 antennas and up to four layers. It is a sorted-QR MMSE successive-cancellation
 detector. For every PRB and channel snapshot it takes twelve 4x4 channel
 matrices, a noise word and up to 48 received vectors on a 128-bit AXI4-Stream,
-and it returns 6-bit max-log LLRs for QPSK to 256-QAM on a 64-bit AXI4-Stream.
+and it returns 6-bit LLRs from simplified per-dimension max-log terms for QPSK
+to 256-QAM on a 64-bit AXI4-Stream.
 A byte-serial register ring on its own 100 MHz clock sets the layer count, the
 modulation of each layer and the LLR scale.
 
@@ -51,7 +52,8 @@ Units
        against the scaled constellation
    * - Demapper
      - ``mud_demapper``
-     - Max-log LLRs, SINR weighting, scaling, rounding and saturation
+     - Simplified max-log LLRs, SINR weighting, scaling, rounding and
+       saturation
    * - Output
      - ``mud_llr_output``
      - Layer reordering, beat packing, 2-beat output skid, the stall enable
@@ -465,7 +467,10 @@ Low-Power and Low-Complexity MIMO-OFDM Baseband Processor for High Speed WLAN
 Systems", section IV. The QR is division- and square-root-free, decisions
 compare the cancelled observation with the constellation scaled by the
 diagonal instead of dividing by it, and the LLR is simplified to per-dimension
-max-log terms in the same scaled form.
+max-log terms in the same scaled form. These terms do not follow every change
+of slope of exact max-log. For the sign bit of 16QAM and above ``t0 = v`` stays
+linear at every amplitude, where exact max-log changes slope beyond the first
+threshold (for 16QAM it becomes ``2(v - u)`` for ``v > 2u``).
 
 Each modulation has a level count ``M`` per dimension and a normalization
 ``A = round(2^16 / sqrt(n))``:
@@ -514,7 +519,7 @@ down to 0. Unused positions are processed in the same way and emit nothing.
 #. ``u = rhaz(R[p][p] * A, 16)``, which fits 18 unsigned bits.
 #. Each dimension ``v`` (``Re z_p`` and ``Im z_p``) is sliced to an odd integer
    ``m = -(M - 1) + 2 * #{k in -(M/2 - 1) .. (M/2 - 1) : v >= 2 u k}``.
-#. The LLR terms of each dimension are exact:
+#. The LLR terms of each dimension are computed exactly, without rounding:
 
    * ``t0 = v``
    * 16QAM: ``t1 = 2u - |v|``
@@ -589,9 +594,9 @@ round trip takes two to four ring cycles and a few core cycles, well inside a
 PRB. The interface document states which ``COMMIT`` reaches which PRB.
 
 The output skid holds two beats. The register ``advance_q`` in
-``mud_llr_output`` is the stall enable ``advance``. It is computed from the
-registered ``m_axis_tready`` and the skid occupancy, and it is 1 when the skid
-will hold at most one beat after the edge, so one more beat always fits. Every
+``mud_llr_output`` is the stall enable ``advance``. It is computed from
+``m_axis_tready`` and the skid occupancy, and it is 1 when the skid will hold
+at most one beat after the edge, so one more beat always fits. Every
 core-domain register outside the free-running list below updates only in a
 cycle with ``advance`` high, and every clock gate takes ``advance`` at the next
 edge. The ingest is included, so under output back-pressure ``s_axis_tready``
@@ -617,8 +622,8 @@ These registers are not gated by ``advance`` (about 300 flip-flops):
 
 * the input port registers, the input skid and its handshake control in
   ``mud_ingest``,
-* the output skid, its handshake control, the registered ``m_axis_tready`` and
-  ``advance_q`` in ``mud_llr_output``,
+* the output skid, its handshake control and ``advance_q`` in
+  ``mud_llr_output``,
 * the three reset synchronizers,
 * the synchronizers of the configuration and status crossings,
 * every register of the ring domain.

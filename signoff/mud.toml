@@ -44,7 +44,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1_q"]
 modes = ["func"]
-reason = "asynchronous core reset pin, asserted at once and released through a two-stage synchroniser on clk"
+reason = "asynchronous core reset pin, asserted and released through a two-stage synchroniser on clk"
 
 [[crossing]]
 scheme = "reset"
@@ -56,7 +56,7 @@ reason = "asynchronous ring reset pin, released on ring_clk for the ring, and on
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.core_request_q", "u_ingest.status_dropped", "u_core_reset_sync.sync_out"]
-reason = "snapshot request and the two status bits (dropped PRB, core in reset), each a level held for many ring cycles"
+reason = "snapshot request and dropped-PRB status bit, levels held for many ring cycles; core-in-reset status bit, a level that a core reset shorter than two ring cycles can leave unseen; the two status bits are synchronised separately, so a read can show one old and one new"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -5,11 +5,11 @@ of one 100 MHz NR carrier in a small-cell baseband SoC. It takes twelve channel
 matrices, a noise word and up to 48 received vectors per PRB on a 128-bit
 AXI4-Stream, reduces each subcarrier's noise-augmented channel matrix on eight
 pipelined CORDIC engines, detects the layers by division-free back-substitution
-and returns 6-bit max-log LLRs on a 64-bit AXI4-Stream. A byte-serial register
-ring on its own 100 MHz clock sets the layer count, the modulations and the LLR
-scale. The block is one flat level, `mud`, in ASAP7 at 1105.92 MHz (904.2 ps),
-with six SRAM macros. Since the block is one flat level, the sign-off command's
-timing of it is flat timing.
+and returns 6-bit LLRs from simplified per-dimension max-log terms on a 64-bit
+AXI4-Stream. A byte-serial register ring on its own 100 MHz clock sets the
+layer count, the modulations and the LLR scale. The block is one flat level,
+`mud`, in ASAP7 at 1105.92 MHz (904.2 ps), with six SRAM macros. Since the
+block is one flat level, the sign-off command's timing of it is flat timing.
 
 **Status: not signed off. Release 1.0** is commit 89637dc: its figures come
 from the release run, `make signoff SIGNOFF_ARGS=--record` from a clean
