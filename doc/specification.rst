@@ -448,8 +448,10 @@ cycles per RE.
 Read data appears two ``advance`` cycles after the request (the macro edge and
 one register). A factor-bank macro has one port, so a read that meets a write
 to the same macro is held for one cycle and the write proceeds.
-Back-substitution reads the observations one RE ahead into a staging buffer,
-so a held read never delays a layer step.
+Back-substitution reads the observations up to two REs ahead into two staging
+entries, and it issues the reads of the next RE without waiting for the data of
+the one before. A write burst of the array (up to six cycles) then never
+delays a layer step while the factor bank holds the data.
 
 The macros are wrapped by ``mud_sram_64x256`` and ``mud_sram_256x64`` (macro
 instance ``u_macro``). The project models used in simulation write the word as
@@ -589,7 +591,10 @@ and once after a core reset. The request and its acknowledge are levels in a
 four-phase handshake, each passed through a ``mud_sync``. On seeing the
 request, the ring domain copies the published set into a hold register and
 raises the acknowledge. The core takes the held set, which is stable by then,
-and drops the request, and the ring domain then drops the acknowledge. The
+and drops the request, and the ring domain then drops the acknowledge. A core
+reset does not clear a request in flight. The request stays up until its
+acknowledge arrives, and that answer is discarded, so the snapshot taken after
+a core reset answers a request raised after it. The
 round trip takes two to four ring cycles and a few core cycles, well inside a
 PRB. The interface document states which ``COMMIT`` reaches which PRB.
 

@@ -51,12 +51,12 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_core_sync.stage1_q"]
 modes = ["func"]
-reason = "asynchronous ring reset pin, released on ring_clk for the ring, and on clk for the clear of the acknowledge synchroniser"
+reason = "asynchronous ring reset pin, asserted and released through two-stage synchronisers, on ring_clk for the ring and on clk for the clear of the acknowledge synchroniser and the snapshot request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.core_request_q", "u_ingest.status_dropped", "u_core_reset_sync.sync_out"]
-reason = "snapshot request and dropped-PRB status bit, levels held for many ring cycles; core-in-reset status bit, a level that a core reset shorter than two ring cycles can leave unseen; the two status bits are synchronised separately, so a read can show one old and one new"
+reason = "snapshot request and dropped-PRB bit, levels held for many ring cycles; core-in-reset bit, which a core reset shorter than two ring cycles can leave unseen"
 
 [[crossing]]
 scheme = "synchroniser"
