@@ -450,8 +450,10 @@ one register). A factor-bank macro has one port, so a read that meets a write
 to the same macro is held for one cycle and the write proceeds.
 Back-substitution reads the observations up to two REs ahead into two staging
 entries, and it issues the reads of the next RE without waiting for the data of
-the one before. A write burst of the array (up to six cycles) then never
-delays a layer step while the factor bank holds the data.
+the one before, so a write burst of the array (up to six cycles) does not
+delay a layer step at ``S = 4``, where back-substitution sets the block's rate.
+At smaller ``S`` the array sets the rate, and a held R read can still cost a
+back-substitution slot without slowing the block.
 
 The macros are wrapped by ``mud_sram_64x256`` and ``mud_sram_256x64`` (macro
 instance ``u_macro``). The project models used in simulation write the word as
