@@ -68,7 +68,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=malformed",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=alignment +ring_period_ns=10.1 +ring_phase_ns=3",
+      "+test=snapshot_reset"
     ],
     "timescale": "1ns/1ps"
   },

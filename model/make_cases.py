@@ -340,6 +340,26 @@ def case_core_reset():
     return case
 
 
+# Each trial publishes one set with the other in the shadows, and the bench resets the core during the
+# snapshot handshake of the first PRB. The second PRB's first beat is offered through the reset, and its
+# COMMIT record takes effect soon after that beat, so the PRB must take the new set. The two sets swap
+# from trial to trial.
+def case_snapshot_reset():
+    rng = random.Random(1111)
+    case = Case("snapshot_reset")
+    sets = ((1, 0x92, 0x10), (2, 0x2D, 0x30))
+    case.configure(*sets[0])
+    for trial in range(12):
+        old = sets[trial % 2]
+        new = sets[(trial + 1) % 2]
+        case.write(model.REG_LAYERS, new[0])
+        case.write(model.REG_MODULATION, new[1])
+        case.write(model.REG_LLR_SCALE, new[2])
+        case.prb(make_prb(rng, 1, old[0], old[1], 0.06))
+        case.racing_prb(make_prb(rng, 1, new[0], new[1], 0.06), model.commit_record())
+    return case
+
+
 # The ring is reset in the middle of the frame of the first ring record after the last beat of PRB 1
 # and of PRB 4. The cut record (an LLR_SCALE write, then a COMMIT) is lost and not retried, so the
 # writes before it never reach the published set and PRBs 2 and 5 run on the defaults. The bench
@@ -573,7 +593,7 @@ def case_extremes():
 
 
 CASES = (case_workload, case_backpressure, case_slot4441, case_symbols, case_layers, case_config,
-         case_core_reset, case_ring_reset, case_malformed, case_extremes)
+         case_core_reset, case_ring_reset, case_malformed, case_extremes, case_snapshot_reset)
 
 
 # files
@@ -701,7 +721,7 @@ def main():
             notes += " racing PRB %s" % sorted(case.racing)
         if case.ring_resets:
             notes += " ring reset in record %s" % sorted(index + 1 for index in case.ring_resets)
-        print("%-13s %3d input packets %5d input beats %3d output packets %5d output beats%s"
+        print("%-14s %3d input packets %5d input beats %3d output packets %5d output beats%s"
               % (case.name, case.sequence, beat_records, packet_count, len(stored), notes))
         statistics = llr_statistics(case, stored)
 

@@ -31,6 +31,7 @@ module mud_tb;
   real clk_period = 0.9042;
   real clk_nominal = 0.9042;
   real ring_period = 10.0;
+  real ring_phase = 0.0;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -102,7 +103,9 @@ module mud_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     clk_nominal = clk_period;
     void'($value$plusargs("ring_period_ns=%f", ring_period));
-    case_dir = {"tests/cases/", test_name, "/"};
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase));
+    // the alignment run replays the workload at another ring clock
+    case_dir = {"tests/cases/", test_name == "alignment" ? "workload" : test_name, "/"};
     void'($value$plusargs("cases=%s", case_dir));
     random_ready = (test_name == "backpressure");
     random_gaps = (test_name == "backpressure");
@@ -111,7 +114,10 @@ module mud_tb;
     void'($urandom(seed));
     fork
       forever #(clk_period / 2.0) clk = ~clk;
-      forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      begin
+        #(ring_phase);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
     join_none
   end
 
@@ -161,6 +167,10 @@ module mud_tb;
   int core_reset_total = 0;
   int ring_reset_at [MAX_RESETS];
   int ring_reset_total = 0;
+  int race_at [MAX_RESETS];
+  int race_delay [MAX_RESETS];
+  int race_cycles [MAX_RESETS];
+  int race_total = 0;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -249,8 +259,27 @@ module mud_tb;
   int core_reset_beats [2] = '{35, 60};
   int ring_reset_prbs [2] = '{1, 4};
 
+  // In the snapshot_reset case every PRB whose first beat is followed by a COMMIT record comes after
+  // a PRB that the core reset cuts, 4 to 13 edges long. Even trials start the reset 8 to 23 cycles
+  // after the first beat of the cut PRB, while its request is on its way to the ring domain, and odd
+  // trials 30 to 80 cycles after it, later in the handshake.
+  function automatic void place_race(input int index);
+    if (race_total >= MAX_RESETS || index == 0) begin
+      fail("snapshot_reset case has more trials than the bench can place");
+      return;
+    end
+    race_at[race_total] = index;
+    race_delay[race_total] = race_total % 2 == 0 ? 8 + 3 * (race_total / 2) : 30 + 10 * (race_total / 2);
+    race_cycles[race_total] = 4 + (race_total * 3) % 10;
+    race_total++;
+  endfunction
+
   function automatic void place_resets();
     int index;
+    if (test_name == "snapshot_reset")
+      for (int i = 1; i < in_count; i++)
+        if (int'(in_mem[i][143:140]) == KIND_BEAT && in_mem[i][128] && int'(in_mem[i + 1][143:140]) == KIND_COMMIT)
+          place_race(first_record_of(int'(in_mem[i][139:130]) - 1));
     if (test_name == "core_reset") begin
       foreach (core_reset_prbs[k]) begin
         index = first_record_of(core_reset_prbs[k]);
@@ -353,6 +382,40 @@ module mud_tb;
         ring_edges_high <= ring_edges_high + 1;
     end
   end
+
+  // A snapshot request raised after rst_n rises is seen by the ring domain at the second ring_clk edge
+  // after the rise at the earliest and acknowledged at the third, and the acknowledge synchronizer
+  // adds two clk edges. Until then no answer to such a request can have reached the core, so
+  // s_axis_tready must stay low.
+  int release_ring_edges = 0;
+  int release_core_edges = 0;
+  realtime release_time = 0.0;
+
+  always @(posedge rst_n)
+    release_time = $realtime;
+
+  always @(posedge ring_clk)
+    if (!rst_n)
+      release_ring_edges <= 0;
+    else if (release_ring_edges < 3)
+      release_ring_edges <= release_ring_edges + 1;
+
+  always @(posedge clk)
+    if (!rst_n || release_ring_edges < 3)
+      release_core_edges <= 0;
+    else if (release_core_edges < 2)
+      release_core_edges <= release_core_edges + 1;
+
+  bit release_reported = 1'b0;
+
+  always @(negedge clk)
+    if (!rst_n) begin
+      release_reported = 1'b0;
+    end else if (s_axis_tready && release_core_edges < 2 && !release_reported) begin
+      release_reported = 1'b1;
+      fail($sformatf("s_axis_tready high %0.1f cycles after rst_n rose, before an answer to a snapshot request raised after the reset can arrive",
+                     ($realtime - release_time) / clk_period));
+    end
 
   wire core_quiet = core_reset_acted && ((!rst_n && core_edges_low >= RESET_LATENCY) || (rst_n && core_edges_high < RESET_LATENCY));
   wire ring_quiet = ring_reset_acted && ((!ring_rst_n && ring_edges_low >= RESET_LATENCY) || (ring_rst_n && ring_edges_high < RESET_LATENCY));
@@ -563,19 +626,26 @@ module mud_tb;
   localparam int STALL_PRB = 12;
   localparam int STALL_CYCLES = 2048;
 
+  // Only the workload run prints figures. The alignment run checks the same window at a ring clock
+  // whose edges move the array's PRB starts against back-substitution.
   function automatic void prb_finished(input int prb);
     int elements;
     real cycles;
-    if (test_name == "workload" && prb_total > STALL_PRB + 2 && prb == prb_order[WINDOW_LAST]) begin
+    if ((test_name == "workload" || test_name == "alignment") && prb_total > STALL_PRB + 2
+        && prb == prb_order[WINDOW_LAST]) begin
       elements = 0;
       for (int k = WINDOW_FIRST; k <= WINDOW_LAST; k++)
         elements += 12 * prb_symbols[prb_order[k]];
       cycles = cycles_between(first_time[prb_order[WINDOW_FIRST]], last_time[prb]) + 1.0;
-      $display("FIGURE full_start_ns %0.3f", first_time[prb_order[WINDOW_FIRST]]);
-      $display("FIGURE full_end_ns %0.3f", last_time[prb]);
-      $display("FIGURE cycles_per_re %0.3f", cycles / elements);
-      $display("bench: steady window of %0d PRBs, %0d REs in %0.0f cycles", WINDOW_LAST - WINDOW_FIRST + 1,
-               elements, cycles);
+      if (test_name == "workload") begin
+        $display("FIGURE full_start_ns %0.3f", first_time[prb_order[WINDOW_FIRST]]);
+        $display("FIGURE full_end_ns %0.3f", last_time[prb]);
+        $display("FIGURE cycles_per_re %0.3f", cycles / elements);
+      end
+      $display("bench: steady window of %0d PRBs, %0d REs in %0.0f cycles, %0.3f cycles per RE",
+               WINDOW_LAST - WINDOW_FIRST + 1, elements, cycles, cycles / elements);
+      if (cycles > 12.0 * elements)
+        fail($sformatf("steady window takes %0.3f cycles per RE, above 12.0", cycles / elements));
     end
   endfunction
 
@@ -1385,6 +1455,79 @@ module mud_tb;
     core_release_pending = 1'b1;
   endtask
 
+  // A core reset cuts a PRB while its snapshot is in flight, and the next PRB's first beat is offered
+  // through the reset. The first two bytes of the COMMIT frame are sent before the cut PRB, and the
+  // last one only after that beat is taken, so the COMMIT takes effect well before the first bound.
+  task automatic core_reset_race(input int index, input int delay, input int cycles, output int resume);
+    logic [23:0] frame;
+    int number;
+    int first;
+    int prb;
+    int previous;
+    realtime accepted;
+    realtime effect;
+    first = next_packet(index + 1);
+    prb = int'(in_mem[first][139:130]);
+
+    // the PRB before must be out, or the reset would drop it unchecked
+    previous = int'(in_mem[index][139:130]) - 1;
+    while (previous >= 0 && !prb_done[previous] && !prb_dropped[previous])
+      core_step();
+
+    frame = {8'h00, REG_COMMIT, 8'h00};
+    ring_acquire();
+    number = ring_sent;
+    ring_expect[number % RING_SLOTS] = forwarded(frame);
+    ring_mask[number % RING_SLOTS] = 24'hffffff;
+    ring_sent++;
+    ring_byte(1'b1, frame[23:16]);
+    ring_byte(1'b0, frame[15:8]);
+
+    send_beat(in_mem[index]);
+    repeat (delay) core_step();
+    rst_n = 1'b0;
+    $display("bench: core reset for %0d cycles from %0d cycles after the first beat of PRB %0d", cycles, delay,
+             input_sequence);
+    repeat (RESET_LATENCY) core_step();
+    offer_beat(in_mem[first]);
+    while (core_edges_low < cycles)
+      core_step();
+    drop_in_flight();
+    expect_dropped = 1'b0;
+    rst_n = 1'b1;
+    core_release_pending = 1'b1;
+
+    forever begin
+      @(negedge clk);
+      if (s_axis_tready)
+        break;
+    end
+    accepted = $realtime + clk_period / 2.0;
+    note_first_beat(in_mem[first]);
+    core_step();
+    s_axis_tvalid = 1'b0;
+    if (!ring_clk) begin
+      @(posedge ring_clk);
+      #0.001;
+    end
+    ring_byte(1'b0, frame[7:0]);
+    ring_lock = 1'b0;
+    ring_wait(number);
+    effect = ring_return_time[number % RING_SLOTS];
+
+    commit_timed[prb] = 1'b1;
+    commit_early[prb] = effect < accepted + 3.0 * clk_period + 2.0 * ring_period;
+    commit_cycles[prb] = (effect - accepted) / clk_period;
+    commit_period[prb] = clk_period;
+    $display("bench: first beat of PRB %0d taken %0.1f cycles after rst_n rose, COMMIT %0.1f cycles after it",
+             prb, (accepted - release_time) / clk_period, commit_cycles[prb]);
+    if (!commit_early[prb])
+      fail($sformatf("PRB %0d: the COMMIT took effect %0.1f cycles after its first beat, not within 3 core and 2 ring cycles",
+                     prb, commit_cycles[prb]));
+    core_step();
+    resume = first + 2;
+  endtask
+
   int record_index = 1;
 
   initial begin
@@ -1420,6 +1563,18 @@ module mud_tb;
           ring_reset_cut(record_index);
           core_step();
           record_index++;
+          continue;
+        end
+      end
+
+      begin
+        int race;
+        race = -1;
+        for (int r = 0; r < race_total; r++)
+          if (race_at[r] == record_index)
+            race = r;
+        if (race >= 0) begin
+          core_reset_race(record_index, race_delay[race], race_cycles[race], record_index);
           continue;
         end
       end
@@ -1531,6 +1686,8 @@ module mud_tb;
     if (test_name == "symbols")
       report_symbol_figures();
     $display("bench: %0d PRBs completed, %0d taken from out_alt.hex", prbs_completed, count_alt());
+    if (timed_old + timed_new < race_total)
+      fail($sformatf("%0d of %0d PRBs after a core reset completed", timed_old + timed_new, race_total));
     if (timed_old + timed_new > 0)
       $display("bench: timed COMMIT sweep, %0d PRBs took the old set and %0d the new set, %0d bound to the new and %0d to the old by their timing, %0d inside the snapshot hold",
                timed_old, timed_new, timed_early, timed_late, timed_held);
