@@ -25,6 +25,16 @@ an edit elsewhere.
      - 30 of 30 (1 set aside)
      - 18 of 20 (3 proved equivalent, 1 set aside)
      - 110, 112
+   * - fn-3, RTL of 74c5c30 with the alignment and snapshot_reset runs (9aa4f4a)
+     - 30 of 30 (1 set aside)
+     - 18 of 20 (3 proved equivalent, 1 set aside)
+     - 110, 112
+
+fn-3 is ``signoff run signoff/mud.toml --only coverage,mutants -j 6`` on
+9aa4f4a, after ``--only bench`` passed all 16 items there. Both checks passed
+(lines 98.85%, branches 97.75%), and the survivors are the same two mutants,
+now at ``rtl/mud_backsub.sv:1245`` and ``rtl/mud_config.sv:186``. The cases
+below are those of 74c5c30.
 
 fn-2 is ``signoff run signoff/mud.toml --only design,bench,coverage,mutants
 -j 4`` on the working tree described here. It passed all four checks::
@@ -138,35 +148,20 @@ Output stall
 
 Core reset
    A core reset clears ``cfg_ready``, so no load follows a capture before it.
-   A copy that the ring domain makes for a request cut short by the reset can
-   only reach the first snapshot after the reset, which opens the input and
-   is never used by a PRB. The PRB's own request waits until the old
-   acknowledge has fallen.
+   A request in flight at the reset stays up until its acknowledge arrives,
+   and that answer is discarded (``stale_q``): ``ready_q`` stays low, and the
+   mutant's copy of it is overwritten by the capture of the next request,
+   which is raised only after that acknowledge has fallen. No load comes in
+   between.
 
 Ring reset
-   A ring reset clears ``ack_q`` and the request synchronizer. If the core's
-   request is still high when the ring domain samples it after its reset, the
-   ring domain copies the published set again, which is then the defaults. The
-   versions differ only when the core has already taken the acknowledge from
-   before the ring reset, this second copy comes after that capture, and the
-   pipeline is stalled until the second copy. The ring domain samples the
-   request no earlier than the fourth ``ring_clk`` edge after ``ring_rst_n``
-   falls and the third after it rises. The core lowers its request at the edge
-   where it takes an old acknowledge, which is one of these:
-
-   - the third ``clk`` edge after ``ack_q`` rose, and ``ack_q`` rises no later
-     than the second ``ring_clk`` edge after the fall;
-   - the third ``clk`` edge after the fall at the latest, before its own copy
-     of the ring reset clears the acknowledge synchronizer;
-   - after a pulse shorter than the three ``ring_clk`` cycles that the
-     interface document requires, the fifth ``clk`` edge after the rise at the
-     latest, when that copy ends before the ring domain has cleared ``ack_q``.
-
-   With the core period ``T_c`` and the ring period ``T_r``, the request has
-   fallen before the ring domain samples it when ``3 T_c < 2 T_r``,
-   ``3 T_c < 3 T_r`` and ``5 T_c < 2 T_r``. At the operating clocks
-   (``T_c`` = 0.9042 ns, ``T_r`` = 10 ns) all three hold with a wide margin,
-   so the second copy never comes.
+   The core's copy of the ring reset clears its request and the acknowledge
+   synchronizer, and the ring domain clears ``ack_q`` and the request
+   synchronizer. A request is raised again only while ``cfg_ready`` is low,
+   so no load can follow a capture from before the ring reset with hold
+   registers written after it. The ring reset must last four ``ring_clk``
+   edges, so the core's copy ends after the ring domain has cleared ``ack_q``,
+   and an old acknowledge cannot reach the core after the reset.
 
 The mutant therefore changes no output at the operating clocks, whatever the
 length of the ring reset pulse. A differential simulation (mutant-probe-1,

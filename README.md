@@ -104,7 +104,7 @@ Closed:
 - The specification, the interface, the integration notes and the design
   review table (`doc/`), with the outcome of each review finding.
 - The bit-exact reference model, the schedule generator and the case
-  generator (`model/`), and the ten testbench cases (`tests/cases/`).
+  generator (`model/`), and the eleven testbench cases (`tests/cases/`).
 - The complete RTL at eight CORDIC engines, with explicit prefix and
   carry-save arithmetic on the long paths (commits f1a294a to 3515e8d),
   frozen at c6cc346. After the freeze an RTL change needs a reason from a
@@ -112,7 +112,7 @@ Closed:
   followed, for the sign-off `rtl` check (6f59573 and e89e9ba, merged in
   518adaf): the RTL stores only the flip-flops that synthesis keeps. Its
   netlist gives the same die outline.
-- The self-checking testbench: all ten runs pass bit-exactly, and the
+- The self-checking testbench: all twelve runs pass bit-exactly, and the
   coverage and mutation checks pass in CI.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis
   to GDS as the project's own Tcl stages, with the floorplan and scan check.
@@ -218,8 +218,8 @@ Open:
 - At S = 1 the block detects one RE every 40 cycles, because every S = 1 RE
   needs its own channel update. The slot budget of 2,025 cycles per PRB is
   met.
-- Two mutants survive (110 and 112 in the function checks run fn-2, 111
-  and 113 before), and neither has a test that kills it. The one in the
+- Two mutants survive (110 and 112 in the function checks runs fn-2 and
+  fn-3, 111 and 113 before), and neither has a test that kills it. The one in the
   back-substitution copy enable changes internal registers only while no
   output depends on them, so it is equivalent at the ports. The other, in
   the configuration capture, loads the held set in every cycle instead of
