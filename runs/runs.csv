@@ -136,3 +136,7 @@ own-7,e89e9ba,"release run: own checks on final-10: scan, reset, SLVT 13.69%, fl
 signoff-6,e89e9ba,release run: make signoff SIGNOFF_ARGS=--record from a clean clone of 89637dc with an empty build folder (4 h 53 min 31 s in all; sign-off run 55 min 25 s at -j 4): SIGNOFF FAIL with 25 passed; clocks fails (port skew 48.4 ps against 45.2); slack open (setup SS; hold FF -2.1 ps); electrical open (8 slew pins at SS); IR 1.26%; power 117.9 mW,-39.6,-0.43,-2.1,,0,165140,30370,route_11.rst
 route-11,e89e9ba,detailed route of grt-15 (useful skew and slew margin; 8 threads; jemalloc) beside the release run and a CI run: 67955 violations after pass 0 (42 min 57 s) and 9647 after pass 1 (32 min 37 s); peak 24.6 GB so far; not ended when the session landed,,,,,,,,route_11.rst
 ci-11,e89e9ba,".ci/run on a fresh clone of 783e572 with an empty HOME, beside route-11 at 8 threads: passed (exit 0) in 15 min 51 s",,,,,,,,route_11.rst
+probe-1,dbb1ff9,"workload case over 220 clock alignments (ring_clk 9.5 to 10.5 ns by 0.1, phase 0 to 9.5 ns by 0.5) with a lead probe in a scratch bench: 13 of 220 at 12.006 cycles per RE; least step-buffer lead 1 cycle",,,,,,,,route_12.rst
+probe-2,74c5c30,"the same 220 alignments on the mended RTL: all 11.981 cycles per RE; least step-buffer lead 17 cycles, R buffer 26",,,,,,,,route_12.rst
+fn-3,74c5c30,"signoff --only bench (16 of 16) then --only coverage,mutants (-j 6) on 9aa4f4a: lines 98.85%; branches 97.75%; mutants 30 of 30 and 18 of 20 with survivors 110 and 112",,,,,,,,mutants.rst
+ci-12,74c5c30,".ci/run on a fresh clone of 860b614 with an empty HOME, beside placement repair and the clock tree of the seventh build: passed (exit 0) in 11 min 0 s; bench 16 of 16",,,,,,,,route_12.rst
