@@ -140,3 +140,12 @@ probe-1,dbb1ff9,"workload case over 220 clock alignments (ring_clk 9.5 to 10.5 n
 probe-2,74c5c30,"the same 220 alignments on the mended RTL: all 11.981 cycles per RE; least step-buffer lead 17 cycles, R buffer 26",,,,,,,,route_12.rst
 fn-3,74c5c30,"signoff --only bench (16 of 16) then --only coverage,mutants (-j 6) on 9aa4f4a: lines 98.85%; branches 97.75%; mutants 30 of 30 and 18 of 20 with survivors 110 and 112",,,,,,,,mutants.rst
 ci-12,74c5c30,".ci/run on a fresh clone of 860b614 with an empty HOME, beside placement repair and the clock tree of the seventh build: passed (exit 0) in 11 min 0 s; bench 16 of 16",,,,,,,,route_12.rst
+place-16,74c5c30,"seventh build (make gds from a clean clone of 74c5c30, empty build folder): synthesis 143792 cells in 6 min 37 s; global placement 42 min 48 s at 8 threads (2.2 GB); repair and detailed placement 4 min 52 s",-23.9,-2.05,-11.9,,,,,route_12.rst
+cts-13,74c5c30,"clock tree with useful skew and port alignment (8 threads, 26 min 10 s, 3.5 GB): 11097 hold buffers; advance +1.8 ps, direction -12.8 ps",-41.5,-0.54,0.2,,,,30794,route_12.rst
+grt-16,74c5c30,"global route with 20% slew and 10% capacitance margin (12 threads, 37 min 36 s, 5.5 GB): -90.4 ps before repair; 375 slew violations, 613 buffers; advance -16.1 ps, direction -27.9 ps",-45.6,-4.09,2.0,0,,,30952,route_12.rst
+route-12,74c5c30,"detailed route (12 threads, jemalloc, 2 h 54 min 17 s, 27.4 GB): 71858, 11872, 9661, 791, 290, 127, 55, 55, 6, 5, 5, 1, 1, 1, 1, 0 violations; extracted after fill",-74.2,-3.84,-1.4,0,0,,,route_12.rst
+eco-12,74c5c30,"flavour-swap ECO and its route (3 min 52 s)",-21.4,-0.17,1.5,0,0,,30952,route_12.rst
+final-11,74c5c30,"final database, GDS (4 min 19 s); the units picture runs/mud_units_final11.png",,,,,,170351,30952,route_12.rst
+signoff-7,74c5c30,"signoff run -j 8 --record at fc6a348 (43 min 19 s) beside make -k views own-checks: SIGNOFF OPEN with 25 passed; open slack (setup -21.4 ps SS, 18 endpoints), electrical (4 slew pins SS, worst 327.7 ps), clocks (3 of 251 port registers after the mean, 75.3 ps SS, 55.0 ps TT); hold +2.8 ps; IR 1.18% and 1.44%; power 122.0 mW; wire 1516.6 mm",-21.4,-0.17,2.8,,0,,,route_12.rst
+views-5,74c5c30,"make -k views own-checks at fc6a348 beside signoff-7 (views and their checks about 15 min): LEF read-back passes; Liberty check passes (+7.7 ps setup, +8.8 ps hold at SS, 6.8 ps TT, 5.4 ps FF against 10 ps)",,,,,,,,route_12.rst
+own-8,74c5c30,"own checks on final-11 (with views-5, 1 h 10 min 11 s in all): scan (9 chains, 19281 registers), reset (RTL and netlist, both orders), SLVT 12.02% of 170351 cells, floorplan, port arrival (245 registers) and power ratio 13.9% (13.749 of 98.579 mW) pass, each also failing on its bad input; group slack fails: direction -14.1 ps at SS (advance +67.0 ps)",,,,,,,,route_12.rst

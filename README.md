@@ -11,91 +11,85 @@ layer count, the modulations and the LLR scale. The block is one flat level,
 `mud`, in ASAP7 at 1105.92 MHz (904.2 ps), with six SRAM macros. Since the
 block is one flat level, the sign-off command's timing of it is flat timing.
 
-**Status: not signed off. Release 1.0** is commit 89637dc: its figures come
-from the release run, `make signoff SIGNOFF_ARGS=--record` from a clean
-clone of 89637dc with an empty build folder on this machine (15 cores,
-47 GiB, no swap file), which rebuilt the block from the RTL to the views
-and the verdict in 4 h 53 min 31 s (from 01:48:51 to 06:42:22; the
-sixth build, `runs/route_11.rst`). The
-RTL was frozen at commit c6cc346 with a die outline of 502.20 x 100.44 um
-(50,440.97 um2, exactly 5:1); one change followed for the sign-off `rtl`
-check (e89e9ba), with the same outline. The release run routed with no
-violation (route-10), took the flavour-swap ECO (eco-11) to the final
-database, views and GDS (final-10, views-4), ran the project's own checks
-(own-7) and the sign-off command, signoff-6 (both modes, SS, TT and FF,
-recorded in `runs/signoff.csv`), which ends `SIGNOFF FAIL` with 25
-checks passed. Open, each in `signoff/pending`: setup misses by 39.6 ps at
-SS on 36 endpoints (TT and FF met) and hold by 2.1 ps at FF on one scan
-input (`slack`), and 8 pins break the slew limit at SS, none at TT or FF
-(`electrical`). Failed: the `clocks` check's port skew, where the
-`advance` register takes its clock 48.4 ps before the mean at SS against a
-45.2 ps window; signoff-6 had no pending row for it, and one now stands in
-`signoff/pending`. Since the verdict is not `SIGNOFF PASS`, `signoff run
-signoff/mud.toml --release` was not run. Of the project's own checks the
-port-register arrival (the same register), the `direction` group
-(-25.8 ps at SS) and the Liberty model check (up to 18.1 ps against a
-10 ps tolerance) fail; the rest pass. drc, lvs, equiv, gatesim, ir, power,
-bench, coverage, rtl, routing, mutants pass.
+**Status: not signed off.** The layout is the seventh build, of the RTL of
+commit 74c5c30, which mends the snapshot handshake across a core reset and
+stages back-substitution's observations two REs ahead. `make gds` from a
+clean clone of 74c5c30 with an empty build folder rebuilt the block in
+5 h 7 min 20 s on this machine without a swap file (peak 27.4 GB), with
+useful skew at the clock tree and the slew margin at global route (a42830b)
+in a routed build for the first time (`runs/route_12.rst`). At commit
+fc6a348 (the same RTL, flow and constraints, with the two new bench runs),
+`make -k views own-checks` ran beside `signoff run signoff/mud.toml -j 8
+--record` (signoff-7, recorded in `runs/signoff.csv`), whose verdict is
+`SIGNOFF OPEN`: every check passed or is on the pending list. Open, each in
+`signoff/pending`: setup misses by 21.4 ps at SS on 18 endpoints (-0.17 ns;
+TT and FF met), in back-substitution's scaling lanes (`slack`); 4 pins
+break the slew limit at SS by up to 7.7 ps (`electrical`); three port
+registers take their clock up to 75.3 ps after the mean at SS and 55.0 ps
+at TT against the 45.2 ps window (`clocks`). Sign-off counts 251 port
+registers and the flow's port alignment 245, so the flow neither aligns
+those it leaves out nor keeps them out of useful skew; which three are over
+and why was not read. Hold is met at every
+corner in both modes. Since the verdict is not `SIGNOFF PASS`, `signoff run
+signoff/mud.toml --release` was not run. Release 1.0 (commit 89637dc, the
+sixth build, `runs/route_11.rst`) stays the last release; its verdict was
+`SIGNOFF FAIL`.
 
-Since the release, a42830b adds useful skew to the clock-tree stage and a
-slew margin to repair at global route. On the release run's placement they
-take the global route from -89.8 ps and -15.70 ns to -35.2 ps and
--3.58 ns with no slew violator left in the estimate (grt-15); no routed
-result of them is signed off yet (route-11, a detailed route of grt-15
-started beside the release run, had not ended when this was written).
+The RTL was frozen at commit c6cc346 with a die outline of 502.20 x
+100.44 um (50,440.97 um2, exactly 5:1). Three changes followed, each with
+its reason in its commit: e89e9ba for the sign-off `rtl` check, and the two
+mends of 74c5c30 for failing tests (the `snapshot_reset` and `alignment`
+bench runs fail on the RTL before it). The outline is unchanged.
 
-![units of final-10: input banks stacked at both ends, factor banks on the north edge, the engines spread over the middle, pins by edge](runs/mud_units_final10_small.png)
+![units of final-11: input banks stacked at both ends, factor banks on the north edge, the engines spread over the middle, pins by edge](runs/mud_units_final11_small.png)
 
-The picture is final-10, the release run's final database (RTL of commit
-e89e9ba, flow of 89637dc), drawn by `flow/unit_image.py` with each unit in
-its own colour, the macros and the signal pins by edge (`make image-units`
-draws the final database the same way; it needs Pillow). It shows that
-placement does not keep the floorplan's engine lanes: the engines lie in
-patches across the middle and east of the strip, engine 3 beside the factor
-macros, and the schedule and store fill the west end.
-`runs/mud_units_final10.png` is the full-size copy, and
-`runs/mud_units_final9.png` the fifth build's.
+The picture is final-11, the seventh build's final database (RTL of commit
+74c5c30), drawn by `flow/unit_image.py` with each unit in its own colour,
+the macros and the signal pins by edge (`make image-units` draws the final
+database the same way; it needs Pillow). Placement does not keep the
+floorplan's engine lanes: the engines lie in patches across the middle and
+east of the strip, and the schedule and store fill the west end.
+`runs/mud_units_final11.png` is the full-size copy, and
+`runs/mud_units_final10.png` the sixth build's.
 
 ## Targets and measured results
 
-Timing figures are from the runs named in the last column: the release
-run of commit 89637dc (RTL e89e9ba, the sixth build, `runs/route_11.rst`),
-at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
+Timing figures are from the runs named in the last column: the seventh
+build (RTL of commit 74c5c30, flow of fc6a348, `runs/route_12.rst`), at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, unless another corner is named; placement figures are with
-ideal clocks. The trials of a42830b (cts-12, grt-13 to grt-15) ran on the
-release run's databases. The throughput figures are from signoff-6's bench
-check, and the coverage and mutation figures from CI run ci-9 (commit
-96912fa); signoff-6's coverage and mutants checks passed again.
-`runs/runs.csv` lists every run.
+ideal clocks. The throughput, coverage and mutation figures are from
+signoff-7's bench, coverage and mutants checks at fc6a348. `runs/runs.csv`
+lists every run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -37.9 ps worst, -1.93 ns total (fifth build, place-13: -36.6 ps) | place-15 |
-| core clock, setup after the clock tree | slack >= 0 | -52.7 ps worst, -2.66 ns total, placement parasitics; with useful skew (a42830b) on the same placement -12.6 ps and -0.04 ns (cts-12) | cts-11 |
-| core clock, setup after global route | slack >= 0 | -89.8 ps worst, -15.70 ns total after repair and the incremental route, with the corrected layer capacitance, `advance` +18.9 ps, `direction` -55.5 ps; with useful skew and the slew margin (a42830b) -35.2 ps and -3.58 ns (grt-15) | grt-12 |
-| core clock, setup on the routed design | slack >= 0 | -39.6 ps (SS), 36 of 41,221 endpoints and -0.43 ns after the flavour-swap ECO (-60.5 ps and -6.88 ns before it, route-10); TT +131.7 ps and FF +196.1 ps (fifth build, signoff-5: -61.2 ps) | signoff-6 on final-10 |
-| global-route estimate against extraction | within about 15 ps on the worst slack | 29.3 ps pessimistic (grt-12 -89.8 ps with `flow/layer_rc.tcl`, route-10 extracted -60.5 ps); the fifth build on the platform's RC was 46.9 ps optimistic (grt-10, route-9) | grt-12, eco-11 |
-| `advance` path group | slack >= 0, no exception | on the routed design after the ECO +4.3 ps (SS), +236.9 ps (TT), +350.5 ps (FF); +18.9 ps at SS after global route | own-7 group-slack check on final-10, grt-12 |
-| `direction` path group | slack >= 0, no exception | on the routed design after the ECO -25.8 ps (SS), +214.5 ps (TT), +335.9 ps (FF); -55.5 ps at SS after global route | own-7 group-slack check on final-10, grt-12 |
-| hold | 8 ps uncertainty, at SS and FF | not met at FF: -2.1 ps in both modes from `scan_in[1]` to its first scan register; +0.8 ps (SS), +7.7 ps (TT); -1.2 ps after global route | signoff-6 on final-10, grt-12 |
-| port-register clock arrival | within 45.2 ps of the mean | not met at SS: the `advance` register 48.4 ps before the mean of 392.1 ps (sign-off port skew, and the project's own check of the 245 port registers: 48.4 ps at SS, 32.9 ps at TT, 23.5 ps at FF); 31.4 ps on cts-11 | signoff-6, own-7 on final-10 |
-| global-route overflow | none before detailed routing | none | grt-12 |
-| detailed-route violations | none | none, after 6 passes in 1 h 28 min at 12 threads, peak 26.9 GB | route-10 |
-| sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE | bench, workload run |
+| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -23.9 ps worst, -2.05 ns total (sixth build, place-15: -37.9 ps) | place-16 |
+| core clock, setup after the clock tree | slack >= 0 | -41.5 ps worst, -0.54 ns total with useful skew, placement parasitics; `advance` +1.8 ps, `direction` -12.8 ps | cts-13 |
+| core clock, setup after global route | slack >= 0 | -45.6 ps worst, -4.09 ns total after repair and the incremental route, `advance` -16.1 ps, `direction` -27.9 ps | grt-16 |
+| core clock, setup on the routed design | slack >= 0 | -21.4 ps (SS), 18 of 41,616 endpoints and -0.17 ns after the flavour-swap ECO (-74.2 ps and -3.84 ns before it); TT and FF met (own group-slack check: +117.6 ps at TT, +171.4 ps at FF) | signoff-7 on final-11 |
+| global-route estimate against extraction | within about 15 ps on the worst slack | 28.6 ps optimistic (grt-16 -45.6 ps, extraction of route-12 -74.2 ps); the sixth build was 29.3 ps pessimistic | grt-16, eco-12 |
+| `advance` path group | slack >= 0, no exception | +67.0 ps (SS), +268.1 ps (TT), +373.9 ps (FF) | own-8 group-slack check on final-11 |
+| `direction` path group | slack >= 0, no exception | not met at SS: -14.1 ps (SS), +213.1 ps (TT), +330.8 ps (FF) | own-8 group-slack check on final-11 |
+| hold | 8 ps uncertainty, at SS and FF | met at every corner in both modes, +2.8 ps at FF (sixth build: -2.1 ps at FF on `scan_in[1]`) | signoff-7 on final-11 |
+| port-register clock arrival | within 45.2 ps of the mean | not met: three of 251 port registers after the mean, worst 75.3 ps at SS and 55.0 ps at TT; FF met | signoff-7 on final-11 |
+| global-route overflow | none before detailed routing | none | grt-16 |
+| detailed-route violations | none | none, after 16 passes in 2 h 54 min at 12 threads, peak 27.4 GB | route-12 |
+| sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE (workload run); the alignment run, at another ring clock, also 11.981 | bench, signoff-7 |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
-| size | planned 143,000 cells at eight CORDIC engines (the requirements' 48,000 is an estimate), synthesized cells at most 1.5 times the plan (214,500) | 143,384 synthesized cells | signoff-6 size check, RTL e89e9ba |
-| die area | 50,430 to 50,450 um2, the outline frozen at the RTL freeze | 502.20 x 100.44 um, 50,440.97 um2 | floorplan check, place-11 |
-| SLVT share | at most 32% of cells | 13.69% of 165,140 cells after the ECO | own-7 SLVT check on final-10 |
-| starting utilization | 54% | 53.71% (53.93% with the RTL of c6cc346) | floorplan check, place-11 |
-| die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check, place-11 |
-| line and branch coverage | 90% each | 98.8% of lines, 97.7% of branches | coverage check, ci-9 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check, ci-9 |
-| stalled-to-full-load power | at most 18% | 11.9%: 11.242 mW stalled against 94.554 mW at full load, standard cells, extracted parasitics (final-9: 12.0%) | own-7 power-ratio check on final-10 |
-| four-state reset | no control output unknown | passes on the RTL and on the final-10 netlist (both release orders) | own-7 reset check |
-| scan shift | every chain | passes on the final-10 netlist (9 chains, 19,127 registers) | own-7 scan check |
-| static IR drop | at most 3% per rail | 1.26% (8.82 mV) on VDD and 1.08% on VSS, fed over the 23 M9 pin shapes of each rail | signoff-6 ir check |
-| sign-off | SIGNOFF PASS | not signed off: the release run's sign-off run signoff-6 on final-10 (both modes, SS, TT and FF, recorded in `runs/signoff.csv`) ends SIGNOFF FAIL with 25 checks passed, drc, lvs, equiv, gatesim, rtl, ir, power and bench among them; slack and electrical are open, clocks fails on the port window | signoff-6 |
-
+| size | planned 143,000 cells at eight CORDIC engines (the requirements' 48,000 is an estimate), synthesized cells at most 1.5 times the plan (214,500) | 143,792 synthesized cells | signoff-7 size check |
+| die area | 50,430 to 50,450 um2, the outline frozen at the RTL freeze | 502.20 x 100.44 um, 50,440.97 um2 | floorplan check |
+| starting utilization | 54% | 53.91% | floorplan check, ci-12 |
+| die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check |
+| line and branch coverage | 90% each | 98.85% of lines, 97.75% of branches | coverage check, fn-3 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check, fn-3 and signoff-7 |
+| static IR drop | at most 3% per rail | 1.18% (8.25 mV) and 1.44% (10.1 mV) on the two rails, fed over the 23 M9 pin shapes of each rail | signoff-7 ir check |
+| SLVT share | at most 32% of cells | 12.02% of 170,351 cells after the ECO | own-8 SLVT check on final-11 |
+| stalled-to-full-load power | at most 18% | 13.9%: 13.749 mW stalled against 98.579 mW at full load, standard cells, extracted parasitics (final-10: 11.9%) | own-8 power-ratio check on final-11 |
+| four-state reset | no control output unknown | passes on the RTL and on the final-11 netlist (both release orders) | own-8 reset check |
+| scan shift | every chain | passes on the final-11 netlist (9 chains, 19,281 registers) | own-8 scan check |
+| Liberty models against the block | within 10 ps per port | +7.7 ps setup and +8.8 ps hold at SS, 6.8 ps at TT, 5.4 ps at FF (views-4: 18.1 ps) | own-8 Liberty check on views-5 |
+| sign-off | SIGNOFF PASS | not signed off: signoff-7 on final-11 (both modes, SS, TT and FF, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN with 25 checks passed, drc, lvs, equiv, gatesim, rtl, ir, power and bench among them; slack, electrical and clocks are open | signoff-7 |
 
 ## What is closed and what is open
 
@@ -147,6 +141,13 @@ Closed:
   random runs), and hold is met at every corner in both modes; both checks
   failed only on their stale pending rows, since removed. drc, lvs, equiv,
   gatesim, ir, power and mutants passed.
+- Two RTL defects mended at 74c5c30 (`runs/route_12.rst`): a core reset
+  during a configuration snapshot no longer lets the core take the answer
+  to an earlier request, and back-substitution reads observations up to two
+  REs ahead, so the array's write bursts no longer empty a step at S = 4.
+  The bench runs `snapshot_reset` and `alignment` fail on the RTL before
+  the mends and pass after them. The Liberty models of the new views pass
+  the project's check (views-5, 8.8 ps at most).
 - Release 1.0 (89637dc): one `make signoff SIGNOFF_ARGS=--record` from a
   clean clone with an empty build folder built every stage, view, own
   check and the sign-off verdict in one session, in 4 h 53 min 31 s on this
@@ -155,29 +156,23 @@ Closed:
 
 Open:
 
-- Sign-off fails on clocks and is open on slack and electrical (signoff-6
-  on final-10, the release run, `runs/route_11.rst`). Setup misses by
-  39.6 ps at SS in the `func` mode on 36 endpoints (-0.43 ns), in the
-  demapper; the `direction` group misses by 25.8 ps at SS; the `advance`
-  group passes at every corner (+4.3 ps at SS). Hold misses by 2.1 ps at FF
-  in both modes from `scan_in[1]` to its first scan register, which the
-  flavour-swap ECO cannot mend. 8 pins break the 320 ps slew limit at SS,
-  none at TT or FF, and no capacitance limit is broken. The `advance`
-  register, which takes one port-alignment buffer less for its paths to the
-  clock-gate enables, lies 48.4 ps before the mean clock arrival at SS,
-  outside the 45.2 ps port window (31.4 ps on the tree's estimate); keeping
-  both needs that register's port and enable roles apart, an RTL change not
-  made. The rows of `signoff/pending` give the figures and causes.
-- The Liberty models of views-4 differ from the block by up to 18.1 ps at
-  SS on six inputs of the input stream, over the check's 10 ps tolerance
-  (views-3: 8.3 ps), so the project's Liberty check fails; the cause was not
-  found.
-- Useful skew at the clock tree and a 20% slew margin at global route
-  (a42830b) take the release run's placement to -35.2 ps and -3.58 ns at
-  global route with no slew violator in the estimate (grt-15, against
-  grt-12's -89.8 ps and -15.70 ns), but have not yet been routed, extracted
-  and signed off; with them the `advance` group reads -18.7 ps at global
-  route.
+- Sign-off is open on slack, electrical and clocks (signoff-7 on final-11,
+  the seventh build, `runs/route_12.rst`). Setup misses by 21.4 ps at SS
+  in the `func` mode on 18 endpoints (-0.17 ns), in back-substitution's
+  scaling lanes, and the `direction` group by 14.1 ps at SS; the `advance`
+  group passes at every corner (+67.0 ps at SS). 4 pins break the 320 ps
+  slew limit at SS by up to 7.7 ps, none at TT or FF. Three port registers
+  take their clock after the mean, by up to 75.3 ps at SS and 55.0 ps at
+  TT, outside the 45.2 ps window: sign-off counts 251 port registers, the
+  flow's port alignment and the project's own arrival check 245, so the
+  flow's list must follow sign-off's. The rows of `signoff/pending` give
+  the figures.
+- Useful skew and the slew margin (a42830b) are now routed and judged by
+  the sign-off command (signoff-7): against the sixth build, setup at SS went from -39.6 ps to
+  -21.4 ps, hold at FF from -2.1 ps to +2.8 ps, the slew misses from 8 to 4;
+  the port window, which the sixth build missed on the `advance` register
+  before the mean, is now missed after it by registers outside the flow's
+  list.
 - The buffered ECO on the routed database (`flow/eco_buffer.tcl`,
   `flow/eco_reroute.tcl`) repairs route-9 to -60.5 ps with 13 slew
   violations left, but its setup repair inserts no buffer (RSZ-0075 on every
@@ -190,10 +185,10 @@ Open:
   fell from 56,504 to 127 in eight passes, but the run had not ended when
   the machine stopped. The flow leaves the buffered ECO out by default
   (89637dc), as the release run did; `ECO_BUFFERED=1` puts it in.
-- The global route's estimate with `flow/layer_rc.tcl` was 29.3 ps
-  pessimistic against the extraction of route-10 (grt-12 -89.8 ps, route-10
-  -60.5 ps), where the platform's RC was 46.9 ps optimistic on route-9; the
-  aim is within about 15 ps.
+- The global route's estimate with `flow/layer_rc.tcl` was 28.6 ps
+  optimistic against the extraction of route-12 (grt-16 -45.6 ps, route-12
+  -74.2 ps), after 29.3 ps pessimistic on route-10 and 46.9 ps optimistic
+  on the platform's RC (route-9); the aim is within about 15 ps.
 - Engine 3's cone from `direction_q` to `final_x` has the same shape as the
   other engines' in the netlists of c6cc346 and e89e9ba and is not slower
   without wires (eng3-1), so no RTL change follows. Its tail is placed at the
@@ -201,8 +196,15 @@ Open:
   setup worse (place-14, place-14b: -101.7 and -71.8 ps against -36.6 ps),
   because its three sources place a stage at different x. Lanes for all
   engines with stage columns, as the floorplan plans, were not tried.
-- The hand-off views are built from final-10 (views-4), the release run's
-  final database, which is not signed off (`doc/integration.rst`).
+- The hand-off views are built from final-11 (views-5), the seventh
+  build's final database, which is not signed off. The integration notes
+  (`doc/integration.rst`) still give the clock-insertion figures of final-10
+  and views-4; those of final-11 were not read.
+- The seventh build's `make gds` took 5 h 7 min 20 s from an empty build
+  folder at pinned thread counts, with a peak of 27.4 GB, and its views,
+  own checks and sign-off run 43 min more side by side: detailed routing
+  took 2 h 54 min, 1 h 26 min more than route-10, in passes on a few
+  violations beside the east factor-bank macro (`runs/route_12.rst`).
 - Release 1.0 rebuilt the block in one session from an empty build folder
   in 4 h 53 min 31 s at pinned thread counts, without a swap file, at a
   peak of 26.9 GB (detailed routing): synthesis 5 min 23 s, floorplan to
