@@ -6,8 +6,9 @@ set options [read_options port_arrival [dict create \
   -sdc constraints/mud_func.sdc \
   -table build/checks-power/port_arrival.csv \
   -work build/checks-power/port_arrival \
-  -clk_ports {s_axis_* m_axis_*} \
-  -ring_ports {ring_in_* ring_out_*} \
+  -clk_ports {s_axis_* m_axis_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} \
+  -ring_ports {ring_in_* ring_out_* scan_in[8] scan_out[8]} \
   -mutate none]]
 dict with options {}
 

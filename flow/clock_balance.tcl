@@ -351,32 +351,77 @@ proc clock_balance::align_ports {net_name pins limit rounds} {
   return $total
 }
 
-# Clock pins of the registers that the stream ports reach in one path, as a dict from the driving clock
-# net's name to a dict of the pins, leaving out registers behind a clock gate. Path ends are read before
-# the next search, which frees them.
-proc clock_balance::port_registers {} {
-  set stream_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast m_axis_tready}]
-  set stream_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* s_axis_tready}]
+# Clock pins of the registers on the paths of the core clock's ports: the stream ports and the core scan
+# ports, whose chain ends drive scan_out in the functional mode too (signoff-7 counted 251 such registers
+# where the stream ports alone gave 245, and useful skew had delayed three of the six left out).
+# Registers behind a clock gate are in the list. Path ends are read before the next search, which frees
+# them. The list is kept for the session.
+proc clock_balance::port_clock_pins {} {
+  variable port_clock_pins
+  if {[info exists port_clock_pins]} {
+    return $port_clock_pins
+  }
+  set scan_inputs [get_ports [lmap i {0 1 2 3 4 5 6 7} {format scan_in\[%d\] $i}]]
+  set scan_outputs [get_ports [lmap i {0 1 2 3 4 5 6 7} {format scan_out\[%d\] $i}]]
+  set inputs [concat [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast m_axis_tready}] $scan_inputs]
+  set outputs [concat [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* s_axis_tready}] $scan_outputs]
+  if {[llength $scan_inputs] != 8 || [llength $scan_outputs] != 8} {
+    error "port registers: [llength $scan_inputs] core scan inputs and [llength $scan_outputs] outputs, not 8 each"
+  }
   set points {}
-  foreach end [find_timing_paths -from $stream_inputs -path_delay max -group_path_count 100000 \
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
       -endpoint_path_count 1] {
     lappend points [get_property $end endpoint]
   }
-  foreach end [find_timing_paths -to $stream_outputs -path_delay max -group_path_count 100000 \
+  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
       -endpoint_path_count 100 -unique_paths_to_endpoint] {
     lappend points [get_property $end startpoint]
   }
-  set port_pins [dict create]
+  set names [dict create]
+  set port_clock_pins {}
   foreach point $points {
     if {[get_property $point is_port]} {
       continue
     }
     foreach clock_pin [get_pins -of_objects [get_cells -of_objects $point] -filter "is_register_clock==1"] {
-      set net [[sta::sta_to_db_pin $clock_pin] getNet]
-      if {![string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
-        dict set port_pins [$net getName] $clock_pin 1
+      set name [get_full_name $clock_pin]
+      if {![dict exists $names $name]} {
+        dict set names $name 1
+        lappend port_clock_pins $clock_pin
       }
     }
   }
+  return $port_clock_pins
+}
+
+proc clock_balance::gated {pin} {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# The free port registers' clock pins as a dict from the driving clock net's name to a dict of the pins.
+proc clock_balance::port_registers {} {
+  set port_pins [dict create]
+  foreach clock_pin [port_clock_pins] {
+    if {![gated $clock_pin]} {
+      dict set port_pins [[[sta::sta_to_db_pin $clock_pin] getNet] getName] $clock_pin 1
+    }
+  }
   return $port_pins
+}
+
+# Names of the sink groups (see groups) that hold port registers: a free register's own clock pin, or the
+# clock pin of the gate ahead of a gated one. Read when used, since buffers may have gone in since.
+proc clock_balance::port_groups {} {
+  set keys [dict create]
+  foreach clock_pin [port_clock_pins] {
+    if {[gated $clock_pin]} {
+      set gate [[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput]
+      set key [get_full_name [get_pins -of_objects [get_cells [[$gate getInst] getName]] -filter "lib_pin_name==CLK"]]
+    } else {
+      set key [get_full_name $clock_pin]
+    }
+    dict set keys $key 1
+  }
+  return [dict keys $keys]
 }

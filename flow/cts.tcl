@@ -24,7 +24,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
-# Stream port registers run free, so they take their clock a gate delay before the registers behind the
+# Free port registers (flow/clock_balance.tcl) take their clock a gate delay before the registers behind the
 # clock gates (about 60 ps in a trial of this tree). Two buffers on their clock put them back near the mean arrival,
 # which sets the port budgets (R11).
 source flow/clock_balance.tcl
@@ -45,7 +45,8 @@ dict for {net pins} $port_pins {
     -buffer_name port_clock_b_$index -net_name port_clock_b_$index
   incr index
 }
-puts "port registers: [llength [concat {*}[lmap {net pins} $port_pins {dict keys $pins}]]] on $index clock nets"
+puts "port registers: [llength [clock_balance::port_clock_pins]], of which\
+  [llength [concat {*}[lmap {net pins} $port_pins {dict keys $pins}]]] free on $index clock nets"
 detailed_placement
 estimate_parasitics -placement
 
@@ -65,10 +66,10 @@ estimate_parasitics -placement
 # 10 ps to spare as launch, cts-12 ended repair at -12.6 ps and -0.04 ns (cts-11: -52.7 ps and -2.66 ns)
 # and its global route at -35.3 ps and -3.59 ns (grt-12 on cts-11: -89.8 ps and -15.70 ns). The port
 # registers keep their clock, and those that the higher mean arrival leaves more than 36 ps early take one
-# more buffer, so that they stay inside the 45.2 ps window around the mean.
-set port_register_pins [concat {*}[lmap {net pins} $port_pins {dict keys $pins}]]
-clock_balance::useful clk 4 10.0 [lmap pin $port_register_pins {get_full_name $pin}]
-clock_balance::align_ports clk $port_register_pins 36.0 2
+# more buffer, so that they stay inside the 45.2 ps window around the mean. Port registers behind a clock
+# gate keep the gate's clock: its group is left out of useful skew.
+clock_balance::useful clk 4 10.0 [clock_balance::port_groups]
+clock_balance::align_ports clk [clock_balance::port_clock_pins] 36.0 2
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
