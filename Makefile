@@ -20,7 +20,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(SYNTH_THREADS)
 
 PLACE_TIMING_DRIVEN ?= 1
-ROUTE_THREADS ?= 12
+# 14 of the 15 cores: route-12 at 12 threads peaked at 27.4 GB of the 47 GB machine and took 2 h 54 min
+ROUTE_THREADS ?= 14
 # the ECO's routing session of eco-4 at 12 threads filled the 47 GB machine and swapped
 ECO_ROUTE_THREADS ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -53,7 +53,8 @@ proc output_pin {inst} {
   return [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
 }
 
-# cells that drive data nets, read from the failing paths before the next timing query frees them
+# cells that drive data nets, read from the failing paths before the next timing query frees them; for
+# setup paths the capturing register too, whose setup time is shorter a step faster
 proc path_cells {delay count} {
   set paths {}
   foreach end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count $count -endpoint_path_count 1] {
@@ -62,6 +63,13 @@ proc path_cells {delay count} {
       set pin [get_property $point pin]
       if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
         lappend names [get_full_name $pin]
+      }
+    }
+    set endpoint [get_property $end endpoint]
+    if {$delay eq "max" && ![get_property $endpoint is_port]} {
+      set outputs [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "direction==output"]
+      if {[llength $outputs]} {
+        lappend names [get_full_name [lindex $outputs 0]]
       }
     }
     lappend paths $names
@@ -108,7 +116,7 @@ foreach inst [$block getInsts] {
 # setup: every cell on the failing paths a step faster where hold has room, while SLVT stays well under
 # its 32% bar
 set setup_swaps 0
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
   # hold slacks are read before any swap, since each query after a swap retimes the design
   set candidates [dict create]
   foreach cells [path_cells max 3000] {
@@ -173,7 +181,10 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# slew: the driver of each net over the limit a step faster, where hold has 10 ps of room
+# slew: the driver of each net within 5% of the limit (320 ps at SS) a step faster, where hold has 10 ps of
+# room. final-11 kept 4 pins over the limit by up to 7.7 ps at sign-off. The tighter limit stays in this
+# session only.
+set_max_transition 304 [current_design]
 with_output_to_variable slew_report {
   report_check_types -max_slew -violators
 }
@@ -197,6 +208,7 @@ set slew_swaps 0
 dict for {name inst} $drivers {
   incr slew_swaps [swap_flavour $inst faster]
 }
+set_max_transition 320 [current_design]
 puts "eco: $setup_swaps cells faster for setup, $hold_swaps slower for hold, $slew_swaps drivers faster for slew"
 
 # the routed wires hold only if every change was a flavour swap
