@@ -173,8 +173,9 @@ named in the rows.
      - medium
      - The clock runs from the west pin, through two repair buffers and no
        other load, to one root near the centre of the sinks' span (x = 253 um
-       in final-8 of the third pass) with a balanced tree both ways. Port registers sit on ungated leaves with
-       data-multiplexer enables.
+       in final-8 of the third pass) with a balanced tree both ways. The stream port registers sit on ungated
+       leaves with data-multiplexer enables; the first registers of six core scan chains, which the
+       functional mode times from ``scan_in``, sit behind clock gates, whose groups useful skew leaves alone.
      - Sign-off timing, clock item, at SS, TT and FF. A post-CTS arrival
        report over the port registers.
      - Closed. On a trial tree built on the place-2 database with estimated
@@ -183,7 +184,10 @@ named in the rows.
        45.2 ps (``runs/cts_trial.rst``). On final-8 of the third pass the
        project's port-arrival check finds the 341 port registers within
        26.3 ps (SS), 19.6 ps (TT) and 16.9 ps (FF) of the mean (own-5), and
-       the sign-off clocks check of signoff-4 passes its port-skew item.
+       the sign-off clocks check of signoff-4 passes its port-skew item. On
+       final-12 of the eighth build the 251 port registers of ``clk`` lie
+       within 42.1 ps (SS), 30.6 ps (TT) and 25.0 ps (FF) of the mean, and
+       the clocks check of signoff-8 passes.
    * - R12
      - Gating only the engines, the store and the bank data leaves about 4,000
        of 16,000 flip-flops clocked while stalled, about 20% of full-load power

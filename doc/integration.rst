@@ -22,13 +22,13 @@ given for the block in R0 orientation, from its south-west corner.
 Inside the strip, the two input-bank macro pairs fill the ends (x = 10.0 to
 43.3 um and 456.8 to 490.0 um) and the two factor-bank macros sit on the
 north edge between x = 210.0 and 270.0 um, as the floorplan check found them
-on final-10, the final database of the sixth build. Signals use M1 to M7. The block's power grid uses M1
+on final-12, the final database of the eighth build. Signals use M1 to M7. The block's power grid uses M1
 to M3 and M5 to M9, and M8 and M9 carry power only.
 
 Pins
 ====
 
-The pins below were read from final-10 by ``flow/integration_figures.tcl``. The position is the centre of
+The pins below were read from final-12 by ``flow/integration_figures.tcl``. The position is the centre of
 the pin along its edge: x for the north and south edges, y for the west and
 east edges. Bit 0 of every bus is at the lower end of its range. Pins are
 placed at a pitch of 0.192 um on M5 on the north and south edges and of
@@ -190,23 +190,24 @@ Clocks
      - Asynchronous to ``clk``. The block crosses between the two clocks
        internally.
 
-In final-10, ``clk`` enters at y = 50.22 um on the west edge and reaches
-the root of its tree, ``clkbuf_0_clk`` at x = 251.1 um, through two buffers
-of the routing repair (at x = 7.5 and 132.3 um) and no other load. The root
-sits near the centre of the span of the sinks, which reach from x = 2.0 to
+In final-12, ``clk`` enters at y = 50.22 um on the west edge and reaches
+the root of its tree, ``clkbuf_0_clk`` at x = 249.0 um, through one buffer
+of the routing repair (at x = 131.0 um) and no other load. The root sits
+near the centre of the span of the sinks, which reach from x = 1.9 to
 500.3 um, and drives one trunk to the west and one to the east. Each trunk
-ends about 118 um from the root and feeds four branches of the third level,
-at x = 117 to 141 um in the west and 369 to 376 um in the east.
+ends about 120 um from the root (at x = 131.7 and 370.1 um) and feeds four
+branches of the third level, at x = 116 to 140 um in the west and 345 to
+395 um in the east.
 
 ``ring_clk`` serves only the 124 registers of the ring domain, which sit
-within 8 um of the west edge, so its whole tree lies at the west end with its
-root ``clkbuf_0_ring_clk`` at x = 5.2 um.
+between x = 2.1 and 73.1 um (13.0 um on average), so its whole tree lies at
+the west end, with its root ``clkbuf_0_ring_clk`` at x = 46.0 um.
 
 The insertion delay is the clock arrival at the register clock pins from the
-edge at the clock pin, with the extraction of final-10 and the port driven as
+edge at the clock pin, with the extraction of final-12 and the port driven as
 in the constraints. Each register's arrival is taken midway between its early
 and late clock paths, which the 5% derates set apart. The table gives the
-range and mean over the 19,003 registers of ``clk`` and the 124 registers of
+range and mean over the 19,157 registers of ``clk`` and the 124 registers of
 ``ring_clk`` in the functional mode. Clock gates and macros are left out. The
 six macros' clock pins lie within the range of ``clk`` at every corner.
 
@@ -222,31 +223,31 @@ six macros' clock pins lie within the range of ``clk`` at every corner.
      - ``ring_clk`` mean (ps)
      - ``ring_clk`` max (ps)
    * - SS
-     - 339.7
-     - 392.1
-     - 431.2
-     - 67.9
-     - 70.0
-     - 72.0
+     - 357.8
+     - 432.8
+     - 519.0
+     - 94.2
+     - 99.0
+     - 102.3
    * - TT
-     - 262.7
-     - 301.9
-     - 332.0
-     - 49.8
-     - 51.9
-     - 53.9
+     - 273.6
+     - 326.6
+     - 389.1
+     - 69.9
+     - 74.1
+     - 77.0
    * - FF
-     - 219.7
-     - 252.3
-     - 277.4
-     - 39.8
-     - 41.9
-     - 44.1
+     - 225.8
+     - 267.8
+     - 317.6
+     - 56.4
+     - 60.4
+     - 63.2
 
-The figures are from ``flow/integration_figures.tcl`` on final-10, one
+The figures are from ``flow/integration_figures.tcl`` on final-12, one
 OpenROAD session for each corner with that corner's Liberty views, and the
 tree positions above from the same script. The SS mean equals the one that
-the sign-off run on final-10 (signoff-6) reports, 392.1 ps. The SoC balances each clock to its
+the sign-off run on final-12 (signoff-8) reports, 432.8 ps. The SoC balances each clock to its
 pin with the mean insertion delay, which is also the reference of the port
 budgets below.
 
@@ -403,8 +404,8 @@ Scan
 The block has nine scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. In
 functional mode ``scan_en`` must be low, and ``scan_out`` is then low. The
-chains hold 19,127 flip-flops, every register of the block. The lengths below
-are from the scan shift check on final-10, which shifted every chain of its
+chains hold 19,281 flip-flops, every register of the block. The lengths below
+are from the scan shift check on final-12, which shifted every chain of its
 netlist end to end.
 
 .. list-table::
@@ -415,25 +416,25 @@ netlist end to end.
      - Clock
      - Pins
      - Flip-flops
-   * - 0, 1, 3, 4, 6
+   * - 0, 2, 5
      - ``clk``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 2,375 each
-   * - 2, 5, 7
+     - 2,394 each
+   * - 1, 3, 4, 6, 7
      - ``clk``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 2,376 each
+     - 2,395 each
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``, ``scan_out[8]``
      - 124
 
-A full load or unload takes 2,376 shift cycles, 23.76 us at 100 MHz.
+A full load or unload takes 2,395 shift cycles, 23.95 us at 100 MHz.
 
 Power
 =====
 
-The supply pins are the block's M9 straps. The final database (final-10) has
+The supply pins are the block's M9 straps. The final database (final-12) has
 these shapes on the two upper layers, all 1.6 um wide:
 
 .. list-table::
@@ -473,8 +474,8 @@ so the east end of the strip is fed over the M8 straps.
 
 The static IR drop of the block is limited to 3% on each rail, measured from
 its M9 pins to the cell rails with 3 mW assumed for each macro. The sign-off
-run on final-10 (signoff-6) measured 1.26% (8.82 mV) on ``VDD`` and 1.08%
-(7.56 mV) on ``VSS``, with the supplies held ideal at the pins. The drop of the SoC grid down to the pins adds to it, so the SoC
+run on final-12 (signoff-8) measured 1.04% (7.29 mV) on ``VDD`` and 1.01%
+(7.09 mV) on ``VSS``, with the supplies held ideal at the pins. The drop of the SoC grid down to the pins adds to it, so the SoC
 must budget its own grid within the chip limit less the block's 3%.
 
 Hand-off views
@@ -562,22 +563,16 @@ moved to the block's clock pin.
 
 A model arc whose worst path ends or starts at an SRAM macro rests on the
 macros' typical-only view, and the model marks the pin with a comment that
-calls it an estimate. On views-4, the views of final-10, no port arc rested on
-a macro.
+calls it an estimate. On views-6, the views of final-12, no port arc rests on
+a macro at any corner.
 
 The setup, hold and insertion-delay arcs are single values, counted from an
 ideal edge at the pin. A slower edge from a real driver delays the block's
-first buffers, and the model does not show it. On views-4, with the
+first buffers, and the model does not show it. On views-6, with the
 ``BUFx4_ASAP7_75t_L`` of the constraints on every input, a port's slack from
-the model differed from the block's by up to 18.1 ps at SS (13.7 ps at TT,
-10.2 ps at FF), on the hold and setup checks of six inputs of the input
-stream (``s_axis_tdata[23]``, ``[69]``, ``[83]``, ``[84]``, ``[87]`` and
-``[90]``), where the model's data path is 10 to 18 ps slower than the
-block's: optimistic for hold and pessimistic for setup. That is over the
-check's 10 ps tolerance, so the Liberty check fails on views-4, and the cause
-was not found. On views-3 the largest difference was 8.3 ps at SS. Until
-the cause is found, the SoC must time hold on those inputs with 18.1 ps
-more margin than the models give.
+the model differs from the block's by at most 8.6 ps at SS (setup of
+``s_axis_tdata[47]``; 7.8 ps on the hold of ``s_axis_tuser``), 5.9 ps at TT
+and 4.1 ps at FF, inside the check's 10 ps tolerance.
 
 Checks of the views
 -------------------
@@ -631,13 +626,12 @@ What the views leave out
 Source of the views
 ===================
 
-The views of views-4 were built by ``make views`` from final-10, the sixth
-build's detailed route (route-10) after the flavour-swap ECO, with its
-extraction, in the release run of Release 1.0 (commit 89637dc,
-``runs/route_11.rst``). That database is not signed off: it misses setup at
-SS in the ``direction`` group (-25.8 ps) and elsewhere (-39.6 ps) on
-register-to-register paths, which the models, holding port arcs only, do
-not show; hold at FF by 2.1 ps from ``scan_in[1]`` to its first scan
-register, which the SS and FF models do show; and the port window at SS for
-the ``advance`` register (48.4 ps before the mean against 45.2 ps). The
-README lists the open sign-off items and the runs that measured them.
+The views of views-6 were built by ``make views`` from final-12, the eighth
+build's detailed route (route-13) after the flavour-swap ECO, with its
+extraction, in a clean clone of commit fc5bc8c (layout from the flow of
+9b9817d, ``runs/route_13.rst``). That database is not signed off: three
+pins break the 320 ps slew limit at SS by up to 15.9 ps, inside the block on
+long two-pin nets, which the models do not show. Setup (+0.2 ps at SS), hold
+(+1.6 ps at FF) and the port window (42.1 ps of 45.2 ps at SS) are met in
+the sign-off run on it (signoff-8). The README lists the open sign-off items
+and the runs that measured them.

@@ -149,3 +149,12 @@ final-11,74c5c30,"final database, GDS (4 min 19 s); the units picture runs/mud_u
 signoff-7,74c5c30,"signoff run -j 8 --record at fc6a348 (43 min 19 s) beside make -k views own-checks: SIGNOFF OPEN with 25 passed; open slack (setup -21.4 ps SS, 18 endpoints), electrical (4 slew pins SS, worst 327.7 ps), clocks (3 of 251 port registers after the mean, 75.3 ps SS, 55.0 ps TT); hold +2.8 ps; IR 1.18% and 1.44%; power 122.0 mW; wire 1516.6 mm",-21.4,-0.17,2.8,,0,,,route_12.rst
 views-5,74c5c30,"make -k views own-checks at fc6a348 beside signoff-7 (views and their checks about 15 min): LEF read-back passes; Liberty check passes (+7.7 ps setup, +8.8 ps hold at SS, 6.8 ps TT, 5.4 ps FF against 10 ps)",,,,,,,,route_12.rst
 own-8,74c5c30,"own checks on final-11 (with views-5, 1 h 10 min 11 s in all): scan (9 chains, 19281 registers), reset (RTL and netlist, both orders), SLVT 12.02% of 170351 cells, floorplan, port arrival (245 registers) and power ratio 13.9% (13.749 of 98.579 mW) pass, each also failing on its bad input; group slack fails: direction -14.1 ps at SS (advance +67.0 ps)",,,,,,,,route_12.rst
+ports-1,74c5c30,"port registers of the functional SDC on the scan-stitched database of the eighth build: stream ports 245 (the same with 100 or 5000 paths kept per output), core scan inputs 8 more of which 6 new (first registers of six chains, behind clock gates); 251 in all as sign-off counts",,,,,,,,route_13.rst
+place-17,74c5c30,"eighth build (clean clone, empty build folder; make place from cae6304): synthesis 143792 cells in 6 min 43 s; global placement 39 min 45 s at 8 threads (2.2 GB); repair and detailed placement 4 min 24 s; same inputs as place-16",-15.0,-0.62,-14.4,,,,,route_13.rst
+cts-14,74c5c30,"clock tree at flow 9b9817d with the port list of sign-off (257 port registers in the flow SDC, 245 free; 8 threads, 17 min 1 s, 3.5 GB): 12454 hold buffers; advance +14.6 ps, direction -0.2 ps; own port-arrival check on it: 251 registers within 32.7 ps of the mean at SS",-2.7,-0.01,8.3,,,,30883,route_13.rst
+grt-17,74c5c30,"global route with 20% slew and 10% capacitance margin (14 threads, 28 min 18 s, 5.5 GB): -60.2 ps before repair; 304 slew violations, 514 buffers; advance +26.1 ps, direction -24.5 ps",-41.2,-2.76,3.7,0,,,31007,route_13.rst
+route-13,74c5c30,"detailed route (14 threads, jemalloc, 1 h 36 min 12 s, 28.1 GB): 74723, 11316, 9742, 479, 66, 62, 12, 12, 0 violations; extracted after fill (estimate 7.7 ps optimistic)",-48.9,-2.16,-1.9,0,0,,,route_13.rst
+eco-13,74c5c30,"flavour-swap ECO (capturing registers too, up to ten rounds, slew drivers within 304 ps) and its route (3 min 46 s): 1122 then 10 cells faster for setup, 1 slower for hold, 48 slew drivers faster; SLVT 11.4%; 3 slew pins over 320 ps left in its report",0.2,0.0,1.6,0,0,,31007,route_13.rst
+final-12,74c5c30,"final database, GDS (4 min 42 s; GDS written 3 h 28 min after the start of the build)",0.2,0.0,1.6,,,171420,31007,route_13.rst
+signoff-8,74c5c30,"signoff run -j 8 --record at fc5bc8c (about 34 min) beside make -k views own-checks: SIGNOFF OPEN with 27 passed; open electrical only (3 slew pins at SS, worst 335.9 ps); setup +0.2 ps SS, +123.9 TT, +184.8 FF; hold +7.8 SS, +4.6 TT, +1.6 FF; port window 42.1 ps SS; IR 1.04% and 1.01%; power 122.0 mW; wire 1506.3 mm",0.2,0.0,1.6,,0,171420,,route_13.rst
+views-6,74c5c30,"make -k views own-checks at fc5bc8c beside signoff-8: LEF read-back passes; Liberty check passes (+8.6 ps setup, -7.8 ps hold at SS, 5.9 ps TT, 4.1 ps FF against 10 ps); no port arc rests on a macro",,,,,,,,route_13.rst

@@ -11,26 +11,22 @@ layer count, the modulations and the LLR scale. The block is one flat level,
 `mud`, in ASAP7 at 1105.92 MHz (904.2 ps), with six SRAM macros. Since the
 block is one flat level, the sign-off command's timing of it is flat timing.
 
-**Status: not signed off.** The layout is the seventh build, of the RTL of
-commit 74c5c30, which mends the snapshot handshake across a core reset and
-stages back-substitution's observations two REs ahead. `make gds` from a
-clean clone of 74c5c30 with an empty build folder rebuilt the block in
-5 h 7 min 20 s on this machine without a swap file (peak 27.4 GB), with
-useful skew at the clock tree and the slew margin at global route (a42830b)
-in a routed build for the first time (`runs/route_12.rst`). At commit
-fc6a348 (the same RTL, flow and constraints, with the two new bench runs),
-`make -k views own-checks` ran beside `signoff run signoff/mud.toml -j 8
---record` (signoff-7, recorded in `runs/signoff.csv`), whose verdict is
-`SIGNOFF OPEN`: every check passed or is on the pending list. Open, each in
-`signoff/pending`: setup misses by 21.4 ps at SS on 18 endpoints (-0.17 ns;
-TT and FF met), in back-substitution's scaling lanes (`slack`); 4 pins
-break the slew limit at SS by up to 7.7 ps (`electrical`); three port
-registers take their clock up to 75.3 ps after the mean at SS and 55.0 ps
-at TT against the 45.2 ps window (`clocks`). Sign-off counts 251 port
-registers and the flow's port alignment 245, so the flow neither aligns
-those it leaves out nor keeps them out of useful skew; which three are over
-and why was not read. Hold is met at every
-corner in both modes. Since the verdict is not `SIGNOFF PASS`, `signoff run
+**Status: not signed off.** The layout is the eighth build: the RTL of
+commit 74c5c30 with the flow of 9b9817d, which gives useful skew and port
+alignment the same 251 port registers that sign-off counts and widens the
+flavour-swap ECO (`runs/route_13.rst`). A clean clone with an empty build
+folder rebuilt the block in 3 h 28 min on this machine without a swap file
+(peak 28.1 GB, detailed routing at 14 threads). At commit fc5bc8c (the same
+RTL, flow and constraints, with the pending row) `make -k views own-checks`
+ran beside `signoff run signoff/mud.toml -j 8 --record` (signoff-8,
+recorded in `runs/signoff.csv`), whose verdict is `SIGNOFF OPEN` with 27
+checks passed: setup (+0.2 ps at SS), hold (+1.6 ps at FF) and the port
+window (42.1 ps of 45.2 ps at SS) are met in both modes at every corner,
+and the only open item, in `signoff/pending`, is `electrical`: 3 pins break
+the 320 ps slew limit at SS by up to 15.9 ps, each the far input of a
+two-pin net of 114 to 120 um whose driver is already SLVT. The flavour-swap
+ECO cannot repair them, and the flow has no ECO with a reroute that has run
+clean. Since the verdict is not `SIGNOFF PASS`, `signoff run
 signoff/mud.toml --release` was not run. Release 1.0 (commit 89637dc, the
 sixth build, `runs/route_11.rst`) stays the last release; its verdict was
 `SIGNOFF FAIL`.
@@ -41,55 +37,55 @@ its reason in its commit: e89e9ba for the sign-off `rtl` check, and the two
 mends of 74c5c30 for failing tests (the `snapshot_reset` and `alignment`
 bench runs fail on the RTL before it). The outline is unchanged.
 
-![units of final-11: input banks stacked at both ends, factor banks on the north edge, the engines spread over the middle, pins by edge](runs/mud_units_final11_small.png)
+![units of final-12: input banks stacked at both ends, factor banks on the north edge, the engines spread over the middle, pins by edge](runs/mud_units_final12_small.png)
 
-The picture is final-11, the seventh build's final database (RTL of commit
-74c5c30), drawn by `flow/unit_image.py` with each unit in its own colour,
-the macros and the signal pins by edge (`make image-units` draws the final
-database the same way; it needs Pillow). Placement does not keep the
-floorplan's engine lanes: the engines lie in patches across the middle and
-east of the strip, and the schedule and store fill the west end.
-`runs/mud_units_final11.png` is the full-size copy, and
-`runs/mud_units_final10.png` the sixth build's.
+The picture is final-12, the eighth build's final database (RTL of commit
+74c5c30, flow of 9b9817d), drawn by `flow/unit_image.py` with each unit in
+its own colour, the macros and the signal pins by edge (`make image-units`
+draws the final database the same way; it needs Pillow). Placement does not
+keep the floorplan's engine lanes: the engines lie in patches across the
+middle and east of the strip, and the schedule and store fill the west end.
+`runs/mud_units_final12.png` is the full-size copy, and
+`runs/mud_units_final11.png` the seventh build's.
 
 ## Targets and measured results
 
-Timing figures are from the runs named in the last column: the seventh
-build (RTL of commit 74c5c30, flow of fc6a348, `runs/route_12.rst`), at the
+Timing figures are from the runs named in the last column: the eighth
+build (RTL of commit 74c5c30, flow of 9b9817d, `runs/route_13.rst`), at the
 slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, unless another corner is named; placement figures are with
 ideal clocks. The throughput, coverage and mutation figures are from
-signoff-7's bench, coverage and mutants checks at fc6a348. `runs/runs.csv`
+signoff-8's bench, coverage and mutants checks at fc5bc8c. `runs/runs.csv`
 lists every run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -23.9 ps worst, -2.05 ns total (sixth build, place-15: -37.9 ps) | place-16 |
-| core clock, setup after the clock tree | slack >= 0 | -41.5 ps worst, -0.54 ns total with useful skew, placement parasitics; `advance` +1.8 ps, `direction` -12.8 ps | cts-13 |
-| core clock, setup after global route | slack >= 0 | -45.6 ps worst, -4.09 ns total after repair and the incremental route, `advance` -16.1 ps, `direction` -27.9 ps | grt-16 |
-| core clock, setup on the routed design | slack >= 0 | -21.4 ps (SS), 18 of 41,616 endpoints and -0.17 ns after the flavour-swap ECO (-74.2 ps and -3.84 ns before it); TT and FF met (own group-slack check: +117.6 ps at TT, +171.4 ps at FF) | signoff-7 on final-11 |
-| global-route estimate against extraction | within about 15 ps on the worst slack | 28.6 ps optimistic (grt-16 -45.6 ps, extraction of route-12 -74.2 ps); the sixth build was 29.3 ps pessimistic | grt-16, eco-12 |
-| `advance` path group | slack >= 0, no exception | +67.0 ps (SS), +268.1 ps (TT), +373.9 ps (FF) | own-8 group-slack check on final-11 |
-| `direction` path group | slack >= 0, no exception | not met at SS: -14.1 ps (SS), +213.1 ps (TT), +330.8 ps (FF) | own-8 group-slack check on final-11 |
-| hold | 8 ps uncertainty, at SS and FF | met at every corner in both modes, +2.8 ps at FF (sixth build: -2.1 ps at FF on `scan_in[1]`) | signoff-7 on final-11 |
-| port-register clock arrival | within 45.2 ps of the mean | not met: three of 251 port registers after the mean, worst 75.3 ps at SS and 55.0 ps at TT; FF met | signoff-7 on final-11 |
-| global-route overflow | none before detailed routing | none | grt-16 |
-| detailed-route violations | none | none, after 16 passes in 2 h 54 min at 12 threads, peak 27.4 GB | route-12 |
-| sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE (workload run); the alignment run, at another ring clock, also 11.981 | bench, signoff-7 |
+| core clock, setup at placement | 904.2 ps, slack >= -45 ps at this stage | -15.0 ps worst, -0.62 ns total (seventh build, place-16, on the same inputs: -23.9 ps) | place-17 |
+| core clock, setup after the clock tree | slack >= 0 | -2.7 ps worst, -0.01 ns total with useful skew, placement parasitics; `advance` +14.6 ps, `direction` -0.2 ps | cts-14 |
+| core clock, setup after global route | slack >= 0 | -41.2 ps worst, -2.76 ns total after repair and the incremental route, `advance` +26.1 ps, `direction` -24.5 ps | grt-17 |
+| core clock, setup on the routed design | slack >= 0 | met: +0.2 ps at SS after the flavour-swap ECO (-48.9 ps and -2.16 ns before it), +123.9 ps at TT, +184.8 ps at FF; shift mode +523.0 ps at SS | signoff-8 on final-12 |
+| global-route estimate against extraction | within about 15 ps on the worst slack | 7.7 ps optimistic (grt-17 -41.2 ps, extraction of route-13 -48.9 ps); the seventh build was 28.6 ps optimistic | grt-17, eco-13 |
+| `advance` path group | slack >= 0, no exception | +26.7 ps (SS), +248.5 ps (TT), +368.6 ps (FF) | own-9 group-slack check on final-12 |
+| `direction` path group | slack >= 0, no exception | +1.6 ps (SS), +234.4 ps (TT), +360.4 ps (FF) | own-9 group-slack check on final-12 |
+| hold | 8 ps uncertainty, at SS and FF | met at every corner in both modes: +7.8 ps at SS, +4.6 ps at TT, +1.6 ps at FF | signoff-8 on final-12 |
+| port-register clock arrival | within 45.2 ps of the mean | met: the 251 port registers within 42.1 ps (SS), 30.6 ps (TT) and 25.0 ps (FF) of the mean, the worst `u_ingest.port_data_q[116]` before it | signoff-8 on final-12 |
+| global-route overflow | none before detailed routing | none | grt-17 |
+| detailed-route violations | none | none, after 9 passes in 1 h 36 min at 14 threads, peak 28.1 GB | route-13 |
+| sustained throughput | at most 12.0 cycles per RE | 11.981 cycles per RE (workload run); the alignment run, at another ring clock, also 11.981 | bench, signoff-8 |
 | 4, 4, 4, 1 slot | at most 2,025 cycles per PRB | 1,919.6 cycles per PRB | bench, slot4441 run |
-| size | planned 143,000 cells at eight CORDIC engines (the requirements' 48,000 is an estimate), synthesized cells at most 1.5 times the plan (214,500) | 143,792 synthesized cells | signoff-7 size check |
+| size | planned 143,000 cells at eight CORDIC engines (the requirements' 48,000 is an estimate), synthesized cells at most 1.5 times the plan (214,500) | 143,786 synthesized cells as sign-off counts them (the synthesis report: 143,792) | signoff-8 size check |
 | die area | 50,430 to 50,450 um2, the outline frozen at the RTL freeze | 502.20 x 100.44 um, 50,440.97 um2 | floorplan check |
 | starting utilization | 54% | 53.91% | floorplan check, ci-12 |
 | die outline | 5:1 | 502.20 x 100.44 um (5.0000) | floorplan check |
-| line and branch coverage | 90% each | 98.85% of lines, 97.75% of branches | coverage check, fn-3 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check, fn-3 and signoff-7 |
-| static IR drop | at most 3% per rail | 1.18% (8.25 mV) and 1.44% (10.1 mV) on the two rails, fed over the 23 M9 pin shapes of each rail | signoff-7 ir check |
-| SLVT share | at most 32% of cells | 12.02% of 170,351 cells after the ECO | own-8 SLVT check on final-11 |
+| line and branch coverage | 90% each | 98.85% of lines, 97.75% of branches | coverage check, fn-3 and signoff-8 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check, fn-3 and signoff-8 |
+| static IR drop | at most 3% per rail | 1.04% (7.29 mV) on `VDD` and 1.01% (7.09 mV) on `VSS`, fed over the 23 M9 pin shapes of each rail | signoff-8 ir check |
+| SLVT share | at most 32% of cells | 11.31% of 171,420 cells after the ECO | own-9 SLVT check on final-12 |
 | stalled-to-full-load power | at most 18% | 13.9%: 13.749 mW stalled against 98.579 mW at full load, standard cells, extracted parasitics (final-10: 11.9%) | own-8 power-ratio check on final-11 |
-| four-state reset | no control output unknown | passes on the RTL and on the final-11 netlist (both release orders) | own-8 reset check |
-| scan shift | every chain | passes on the final-11 netlist (9 chains, 19,281 registers) | own-8 scan check |
-| Liberty models against the block | within 10 ps per port | +7.7 ps setup and +8.8 ps hold at SS, 6.8 ps at TT, 5.4 ps at FF (views-4: 18.1 ps) | own-8 Liberty check on views-5 |
-| sign-off | SIGNOFF PASS | not signed off: signoff-7 on final-11 (both modes, SS, TT and FF, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN with 25 checks passed, drc, lvs, equiv, gatesim, rtl, ir, power and bench among them; slack, electrical and clocks are open | signoff-7 |
+| four-state reset | no control output unknown | passes on the RTL and on the final-12 netlist (both release orders) | own-9 reset check |
+| scan shift | every chain | passes on the final-12 netlist (9 chains, 19,281 registers) | own-9 scan check |
+| Liberty models against the block | within 10 ps per port | +8.6 ps setup and -7.8 ps hold at SS, 5.9 ps at TT, 4.1 ps at FF | own-9 Liberty check on views-6 |
+| sign-off | SIGNOFF PASS | not signed off: signoff-8 on final-12 (both modes, SS, TT and FF, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN with 27 checks passed, slack, clocks, drc, lvs, equiv, gatesim, rtl, ir, power and bench among them; electrical is open (3 slew pins at SS) | signoff-8 |
 
 ## What is closed and what is open
 
@@ -146,8 +142,17 @@ Closed:
   to an earlier request, and back-substitution reads observations up to two
   REs ahead, so the array's write bursts no longer empty a step at S = 4.
   The bench runs `snapshot_reset` and `alignment` fail on the RTL before
-  the mends and pass after them. The Liberty models of the new views pass
-  the project's check (views-5, 8.8 ps at most).
+  the mends and pass after them.
+- Setup, hold and the port window at sign-off (eighth build,
+  `runs/route_13.rst`): the flow's useful skew and port alignment take the
+  port registers that sign-off counts, 251 with the core scan inputs'
+  first chain registers behind clock gates, where the flow took 245; the
+  flavour-swap ECO also speeds the capturing register and runs up to ten
+  rounds. signoff-8 passes `slack` (36 of 36 items) and `clocks` (16 of
+  16), and the own group-slack check passes both groups at every corner.
+  The global route's estimate was 7.7 ps optimistic against the extraction,
+  within the 15 ps aimed at. The Liberty models of views-6 pass the
+  project's check (8.6 ps at most).
 - Release 1.0 (89637dc): one `make signoff SIGNOFF_ARGS=--record` from a
   clean clone with an empty build folder built every stage, view, own
   check and the sign-off verdict in one session, in 4 h 53 min 31 s on this
@@ -156,23 +161,19 @@ Closed:
 
 Open:
 
-- Sign-off is open on slack, electrical and clocks (signoff-7 on final-11,
-  the seventh build, `runs/route_12.rst`). Setup misses by 21.4 ps at SS
-  in the `func` mode on 18 endpoints (-0.17 ns), in back-substitution's
-  scaling lanes, and the `direction` group by 14.1 ps at SS; the `advance`
-  group passes at every corner (+67.0 ps at SS). 4 pins break the 320 ps
-  slew limit at SS by up to 7.7 ps, none at TT or FF. Three port registers
-  take their clock after the mean, by up to 75.3 ps at SS and 55.0 ps at
-  TT, outside the 45.2 ps window: sign-off counts 251 port registers, the
-  flow's port alignment and the project's own arrival check 245, so the
-  flow's list must follow sign-off's. The rows of `signoff/pending` give
-  the figures.
-- Useful skew and the slew margin (a42830b) are now routed and judged by
-  the sign-off command (signoff-7): against the sixth build, setup at SS went from -39.6 ps to
-  -21.4 ps, hold at FF from -2.1 ps to +2.8 ps, the slew misses from 8 to 4;
-  the port window, which the sixth build missed on the `advance` register
-  before the mean, is now missed after it by registers outside the flow's
-  list.
+- Sign-off is open on `electrical` only (signoff-8 on final-12, the eighth
+  build, `runs/route_13.rst`): 3 pins break the 320 ps slew limit at SS in
+  both modes, by up to 15.9 ps (335.9 ps at `place36842/A`), none at TT or
+  FF. Each is the far input of a two-pin net of 114 to 120 um from a
+  `BUFx3` that the ECO has already made SLVT, so only a larger driver or a
+  buffer on the net can repair it, and that needs an ECO with a reroute.
+  The global route's repair keeps a 20% slew margin, but these nets were
+  estimated under it and routed over the limit; why the estimate missed
+  them by so much was not read. The row of `signoff/pending` gives the
+  figures.
+- Setup at SS is met by 0.2 ps and the `direction` group by 1.6 ps, hold
+  at FF by 1.6 ps and the port window by 3.1 ps (signoff-8, own-9): the
+  margins are small, and another build can miss them.
 - The buffered ECO on the routed database (`flow/eco_buffer.tcl`,
   `flow/eco_reroute.tcl`) repairs route-9 to -60.5 ps with 13 slew
   violations left, but its setup repair inserts no buffer (RSZ-0075 on every
@@ -185,10 +186,6 @@ Open:
   fell from 56,504 to 127 in eight passes, but the run had not ended when
   the machine stopped. The flow leaves the buffered ECO out by default
   (89637dc), as the release run did; `ECO_BUFFERED=1` puts it in.
-- The global route's estimate with `flow/layer_rc.tcl` was 28.6 ps
-  optimistic against the extraction of route-12 (grt-16 -45.6 ps, route-12
-  -74.2 ps), after 29.3 ps pessimistic on route-10 and 46.9 ps optimistic
-  on the platform's RC (route-9); the aim is within about 15 ps.
 - Engine 3's cone from `direction_q` to `final_x` has the same shape as the
   other engines' in the netlists of c6cc346 and e89e9ba and is not slower
   without wires (eng3-1), so no RTL change follows. Its tail is placed at the
@@ -196,15 +193,15 @@ Open:
   setup worse (place-14, place-14b: -101.7 and -71.8 ps against -36.6 ps),
   because its three sources place a stage at different x. Lanes for all
   engines with stage columns, as the floorplan plans, were not tried.
-- The hand-off views are built from final-11 (views-5), the seventh
-  build's final database, which is not signed off. The integration notes
-  (`doc/integration.rst`) still give the clock-insertion figures of final-10
-  and views-4; those of final-11 were not read.
-- The seventh build's `make gds` took 5 h 7 min 20 s from an empty build
-  folder at pinned thread counts, with a peak of 27.4 GB, and its views,
-  own checks and sign-off run 43 min more side by side: detailed routing
-  took 2 h 54 min, 1 h 26 min more than route-10, in passes on a few
-  violations beside the east factor-bank macro (`runs/route_12.rst`).
+- The hand-off views are built from final-12 (views-6), the eighth
+  build's final database, which is not signed off; the integration notes
+  give its pins, clock insertion, scan chains and drop.
+- The eighth build took 3 h 28 min from an empty build folder at pinned
+  thread counts, with a peak of 28.1 GB (detailed routing at 14 threads,
+  1 h 36 min in 9 passes), and its views, own checks and sign-off run about
+  an hour more side by side (`runs/route_13.rst`). Global placement did not
+  repeat exactly: on the seventh build's inputs it ended at -15.0 ps where
+  place-16 read -23.9 ps.
 - Release 1.0 rebuilt the block in one session from an empty build folder
   in 4 h 53 min 31 s at pinned thread counts, without a swap file, at a
   peak of 26.9 GB (detailed routing): synthesis 5 min 23 s, floorplan to
