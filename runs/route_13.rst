@@ -190,7 +190,9 @@ the SLVT share (11.31% of 171,420 cells), the floorplan, the port arrival
 (251 registers of ``clk`` within 42.1 ps of the mean at SS, 30.6 ps at TT
 and 25.0 ps at FF; 96 of ``ring_clk``) and the group slack (``advance``
 +26.7 ps, ``direction`` +1.6 ps at SS; +248.5 and +234.4 ps at TT, +368.6
-and +360.4 ps at FF), and each failed on its bad input. The Liberty models
+and +360.4 ps at FF) and the stalled power ratio (14.6%: 14.402 mW against
+98.587 mW), and each failed on its bad input. With the views they took
+about 1 h 10 min beside the sign-off run. The Liberty models
 of views-6 differ from the block by at most 8.6 ps at SS (setup of
 ``s_axis_tdata[47]``), 5.9 ps at TT and 4.1 ps at FF, and the LEF read-back
 passes.

@@ -158,3 +158,5 @@ eco-13,74c5c30,"flavour-swap ECO (capturing registers too, up to ten rounds, sle
 final-12,74c5c30,"final database, GDS (4 min 42 s; GDS written 3 h 28 min after the start of the build)",0.2,0.0,1.6,,,171420,31007,route_13.rst
 signoff-8,74c5c30,"signoff run -j 8 --record at fc5bc8c (about 34 min) beside make -k views own-checks: SIGNOFF OPEN with 27 passed; open electrical only (3 slew pins at SS, worst 335.9 ps); setup +0.2 ps SS, +123.9 TT, +184.8 FF; hold +7.8 SS, +4.6 TT, +1.6 FF; port window 42.1 ps SS; IR 1.04% and 1.01%; power 122.0 mW; wire 1506.3 mm",0.2,0.0,1.6,,0,171420,,route_13.rst
 views-6,74c5c30,"make -k views own-checks at fc5bc8c beside signoff-8: LEF read-back passes; Liberty check passes (+8.6 ps setup, -7.8 ps hold at SS, 5.9 ps TT, 4.1 ps FF against 10 ps); no port arc rests on a macro",,,,,,,,route_13.rst
+own-9,74c5c30,"own checks on final-12 (with views-6, about 1 h 10 min in all): scan (9 chains, 19281 registers), reset (RTL and netlist, both orders), SLVT 11.31% of 171420 cells, floorplan, port arrival (251 registers of clk, 42.1 ps at SS), group slack (advance +26.7 ps, direction +1.6 ps at SS) and power ratio 14.6% (14.402 of 98.587 mW) pass, each also failing on its bad input",,,,,,,,route_13.rst
+ci-13,1527b10,".ci/run on a fresh clone with an empty HOME: passed in 13 min 17 s (beside own-9 and the slew trial)",,,,,,,,route_13.rst

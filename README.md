@@ -81,7 +81,7 @@ lists every run.
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 in control logic | mutants check, fn-3 and signoff-8 |
 | static IR drop | at most 3% per rail | 1.04% (7.29 mV) on `VDD` and 1.01% (7.09 mV) on `VSS`, fed over the 23 M9 pin shapes of each rail | signoff-8 ir check |
 | SLVT share | at most 32% of cells | 11.31% of 171,420 cells after the ECO | own-9 SLVT check on final-12 |
-| stalled-to-full-load power | at most 18% | 13.9%: 13.749 mW stalled against 98.579 mW at full load, standard cells, extracted parasitics (final-10: 11.9%) | own-8 power-ratio check on final-11 |
+| stalled-to-full-load power | at most 18% | 14.6%: 14.402 mW stalled against 98.587 mW at full load, standard cells, extracted parasitics (final-11: 13.9%) | own-9 power-ratio check on final-12 |
 | four-state reset | no control output unknown | passes on the RTL and on the final-12 netlist (both release orders) | own-9 reset check |
 | scan shift | every chain | passes on the final-12 netlist (9 chains, 19,281 registers) | own-9 scan check |
 | Liberty models against the block | within 10 ps per port | +8.6 ps setup and -7.8 ps hold at SS, 5.9 ps at TT, 4.1 ps at FF | own-9 Liberty check on views-6 |
@@ -199,7 +199,7 @@ Open:
 - The eighth build took 3 h 28 min from an empty build folder at pinned
   thread counts, with a peak of 28.1 GB (detailed routing at 14 threads,
   1 h 36 min in 9 passes), and its views, own checks and sign-off run about
-  an hour more side by side (`runs/route_13.rst`). Global placement did not
+  1 h 10 min more side by side (`runs/route_13.rst`). Global placement did not
   repeat exactly: on the seventh build's inputs it ended at -15.0 ps where
   place-16 read -23.9 ps.
 - Release 1.0 rebuilt the block in one session from an empty build folder
@@ -230,7 +230,9 @@ Open:
   `runs/mutants.rst` gives both arguments case by case.
 - The design holds 2.7 times the estimated 48,000 cells, and the logic-cell
   count is 91% of the size bar.
-- The CI run took 10 min 29 s on a fresh clone of b771158 with an empty
+- The CI run took 13 min 17 s on a fresh clone of 1527b10 with an empty
+  `HOME` (ci-13), beside the own checks and a routing trial at 4 threads.
+  It took 10 min 29 s on a fresh clone of b771158 with an empty
   `HOME` (ci-10), on the fifth build's machine and beside global placement,
   and 15 min 51 s on a fresh clone of 783e572 (ci-11), on this machine
   beside a detailed route at 8 threads. The previous machine took
