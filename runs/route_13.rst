@@ -177,9 +177,15 @@ kept these nets under its 20% slew margin was not read.
 A trial outside the flow on a copy of final-12 swapped those 12 drivers to
 ``BUFx12f`` of the same flavour, legalised them with every other cell held,
 took the wires off the 24 nets that they touch and routed the block again
-in one detailed routing session at 4 threads. Beside the sign-off run its
-first attempt was stopped by the kernel for lack of memory (27.7 GB
-resident in the router's first pass).
+in one detailed routing session at 4 threads (``slew-1``, a script in a
+scratch folder, not in the tree). Beside the sign-off run its first attempt
+was stopped by the kernel for lack of memory (27.7 GB resident in the
+router's first pass). The second, after the sign-off run, peaked at 29.3 GB
+and left 906, 43, 42, 38 and 38 violations after its passes; its sixth pass
+(stubborn tiles) had not passed 30% after about 15 minutes, and it was
+stopped, so neither its routing nor the slew of the larger drivers was
+judged. A few nets routed anew on a filled, routed block of this density
+do not converge in a few passes, as the buffered ECO found before.
 
 Own checks (own-9)
 ------------------

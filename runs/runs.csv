@@ -160,3 +160,4 @@ signoff-8,74c5c30,"signoff run -j 8 --record at fc5bc8c (about 34 min) beside ma
 views-6,74c5c30,"make -k views own-checks at fc5bc8c beside signoff-8: LEF read-back passes; Liberty check passes (+8.6 ps setup, -7.8 ps hold at SS, 5.9 ps TT, 4.1 ps FF against 10 ps); no port arc rests on a macro",,,,,,,,route_13.rst
 own-9,74c5c30,"own checks on final-12 (with views-6, about 1 h 10 min in all): scan (9 chains, 19281 registers), reset (RTL and netlist, both orders), SLVT 11.31% of 171420 cells, floorplan, port arrival (251 registers of clk, 42.1 ps at SS), group slack (advance +26.7 ps, direction +1.6 ps at SS) and power ratio 14.6% (14.402 of 98.587 mW) pass, each also failing on its bad input",,,,,,,,route_13.rst
 ci-13,1527b10,".ci/run on a fresh clone with an empty HOME: passed in 13 min 17 s (beside own-9 and the slew trial)",,,,,,,,route_13.rst
+slew-1,74c5c30,"trial outside the flow on a copy of final-12: 12 BUFx3 SLVT drivers of pins over 304 ps swapped to BUFx12f, legalised with every other cell held, 24 nets rerouted in one detailed route at 4 threads (29.3 GB): 906, 43, 42, 38, 38 violations; stopped in its sixth pass (stubborn tiles, under 30% after about 15 min); first attempt killed for lack of memory beside signoff-8; not judged",,,,,,,,route_13.rst

@@ -169,7 +169,10 @@ Open:
   buffer on the net can repair it, and that needs an ECO with a reroute.
   The global route's repair keeps a 20% slew margin, but these nets were
   estimated under it and routed over the limit; why the estimate missed
-  them by so much was not read. The row of `signoff/pending` gives the
+  them by so much was not read. A trial outside the flow (slew-1) swapped
+  the 12 such drivers within 304 ps to `BUFx12f` and routed their 24 nets
+  again: it came down to 38 violations and was stopped in a stubborn-tiles
+  pass, so it was not judged. The row of `signoff/pending` gives the
   figures.
 - Setup at SS is met by 0.2 ps and the `direction` group by 1.6 ps, hold
   at FF by 1.6 ps and the port window by 3.1 ps (signoff-8, own-9): the
